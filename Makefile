@@ -1,0 +1,12 @@
+# ============================================================================
+# Makefile: mem_slice build, test and sign-off entry points
+# ============================================================================
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all test
+all: test
+
+-include flow/partitions.mk
+-include flow/top.mk
