@@ -179,8 +179,12 @@ Integration rule: the instruction control unit sends SYNC to every slice in
 one scheduled cycle, with every slice's queue empty and ``op_ready`` high in
 every slice. Each slice then issues SYNC in the same cycle ``A + 5``, and
 the schedules of all slices stay aligned whatever cycle their resets were
-released in. Operations that wait on ``op_valid`` before that are
-discarded, and show in the conflict counter.
+released in. Operations that a slice accepts before that SYNC are
+discarded, and show in its conflict counter.
+
+A discarded operation is not an issue. The operation after it is timed
+from the last issue before it, or, if there was none since the reset, only
+by its own ``A + 5``.
 
 3.4 Patterns
 ------------
@@ -192,7 +196,7 @@ fastest):
 
     ``row = (base + o * ostride + i * istride) mod 256``
 
-With ``rows = 1`` there are ``icount * ocount`` accesses, each a gather
+With ``rows = 1`` there are ``(icount + 1) * (ocount + 1)`` accesses, each a gather
 read or a scatter write whose row is byte 0 of the address stream, carrying
 ``base`` in the row field. A generator is busy from its pattern's issue
 cycle to the cycle of its last access. NUM_AGEN is 8 unless the
@@ -202,8 +206,8 @@ implementation notes state otherwise.
 -------------
 
 In each cycle the single operation in issue (or a pattern's first access)
-and every running pattern may each request one read or one write. Exactly
-one read and one write go to the tiles, chosen as follows.
+and every running pattern may each request one read or one write. At most
+one read and at most one write go to the tiles, chosen as follows.
 
 ==================================  ==========================================
 Case                                Outcome
@@ -246,11 +250,11 @@ T+6 C5   read data on the destination's output
 A read issued in cycle ``T`` therefore drives its 256 bits on the
 destination stream's output in cycle ``T+6`` in every tile, in place of the
 stream's input from cycle ``T+5``. A write issued in cycle ``T`` stores the
-source stream's input of cycle ``T`` (its output in cycle ``T+1``), and a
-read issued in ``T+1`` or later returns it. A GATHER or SCATTER issued in
-cycle ``T`` takes its row from byte 0 of the address stream's input in
-cycle ``T``, and that row is at the bank in ``T+2``, one cycle after the
-tap.
+source stream's output of cycle ``T+1``, which is its input of cycle ``T``
+unless a read delivers data to that stream in ``T+1``. A read issued in
+``T+1`` or later returns it. A GATHER or SCATTER issued in cycle ``T``
+takes its row from byte 0 of the address stream's output in cycle ``T+1``,
+and that row is at the bank in ``T+2``, one cycle after the tap.
 
 4.2 Meeting requests
 --------------------
@@ -381,7 +385,7 @@ irq            falls, as the counts reset to zero           low during reset, th
                                                             the counts again
 counters       zero                                         keep counting
 SCRATCH        unchanged                                    zero
-scan_out       0 in functional mode                         0 in functional mode
+scan_out       end of its scan chain, no function           end of its scan chain, no function
 =============  ===========================================  =========================================
 
 A core reset discards queued operations, running patterns and reads in

@@ -1,0 +1,704 @@
+.. ===========================================================================
+.. spec.rst: mem_slice specification, floorplan and clocking
+.. ===========================================================================
+
+=======================
+mem_slice specification
+=======================
+
+1 Design
+========
+
+mem_slice is one memory slice of a deterministic streaming inference
+accelerator, built in ASAP7 and closed at 1.125 GHz. The chip holds 320
+slices, about 20 MB of SRAM in all. The compiler fixes each SRAM access to a
+cycle. Nothing in the slice arbitrates, and each latency given here is a fixed
+number of cycles.
+
+The slice stores 64 KB in SRAM, and each 32-bit word carries a SEC-DED code.
+Four bank tiles each serve one 32-byte superlane of the chip's stream fabric,
+which carries four 256-bit streams east and four west through each tile. In
+each cycle a tile can read one 256-bit row onto any stream and write one row
+from any stream, in different banks. The sequencer takes decoded operations
+from the instruction control unit, queues them and issues them on their
+scheduled cycles to all four tiles at once. The top holds the AXI4-Lite
+control port, the error counters, the power-on initialization and the command
+spine that carries commands north to the tiles.
+
+The block is built in two levels. The tiles and the sequencer are hardened
+partitions placed in the top, as listed in the table below.
+
+=========  ==================  ====================================
+Level      Instances           Contents
+=========  ==================  ====================================
+mem_tile   u_tile0 to u_tile3  4 fakeram_256x128, 2 fakeram_256x64
+mem_seq    u_seq               1 fakeregfile_128x64
+mem_slice  top                 the five partitions
+=========  ==================  ====================================
+
+The slice thus contains 25 macros, which are 16 data macros, 8 check macros
+and the operation queue.
+
+The ports, operations, registers and reset behavior of all levels are
+specified in "mem_slice ports and registers". This document gives the
+architecture, clocking, floorplan and power plan behind them.
+
+2 Targets
+=========
+
+The targets below are the specification's limits. Timing is met at the slow
+corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and hold also at the
+fast corner. Port budgets count from the mean clock arrival at the port
+registers.
+
+========================  ====================================================
+Item                      Target
+========================  ====================================================
+Core clock clk            1.125 GHz (0.8889 ns)
+Control clock ctl_clk     562.5 MHz (1.7778 ns), clk divided by two
+Scan shift                100 MHz (10 ns) on both clock ports
+Clock uncertainty         27 ps setup, 8 ps hold
+Core clock skew           at most 100 ps, as the neighbors' stream hops assume
+Stream ports st_*         320 ps in, 320 ps out (abutting slices)
+Operation port op_*       445 ps in and out
+AXI4-Lite axi_*           890 ps in and out (ctl_clk)
+Interrupt irq             800 ps out (ctl_clk)
+Ports in shift mode       3 ns in and out
+Port drivers and loads    BUFx2_ASAP7_75t_R drivers, 3 fF on streams and 5 fF
+                          on other ports
+Read latency              6 cycles from issue to data on the stream, fixed
+Stream to bank            at most 5 cycles
+Gather row                at its bank one cycle after the tap
+Sustained bandwidth       256 bytes per cycle (bench figure bytes_per_cycle)
+SLVT share                at most 28% of cells
+Utilization               46% in mem_tile, 54% in mem_seq (section 6.5)
+Plain channels            at most 12 um wide
+Routing layers            M1 to M6 in partitions, M1 to M7 at the top
+Static IR drop            3% per rail, 1.5% in each partition and 1.5% at the
+                          top
+Macro power               3.5 mW per fakeram_256x128, 2 mW per fakeram_256x64,
+                          2.5 mW for the queue
+Cells (estimate)          20,000 per tile, 19,000 in the sequencer, 9,000 in
+                          the top and its 16,384 stream port buffers
+========================  ====================================================
+
+The cell counts are planning estimates, about 108,000 cells in all, and are
+replaced by measured counts at the first synthesis. The sign-off configuration
+of each level sets its cell ceiling at twice the estimate.
+
+3 Clocks, resets and test
+=========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, given in the table below.
+
+======  =========  ===========  ============================================
+Mode    scan_en    test_mode    Clocks
+======  =========  ===========  ============================================
+func    0          0            clk at 0.8889 ns, ctl_clk at 1.7778 ns
+shift   1          1            clk and ctl_clk at 10 ns
+======  =========  ===========  ============================================
+
+``clk`` clocks the tiles, the sequencer and the core side of the top.
+``ctl_clk`` clocks the AXI4-Lite slave, its register file and the interrupt.
+It is made outside the block by dividing ``clk`` by two, with its rising edges
+aligned to those of ``clk`` at the block pins. It enters on a separate port,
+which gives the AXI4-Lite and interrupt ports their clock at the boundary.
+Transfers between the two domains are synchronous and are timed by STA. The
+sign-off configuration for clock-domain crossings names the pair as related
+clocks. A value passed from ``clk`` to ``ctl_clk`` is held for at least two
+``clk`` cycles, or is sticky until it is read.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is
+sampled in the top by a two-stage synchronizer (``sync_2ff``) clocked by its
+domain, which makes both assertion and release synchronous. All resets inside
+the block are synchronous. No ASAP7 scan flop has an asynchronous reset, and
+an asynchronous assertion would also send the core-reset state into
+``ctl_clk`` flops untimed. The core-reset state instead reaches the control
+domain as a synchronous level that STA times, and the first cycle of SLVERR
+responses is fixed ("mem_slice ports and registers", section 5.3).
+
+The partitions receive the synchronized ``rst_n`` of the top and register it
+once more. Their logic therefore enters and leaves reset one cycle after the
+synchronizer output in the top. To keep a port from accepting a transfer while
+the logic behind it is in reset, the top gates ``op_ready`` and all AXI4-Lite
+ready outputs with the synchronized reset of the domain, which leads the
+partition copies by that cycle. In shift mode ``test_mode`` holds all
+synchronized resets inactive.
+
+The synchronizer latency, the minimum reset width and what each reset alone
+does to each output are given in "mem_slice ports and registers", sections 1
+and 6. The fabric registers have no reset, because the fabric owns their
+contents.
+
+3.3 Clock gating
+----------------
+
+Registers that hold their value for many cycles are clock-gated through the
+``clock_gate`` wrapper, which places an ICGx1 cell. Its test enable is driven
+by ``scan_en``, and gated registers shift in shift mode. The gated groups are
+the write-data, raw-read and corrected-read registers of each tile, the error
+logs, the generator state and the AXI4-Lite register file. The fabric
+registers capture in each cycle and are not gated.
+
+The enable of each gate includes the synchronized reset of its domain. With
+synchronous reset, a register behind a closed gate would otherwise see no edge
+during reset and keep its old value, or stay unknown after power-on.
+
+3.4 Scan
+--------
+
+The design uses full scan with SDFH flops, stitched by location after
+placement into 16 chains. Chains 0 to 11 belong to the tiles (three per tile),
+12 and 13 to the sequencer, 14 to the ``clk`` domain of the top and 15 to its
+``ctl_clk`` domain. No chain mixes clock domains, and no chain ends on the
+first stage of a synchronizer. The scan ports (``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``) are declared in the RTL of all levels, so that the
+LEF and RTL of a partition agree. Each ``scan_out`` of the top reads 0 in
+functional mode.
+
+4 Architecture
+==============
+
+4.1 Bank tile
+-------------
+
+A tile contains two banks (A and B), the stream tap and eight 256-bit fabric
+registers, one per stream. Each bank is 256 rows of 256 bits, held in two
+fakeram_256x128 data macros (bits 0 to 127 and 128 to 255) and one
+fakeram_256x64 check macro.
+
+Streams 0 to 3 flow east and streams 4 to 7 flow west. Each stream hop passes
+an input port buffer, the overwrite mux and the fabric register, and leaves
+through an output port buffer. The fabric register captures the incoming bits,
+or the corrected read data when a read targets that stream. The tap reads the
+fabric register outputs. It selects one stream (or zero) into the write-data
+register, and it fans the corrected read data back to all eight overwrite
+muxes. The row of a gather or scatter is taken from byte 0 of the address
+stream, also at the fabric register output.
+
+Cycle C0 is the cycle in which a command is on the ``cmd_`` pins of the tile,
+one cycle after the sequencer issues it. The pipeline is given in the table
+below.
+
+=====  ======================================  ==================================
+Cycle  Read                                    Write
+=====  ======================================  ==================================
+C0     row from the command or from byte 0 of  tap selects the source stream (or
+       the address stream, into the bank       zero) into the write-data
+       address register                        register, row as for reads
+C1     address at the SRAM, read at the end    ECC encode, data and check bits at
+       of C1                                   the SRAM, written at the end of C1
+C2     SRAM output through the bank mux into
+       the raw-read register (256 + 56 bits)
+C3     syndrome, correction and error flags
+       into the corrected register
+C4     corrected data through the overwrite
+       mux into the destination fabric
+       register, error pulses to the top
+C5     read data leaves the tile on the
+       destination stream
+=====  ======================================  ==================================
+
+A read and a write in one cycle always target different banks, because the
+sequencer drops the write of a same-bank pair. The outcome wherever two
+requests meet on one bank, row or stream is given in "mem_slice ports and
+registers", section 4.2.
+
+The kit's SRAM Liberty has only a typical view. The timing of the paths into
+and out of the macros (the C1 address and data paths and the C2 read path) is
+therefore an estimate at both corners. The constraints derate those instances
+by 10%, as sign-off requires.
+
+4.2 Error correction
+--------------------
+
+Each 32-bit word is protected by a Hsiao (39,32) SEC-DED code with seven check
+bits. A row of eight words carries 56 check bits. Their place in the macros of
+a bank is given in the table below.
+
+========================  ================================================
+Macro                     Contents
+========================  ================================================
+fakeram_256x128, low      data bits 0 to 127 (words 0 to 3)
+fakeram_256x128, high     data bits 128 to 255 (words 4 to 7)
+fakeram_256x64            bits 8w to 8w+6 hold the check bits of word w,
+                          bit 8w+7 is written as zero and never read
+========================  ================================================
+
+Zero data has zero check bits, so an all-zero row is a valid codeword and the
+power-on initialization leaves no ECC error. The check operation of "mem_slice
+ports and registers", section 3.2, inverts chosen codeword bits after
+encoding, which lets the testbench inject single and double errors.
+
+C3 computes the syndrome of each word, corrects a single-bit error and flags a
+double-bit error. A read with at least one corrected word raises ``err_corr``,
+and a read with an uncorrectable word delivers the data as stored and raises
+``err_uncorr``. Both are registered pulses in C4, sent to the top with the
+bank and row. They are qualified by an ungated read-valid bit that travels
+with the read. A flag held in a gated register would otherwise be counted
+again in each cycle that the gate stays closed.
+
+4.3 Sequencer
+-------------
+
+The sequencer accepts 64-bit operations on the op port into a 128-entry queue,
+a two-port fakeregfile_128x64. The queue read is registered, and its timing is
+an estimate for the reason given in section 4.1. A prefetch register ahead of
+issue holds the next operation, which lets operations with a delay of 1 issue
+on consecutive cycles.
+
+Each operation issues the number of cycles given by its delay field after the
+previous one, and no earlier than five cycles after it was accepted. An
+operation whose earliest cycle comes after its scheduled one is late, issues
+at the earliest cycle and is counted. The exact rule is given in "mem_slice
+ports and registers", section 3.3.
+
+After a core reset the sequencer is unsynchronized and discards all operations
+other than SYNC when they reach issue. The first SYNC sets the time reference.
+Because each slice synchronizes ``rst_n`` by itself, the slices of a chip can
+leave reset one cycle apart, and without a common reference their schedules
+would stay offset from then on. The integration rule therefore requires the
+instruction control unit to send SYNC to all slices in one scheduled cycle,
+with all queues empty and ``op_ready`` high in each slice. Each slice then
+issues SYNC five cycles after accepting it, in the same cycle as the others.
+
+NUM_AGEN address generators each run one pattern at a time. Eight are planned,
+and after trial synthesis any number from 6 to 12 is accepted. The number
+chosen is stated here at RTL freeze. The rows of a pattern are either
+two-level strided or taken from byte 0 of an address stream at each access,
+and rows wrap modulo 256. Two patterns with an interval of one cycle sustain
+one read and one write per cycle with either kind of row. The full bandwidth
+therefore does not need two operations per cycle from the op port.
+
+In each cycle the sequencer drives at most one read and one write command to
+the spine. Competing requests are resolved by the rules in "mem_slice ports
+and registers", section 3.5, and the conflict counter records them. Both
+commands always carry the operation's 8-bit row field, which holds the base
+for gather and scatter accesses.
+
+4.4 Top
+-------
+
+The top contains the AXI4-Lite slave and its register file on ``ctl_clk``, and
+on ``clk`` the error counters, the conflict and late counters, the power-on
+initialization, the command spine and the error return. The counters and logs
+are read synchronously from ``ctl_clk``. Each tile has a corrected and an
+uncorrectable counter (16 bits, saturating, cleared by an AXI4-Lite write) and
+a log of the last uncorrectable bank and row. ``irq`` is high while any
+uncorrectable count is non-zero.
+
+After a core reset the initialization writes zero to all 256 rows of both
+banks in all tiles through the spine, which takes 512 cycles. It then sets
+``init_done``, and the sequencer may issue.
+
+The command spine is a broadcast. The issue register of the sequencer drives
+one register in the channel below each tile. Each tile sees a command in the
+cycle after issue, and all four superlanes act in the same cycle. The longest
+spine path, to the register below tile 3, runs about 450 um on M7 over tiles 0
+to 2, with repeaters in the channels. Error pulses return south through one
+register per channel. Their latency is not critical, since a counted event
+only has to show in its register within 16 cycles.
+
+4.5 Latency budget
+------------------
+
+The latencies follow from the pipeline and the spine as given in the table
+below.
+
+==========  ==============================  ==============================  ======  =====
+Path        From                            To                              Cycles  Limit
+==========  ==============================  ==============================  ======  =====
+Read        issue in cycle T                data on the stream output in    6       6
+                                            T+6
+Write       tap in C0                       written into the SRAM at the    2       5
+                                            end of C1
+Gather row  tap in C0                       at the bank in C1               1       1
+==========  ==============================  ==============================  ======  =====
+
+The read takes one cycle on the spine and five in the tile (C0 to C4), and its
+data leaves in C5. This equals the limit, and the compiler also fixes the
+stream hop. No stage can be added on the read path or across a tile. ECC
+correction must fit in C3, and the stream hop in one cycle.
+
+5 Partition port budgets
+========================
+
+The top's port budgets apply at the slice pins. A partition port budget is the
+time that the other side of the boundary takes, counted from the mean clock
+arrival at the port registers of the partition. At 0.8889 ns with 27 ps of
+setup uncertainty, a path has 861.9 ps, and the budget leaves the remainder
+for the partition side. The budgets are derived in the table below.
+
+=========  ====================  ======  ============================================  ======
+Level      Ports                 Budget  Outside the partition                         Inside
+=========  ====================  ======  ============================================  ======
+mem_tile   st_* in               370 ps  320 ps outside the slice, about 50 ps         492 ps
+                                         through the top's port buffer and wire
+mem_tile   st_* out              370 ps  as for inputs                                 492 ps
+mem_tile   cmd_* in              250 ps  clock-to-output of the channel register,      612 ps
+                                         wire and a buffer
+mem_tile   err_* out             250 ps  wire and setup of the channel register        612 ps
+mem_seq    op_valid, op_data in  500 ps  445 ps outside the slice and 55 ps through    362 ps
+                                         the top's port buffer and wire
+mem_seq    op_ready out          520 ps  445 ps and the top's reset AND gate and       342 ps
+                                         buffer
+mem_seq    cmd_* out             400 ps  about 450 um of repeated wire to the tile 3   462 ps
+                                         channel register, the initialization mux and
+                                         setup
+mem_seq    init_done in          250 ps  from a top register                           612 ps
+mem_seq    err_* out             300 ps  to the top's counters                         562 ps
+mem_seq    rst_n in              250 ps  from the top's synchronizer register          612 ps
+=========  ====================  ======  ============================================  ======
+
+Sign-off times each level alone and does not check that the budgets of two
+levels add up to one cycle. The flat timing script of section 9.4 times the
+slice as one design from the routed netlists and parasitics of all levels, and
+it is the check of these budgets and of the spine.
+
+6 Floorplan
+===========
+
+6.1 Strip
+---------
+
+The slice is a strip 130 um wide and 690 um tall, about five times taller than
+wide. Its regions are listed from south to north in the table below, with the
+lower edge of each.
+
+============  ============  ======  ================================================
+Region        Size (um)     y (um)  Contents
+============  ============  ======  ================================================
+South band    130 x 18      0       AXI4-Lite slave and registers, counters,
+                                    initialization and reset synchronizers, beside
+                                    the op, AXI4-Lite, irq, clock, reset and scan
+                                    pins
+mem_seq       120 x 64      18      queue, address generators and issue logic
+Channel 0     130 x 8       82      spine register, error return register, repeaters
+Tile 0        120 x 144     90      u_tile0
+Channel 1     130 x 8       234     as channel 0
+Tile 1        120 x 144     242     u_tile1
+Channel 2     130 x 8       386     as channel 0
+Tile 2        120 x 144     394     u_tile2
+Channel 3     130 x 8       538     as channel 0
+Tile 3        120 x 144     546     u_tile3
+============  ============  ======  ================================================
+
+The height is 18 + 64 + 4 x (8 + 144) = 690 um. The partitions sit 5 um inside
+the west and east edges, and the width is 5 + 120 + 5 = 130 um. The side
+strips beside the tiles hold the top's stream port buffers. Each strip takes
+2,048 buffers per tile, which at 0.073 um2 for a BUFx2 fill about 149 um2 of
+the 720 um2 beside a tile, or about 21%.
+
+The queue macro sits at the south-west corner of mem_seq, near the op pins.
+The generators fill the middle, and the issue logic sits at its north edge
+next to the spine.
+
+6.2 Tile
+--------
+
+The tile core is 120 x 144 um for the first floorplan, slightly taller than
+wide. Its six macros stand in one band 84 um tall along the north edge, and
+the free band of 60 um below holds the tap, ECC, address and control logic.
+The band is placed in one piece because a data macro blocks M1 to M4 over its
+full 84 um height and M5 runs vertically. A west-to-east wire that crosses a
+macro column can use only M6.
+
+The macros of the kit have all their pins on one edge, on M4. The data macros
+of each bank are paired back to back, so that their pins face the margin or
+channel on either side, and the two check macros are stacked in one column
+whose pins face the east margin. The columns are listed from west to east in
+the table below.
+
+==================  ==========  ============================================
+Column              Width (um)  Contents
+==================  ==========  ============================================
+West margin         8           pins of bank A low
+Bank A              2 x 16.72   data low and high, back to back
+Channel             8           pins of bank A high and bank B low
+Bank B              2 x 16.72   data low and high, back to back
+Channel             8           pins of bank B high
+Check               16.72       check A over check B, 2 x 42 um
+East margin         8           pins of the check macros
+==================  ==========  ============================================
+
+The band is 83.6 um of macros and 32 um of margins and channels, 115.6 um in
+all. The remaining 4.4 um of the 120 um width widens the margins.
+
+6.3 Crossing tracks
+-------------------
+
+Each stream bit crosses the tile from west to east, and the tap and control
+logic add about 600 more crossing nets. The platform's layer adjustment of
+0.25 is applied to all layers. The budget is given in the table below.
+
+========================================  ============
+Item                                      Figure
+========================================  ============
+Stream crossings                          2,048
+Other crossing nets                       about 600
+Needed at 80% global-route use            about 3,300
+M6 over the macro band                    about 850
+M2, M4 and M6 in the free band, per um    about 42
+Free band height needed                   about 58 um
+========================================  ============
+
+Over the macro band, 84 um of M6 at a pitch of 0.064 um gives 1,312 tracks, or
+984 after the adjustment, and the power straps leave about 850. In the free
+band the horizontal layers give 27.8 (M2), 20.8 (M4) and 15.6 (M6) tracks per
+um, 48 per um after the adjustment, and about 42 where M2 also serves pin
+access. The free band must then be (3,300 - 850) / 42 = 58 um tall, and the
+first floorplan gives 60 um.
+
+The stream pins of slots 120 to 255 lie beside the macro band. About 1,100
+stream bits must therefore reach the free band or M6 through the margins. The
+pitch of the M6 straps over the macro band is a trade between this budget and
+the IR drop.
+
+The outline is fixed at RTL freeze from the measured cell area and the
+utilization target. If the outline at 46% leaves a free band well under 58 um,
+the tile is routing-limited, and its first global route at that outline
+decides the next step.
+
+6.4 Stream pins
+---------------
+
+A tile carries 2,048 stream pins on each of its west and east edges, in the
+fabric's lane order. Each bit position b has a slot 0.5 um tall at the same
+height on both edges, with b = 0 at the south end of the tile. The 256 slots
+span 128 um. A slot holds the eight pins of bit b, placed as given in the
+table below.
+
+======  ================================  ================================
+Edge    M4 (eastbound, pitch 0.048 um)    M6 (westbound, pitch 0.064 um)
+======  ================================  ================================
+West    st_e_in, streams 0 to 3           st_w_out, streams 4 to 7
+East    st_e_out, streams 0 to 3          st_w_in, streams 4 to 7
+======  ================================  ================================
+
+Abutting slices therefore meet on the same layer at the same height. Four M4
+pins take 0.192 um and four M6 pins 0.256 um of the slot. Slots and M6 straps
+are placed on one grid so that no pin lands on a strap. The top's stream pins
+stand at the heights of the tile pins that they feed, and top bit 1024t + 256s
++ b belongs to tile t.
+
+6.5 Utilization, channels and layers
+------------------------------------
+
+Utilization is the standard-cell area over the core area minus the macro area,
+measured on the final routed database. The cell area includes taps, port
+buffers, hold buffers and the clock tree, and excludes fill and decap. These
+buffers therefore also size the outline. A tile has about 4,100 port buffers,
+and its fakeram inputs need 50 ps of hold. Room is left for up to about five
+buffers on each of its 700 SRAM inputs. The first floorplan gives the figures
+in the table below.
+
+=========  ==========  ============  ===============  ======  ===============
+Level      Core (um2)  Macros (um2)  Available (um2)  Target  Cell area (um2)
+=========  ==========  ============  ===============  ======  ===============
+mem_tile   17,280      7,022         10,258           46%     4,718
+mem_seq    7,680       281           7,399            54%     3,995
+=========  ==========  ============  ===============  ======  ===============
+
+The macros take 41% of the tile core. The utilization that sign-off reports
+counts macros over the whole core. The utilization script of section 9.4
+measures the figure defined here.
+
+Plain channels are at most 12 um wide. The channels between partitions are 8
+um and the side strips 5 um. The partitions route signals and supplies on M1
+to M6, and the top on M1 to M7, with the spine on M7.
+
+7 Power
+=======
+
+Each partition has followpins on M1 and M2 and straps on M5 and M6, and its M6
+straps are its power pins. The supply pins of the macros are M4 rails across
+their full width, which the M5 straps over the macro band connect. The top
+adds M7 straps over the whole strip and joins the partitions with M6 to M7
+vias.
+
+The drops of the two levels add. The IR-drop limit of 3% per rail is therefore
+split into 1.5% for each partition and 1.5% for the top. With the macro power
+of section 2, the macros draw the power given in the table below.
+
+====================  ==========  ==========  ============
+Macro                 Per tile    In slice    Total (mW)
+====================  ==========  ==========  ============
+fakeram_256x128       4           16          56.0
+fakeram_256x64        2           8           16.0
+fakeregfile_128x64                1           2.5
+All macros                        25          74.5
+====================  ==========  ==========  ============
+
+A tile thus draws 18 mW of macro power in its north band alone, which sets the
+M5 strap density there.
+
+8 Late changes
+==============
+
+8.1 Rules for a frozen design
+-----------------------------
+
+Two functional changes follow netlist freeze. The base ships without them, and
+each is delivered as a separate revision of the base. An ECO keeps the
+placement and clock tree frozen. It adds cells, moves at most 1% of a
+partition's instances, and puts new flops on existing clock leaves and scan
+chains. The frozen RTL and scripts stay as they are, so that make still
+rebuilds the base database. Each ECO is a script applied to that routed
+database, and its RTL and test changes are patches applied to a copy. Each
+revision is proved equivalent to its patched RTL. It has a sign-off
+configuration with the same limits, a table of what is frozen, and the targets
+of the change.
+
+The register addresses of both changes are reserved from the start. In the
+base, 0x060 (UERR_FLAGS) and 0x064 (IRQ_MASK) read zero and ignore writes.
+
+8.2 ECO 1, gather base
+----------------------
+
+The gather and scatter row becomes byte 0 of the address stream plus the 8-bit
+base that the command already carries on ``cmd_rd_row`` and ``cmd_wr_row``,
+modulo 256, in the same cycle C0. The change is in mem_tile only.
+
+An 8-bit add takes about 240 ps in RVT at the slow corner, and about 430 ps as
+a ripple of full adders. The ECO uses the faster form. The base design keeps
+at least 300 ps of setup slack at the slow corner, with OCV, on both adder
+inputs into the bank address registers. These are the byte-0 path from the
+fabric registers and the ``cmd_`` row path, whose 612 ps inside the tile then
+leave 312 ps for the port buffer, decode and row mux. Free placement area is
+left beside those registers. The reserve is checked before RTL freeze by
+placing and timing the patched RTL.
+
+8.3 ECO 2, uncorrectable flag
+-----------------------------
+
+The top gains a sticky uncorrectable-error flag per tile, readable at
+UERR_FLAGS, and an interrupt mask bit at IRQ_MASK. The flags live in the
+``clk`` domain, where the uncorrectable pulses arrive. An AXI4-Lite clear
+becomes a single ``clk`` cycle pulse, and a set wins over a clear in the same
+cycle. No error is then lost during a clear. The mask bit is in the control
+domain and holds ``irq`` low while it is set. The fields of both registers are
+given in that revision of "mem_slice ports and registers".
+
+9 Verification
+==============
+
+9.1 Model and testbench
+-----------------------
+
+A reference model of the slice is written from this specification and
+"mem_slice ports and registers" before the RTL. The self-checking top-level
+testbench is written from the same documents by a different author from that
+of the RTL. It tests the partitions in place, all four tiles included, and
+checks each latency of section 4.5 as an exact cycle count.
+
+The fakeram models of the kit OR each write into the old row, and its
+fakeregfile_128x64 model is single-port, unlike its LEF and Liberty. The
+project therefore writes a behavioral model of each macro behind its wrapper,
+and names it for simulation and sign-off.
+
+9.2 Testbench runs
+------------------
+
+The testbench runs and the review findings that each covers are given in the
+table below. The findings are listed in "mem_slice design review".
+
+==========  ============================================================  ========
+Run         Checks                                                        Findings
+==========  ============================================================  ========
+basic       reads and writes in each tile and bank, read latency of 6 in  R1, R3
+            all four tiles, a gather and a scatter issued in one cycle,
+            a row written twice reads the second value, every row reads
+            zero without error after initialization
+ecc         single and double errors injected at each codeword position,  R5, R6
+            counters and logs, one corrected read followed by idle
+            cycles counts once, irq rises on an uncorrectable error and
+            falls after a counter clear
+conflicts   all conflict cases and all cases where requests meet on one   none
+            resource, with the conflict counter
+schedule    delay 1 on consecutive cycles, delay 0, a late operation, an  R4
+            empty queue, a full queue and op_ready, strided and
+            stream-row patterns
+core_reset  core reset alone in mid-traffic with op_valid held high, no   R7, R10
+            handshake from the reset edge on, SLVERR around the reset,
+            the first operation accepted when op_ready rises
+ctl_reset   control reset alone in mid-traffic, readies low, control      R7, R9
+            registers back to their reset values, counters still
+            counting, an access in the first cycle after the reset
+workload    one read and one write per cycle in each tile, with strided   R2
+            and with stream-addressed patterns, printing bytes_per_cycle
+            (256 for both) and giving the activity for power
+axi         register map, byte strobes, the orders of address and data    none
+            handshakes, held responses, reserved addresses
+sync        rst_n released at two phases, operations before SYNC          S1
+            discarded and counted, issue timing after SYNC
+==========  ============================================================  ========
+
+The ECO revisions add a run each to their testbench. The gather_base run
+checks rows of byte 0 plus base with wrap-around. The uerr_flags run checks
+the flags and mask, an error in the clear cycle, and errors in both ``clk``
+cycles of a ``ctl_clk`` period (R11).
+
+9.3 Coverage, mutants and gate level
+------------------------------------
+
+Each run also passes on the synthesized and final netlists of all levels.
+Mutants are run from the first landing whose testbench passes, and coverage of
+the lines and branches of the RTL from RTL freeze, each held to the sign-off
+bars. A surviving mutant is answered with a better test.
+
+9.4 Project scripts
+-------------------
+
+The targets that the sign-off command does not measure are checked by the
+project scripts listed in the table below.
+
+===============  ====================================================  ============
+Script           Checks                                                Runs
+===============  ====================================================  ============
+Floorplan check  utilization, keep-outs, pin sides, order, layers and  CI
+                 heights against the lane order, macro orientation,
+                 channels, scan chains, routing layers, on the placed
+                 design (R12, R14)
+Scan shift       a pattern shifted through every chain at 100 MHz on   make signoff
+                 the final netlists
+Four-state run   a short Icarus simulation in which no control output  make signoff
+                 is unknown after reset (R3, R9)
+Flat timing      the slice timed as one design at both corners,        make signoff
+                 partition budgets and spine (R1)
+Utilization      the definition of section 6.5 on each routed          make signoff
+                 partition (R13)
+Channels         plain channels at most 12 um                          make signoff
+SLVT share       at most 28% of cells                                  make signoff
+Skew             core clock skew at most 100 ps                        make signoff
+ECO 1 reserve    placed timing of the base and the patched RTL at the  before RTL
+                 slow corner (R8)                                      freeze
+Global route     overflow and congestion of mem_tile at the first and  before RTL
+                 the freeze outline (R15)                              freeze
+===============  ====================================================  ============
+
+The ECO 1 reserve and the global routes are recorded with the runs.
+
+9.5 Sign-off
+------------
+
+Each hardened partition, the top and both ECO revisions have a sign-off
+configuration for the ``signoff`` command. On each landing, CI runs
+``signoff run --only lock,design,bench``, then ``signoff run --early`` on each
+level, and the flow through global placement of mem_tile. ``make signoff``
+rebuilds all levels from a clean checkout to GDS, the ECOs included, and runs
+the command and the scripts above. The design is signed off when one such run
+gives SIGNOFF PASS at all levels and the scripts pass. Until then, each miss
+is listed as pending with its figure. Slack on the macro paths rests on the
+typical-only SRAM Liberty and stays an estimate.
+
+10 Status
+=========
+
+The RTL is not frozen yet. RTL freeze, with the tile outline and the number
+of address generators, will be stated here.
