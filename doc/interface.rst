@@ -351,8 +351,12 @@ after ``axi_bvalid`` rises. Whether an event that falls within those 8
 cycles is counted is free.
 
 ``irq`` is high while any uncorrectable count is non-zero. It is a
-register on ``ctl_clk``, and follows a count within 4 cycles of
-``ctl_clk``.
+register on ``ctl_clk``, held low during a control reset, and follows a
+count within 4 cycles of ``ctl_clk``.
+
+Writes to the read-only registers (ID, STATUS and ERR_LOGt) have no effect.
+Address bits 11 to 2 are fully decoded, so an address outside the table is
+reserved.
 
 5.3 Responses around resets
 ---------------------------
