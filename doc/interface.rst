@@ -199,8 +199,8 @@ fastest):
 With ``rows = 1`` there are ``(icount + 1) * (ocount + 1)`` accesses, each a gather
 read or a scatter write whose row is byte 0 of the address stream, carrying
 ``base`` in the row field. A generator is busy from its pattern's issue
-cycle to the cycle of its last access. NUM_AGEN is 8 unless the
-implementation notes state otherwise.
+cycle to the cycle of its last access. The sequencer has NUM_AGEN = 12
+generators, numbered 0 to 11.
 
 3.5 Conflicts
 -------------
@@ -224,7 +224,13 @@ Operation before the first SYNC     discarded (section 3.3)
 ==================================  ==========================================
 
 A dropped access is not retried, and its pattern goes on to its next
-access as if it had been made. The conflict counter counts each cycle in
+access as if it had been made. The bank check follows the choice of the
+winning read and write, so a write that loses to a read on its bank is not
+replaced by another write. A dropped PATTERN still counts as an issue for
+the schedule and can be late.
+
+When no read (write) goes to the tiles, ``cmd_rd_valid`` (``cmd_wr_valid``)
+is 0 and every other field of that command is 0. The conflict counter counts each cycle in
 which at least one of these cases occurs, once.
 
 4 Bank tile timing

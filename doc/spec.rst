@@ -268,9 +268,12 @@ instruction control unit to send SYNC to all slices in one scheduled cycle,
 with all queues empty and ``op_ready`` high in each slice. Each slice then
 issues SYNC five cycles after accepting it, in the same cycle as the others.
 
-NUM_AGEN address generators each run one pattern at a time. Eight are planned,
-and after trial synthesis any number from 6 to 12 is accepted. The number
-chosen is stated here at RTL freeze. The rows of a pattern are either
+NUM_AGEN address generators each run one pattern at a time. Eight were
+planned, and any number from 6 to 12 is accepted. NUM_AGEN is 12, the number
+that brings the sequencer nearest its cell estimate: trial synthesis gave
+about 2,500 cells at 6 generators, 3,200 at 8 and 4,400 at 12, far below the
+estimate of 19,000, because each generator holds only its pattern registers,
+two 8-bit row adders and its counters. The rows of a pattern are either
 two-level strided or taken from byte 0 of an address stream at each access,
 and rows wrap modulo 256. Two patterns with an interval of one cycle sustain
 one read and one write per cycle with either kind of row. The full bandwidth

@@ -1,0 +1,82 @@
+{
+  "top": "mem_seq",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/sram_queue.v",
+    "rtl/seq_agen.v",
+    "rtl/seq_fetch.v",
+    "rtl/seq_issue.v",
+    "rtl/seq_pattern_step.v",
+    "rtl/seq_schedule.v",
+    "rtl/mem_seq.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mem_slice_tb",
+    "files": [
+      "rtl/ecc_encode.v",
+      "rtl/ecc_decode.v",
+      "rtl/sram_data.v",
+      "rtl/sram_check.v",
+      "rtl/tile_bank.v",
+      "rtl/tile_encode.v",
+      "rtl/tile_fabric.v",
+      "rtl/tile_read.v",
+      "rtl/tile_row.v",
+      "rtl/tile_tap.v",
+      "rtl/mem_tile.v",
+      "rtl/sync_2ff.v",
+      "rtl/top_axi.v",
+      "rtl/top_errors.v",
+      "rtl/top_event_counter.v",
+      "rtl/top_init.v",
+      "rtl/top_regs.v",
+      "rtl/top_reset.v",
+      "rtl/top_spine_stage.v",
+      "rtl/top_tile_errors.v",
+      "rtl/mem_slice.v",
+      "model/mem_slice_model.sv",
+      "tb/mem_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_seq",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mem_slice_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mem_seq/config.mk",
+    "sdc": [
+      "constraints/mem_seq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,74 @@
+# ============================================================================
+# mem_slice.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/mem_slice.limits.toml"
+design  = "designs/mem_slice.json"
+
+# ctl_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "ctl_clk"]]
+
+[files]
+synth = "build/mem_slice/results/asap7/mem_slice/base/1_2_yosys.v"
+odb   = "build/mem_slice/results/asap7/mem_slice/base/6_final.odb"
+gds   = "build/mem_slice/results/asap7/mem_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mem_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mem_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened partitions and macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "mem_tile"
+lef  = "build/mem_slice/abstract/mem_tile.lef"
+gds  = "build/mem_tile/results/asap7/mem_tile/base/6_final.gds"
+lib  = { slow = "build/mem_slice/abstract/mem_tile_slow.lib", typical = "build/mem_slice/abstract/mem_tile_typ.lib", fast = "build/mem_slice/abstract/mem_tile_fast.lib" }
+
+[[macro]]
+name = "mem_seq"
+lef  = "build/mem_slice/abstract/mem_seq.lef"
+gds  = "build/mem_seq/results/asap7/mem_seq/base/6_final.gds"
+lib  = { slow = "build/mem_slice/abstract/mem_seq_slow.lib", typical = "build/mem_slice/abstract/mem_seq_typ.lib", fast = "build/mem_slice/abstract/mem_seq_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "both reset ports are asynchronous and enter through two-stage synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after placement"
