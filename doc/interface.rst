@@ -291,7 +291,8 @@ A word with one inverted bit is corrected. A word with two inverted bits is
 delivered as stored, without correction, and is uncorrectable. A read with
 at least one corrected word reports a corrected error, and a read with at
 least one uncorrectable word reports an uncorrectable error. A read can
-report both. Each read is counted at most once in each counter.
+report both. Each read is counted at most once in each counter. A word
+with three or more inverted bits has no defined outcome.
 
 After initialization every row holds zeros, which is a valid codeword.
 
@@ -398,8 +399,11 @@ SCRATCH        unchanged                                    zero
 scan_out       end of its scan chain, no function           end of its scan chain, no function
 =============  ===========================================  =========================================
 
-A core reset discards queued operations, running patterns and reads in
-flight, and sets the sequencer unsynchronized. After its release the top
+A core reset discards queued operations and running patterns, and sets the
+sequencer unsynchronized. If ``rst_n`` falls during cycle ``X``, every read
+issued in cycle ``X-2`` or earlier is delivered (the last on its stream in
+cycle ``X+4``), and later reads are lost. Every write issued in cycle
+``X+1`` or earlier is performed, and later writes are lost. After its release the top
 writes zero to every row of both banks in every tile (512 cycles) before
 ``op_ready`` rises. An operation offered in the first cycle in which
 ``op_ready`` is high is accepted. An AXI4-Lite access in the first cycle
