@@ -58,12 +58,12 @@ The stream fabric carries eight streams of 256 bits in each tile. Streams 0
 to 3 flow east and streams 4 to 7 flow west. At mem_tile, bit ``b`` of
 stream ``s`` is found on these ports.
 
-=========  ==================  =====================
-Stream     Input               Output
-=========  ==================  =====================
-0 to 3     st_e_in[256s+b]     st_e_out[256s+b]
-4 to 7     st_w_in[256(s-4)+b] st_w_out[256(s-4)+b]
-=========  ==================  =====================
+=========  ====================  =====================
+Stream     Input                 Output
+=========  ====================  =====================
+0 to 3     st_e_in[256s+b]       st_e_out[256s+b]
+4 to 7     st_w_in[256(s-4)+b]   st_w_out[256(s-4)+b]
+=========  ====================  =====================
 
 At mem_slice, top bit ``1024t + i`` of each of the four stream buses is tile
 ``t``'s bit ``i``. A top stream input reaches the tile's input through a
@@ -380,24 +380,22 @@ completes with OKAY (response 0).
 
 The effect of each reset on every output is given in the table below.
 
-=============  ===========================================  =========================================
-Output         Core reset alone                             Control reset alone
-=============  ===========================================  =========================================
-st_*_out       still carry the inputs of the cycle before;  unchanged
-               no read data is delivered
-op_ready       low from the reset edge on, until           unchanged
-               initialization is done
-axi_*ready     unchanged                                    low from the reset edge on, and
-                                                            as usual from the first cycle out
-                                                            of reset
-axi_bvalid,    accesses to core registers answer SLVERR     low; a response in progress is
-axi_rvalid                                                  discarded
-irq            falls, as the counts reset to zero           low during reset, then follows
-                                                            the counts again
-counters       zero                                         keep counting
-SCRATCH        unchanged                                    zero
-scan_out       end of its scan chain, no function           end of its scan chain, no function
-=============  ===========================================  =========================================
+=============  ============================================  ==========================================
+Output         Core reset alone                              Control reset alone
+=============  ============================================  ==========================================
+st_*_out       carry the inputs of the cycle before, with    unchanged
+               only the reads in flight given below
+op_ready       low from cycle X+2 until initialization is    unchanged
+               done
+axi_*ready     unchanged                                     low from the reset edge on, and as usual
+                                                             from the first cycle out of reset
+axi_bvalid,    accesses to core registers answer SLVERR      low; a response in progress is discarded
+axi_rvalid
+irq            falls, as the counts reset to zero            low during reset, then follows the counts
+counters       zero                                          keep counting
+SCRATCH        unchanged                                     zero
+scan_out       end of its scan chain, no function            end of its scan chain, no function
+=============  ============================================  ==========================================
 
 A core reset discards queued operations and running patterns, and sets the
 sequencer unsynchronized. If ``rst_n`` falls during cycle ``X``, every read
@@ -415,92 +413,92 @@ after the control reset ends is accepted.
 7.1 mem_tile
 ------------
 
-=========================  ===  =====  ======================================
-Port                       Dir  Width  Description
-=========================  ===  =====  ======================================
-clk                        in   1
-rst_n                      in   1      synchronized core reset
-scan_en, test_mode         in   1
-scan_in, scan_out          in,  3      three scan chains
+=========================  ====  =====  ======================================
+Port                       Dir   Width  Description
+=========================  ====  =====  ======================================
+clk                        in    1
+rst_n                      in    1      synchronized core reset
+scan_en, test_mode         in    1
+scan_in, scan_out          in,   3      three scan chains
                            out
-st_e_in, st_e_out          in,  1024   streams 0 to 3
+st_e_in, st_e_out          in,   1024   streams 0 to 3
                            out
-st_w_in, st_w_out          in,  1024   streams 4 to 7
+st_w_in, st_w_out          in,   1024   streams 4 to 7
                            out
-cmd_rd_valid               in   1      read in C0
-cmd_rd_bank                in   1
-cmd_rd_row                 in   8      row, or base for a gather
-cmd_rd_gather              in   1      row from byte 0 of cmd_rd_addr
-cmd_rd_addr                in   3      address stream
-cmd_rd_stream              in   3      destination stream
-cmd_wr_valid               in   1      write in C0
-cmd_wr_bank                in   1
-cmd_wr_row                 in   8      row, or base for a scatter
-cmd_wr_scatter             in   1      row from byte 0 of cmd_wr_addr
-cmd_wr_addr                in   3      address stream
-cmd_wr_stream              in   3      source stream
-cmd_wr_zero                in   1      write zeros
-cmd_wr_inject              in   2      check test mode
-cmd_wr_inject_pos          in   6      check test position
-err_corr                   out  1      pulse in C4: corrected read
-err_uncorr                 out  1      pulse in C4: uncorrectable read
-err_bank                   out  1      bank of that read
-err_row                    out  8      row of that read
-=========================  ===  =====  ======================================
+cmd_rd_valid               in    1      read in C0
+cmd_rd_bank                in    1
+cmd_rd_row                 in    8      row, or base for a gather
+cmd_rd_gather              in    1      row from byte 0 of cmd_rd_addr
+cmd_rd_addr                in    3      address stream
+cmd_rd_stream              in    3      destination stream
+cmd_wr_valid               in    1      write in C0
+cmd_wr_bank                in    1
+cmd_wr_row                 in    8      row, or base for a scatter
+cmd_wr_scatter             in    1      row from byte 0 of cmd_wr_addr
+cmd_wr_addr                in    3      address stream
+cmd_wr_stream              in    3      source stream
+cmd_wr_zero                in    1      write zeros
+cmd_wr_inject              in    2      check test mode
+cmd_wr_inject_pos          in    6      check test position
+err_corr                   out   1      pulse in C4: corrected read
+err_uncorr                 out   1      pulse in C4: uncorrectable read
+err_bank                   out   1      bank of that read
+err_row                    out   8      row of that read
+=========================  ====  =====  ======================================
 
 7.2 mem_seq
 -----------
 
-=========================  ===  =====  ======================================
-Port                       Dir  Width  Description
-=========================  ===  =====  ======================================
-clk, rst_n                 in   1
-scan_en, test_mode         in   1
-scan_in, scan_out          in,  2      two scan chains
+=========================  ====  =====  ======================================
+Port                       Dir   Width  Description
+=========================  ====  =====  ======================================
+clk, rst_n                 in    1
+scan_en, test_mode         in    1
+scan_in, scan_out          in,   2      two scan chains
                            out
-op_valid, op_data          in   1, 64
-op_ready                   out  1      before the top's reset gating
-init_done                  in   1      no issue while low
-cmd_*                      out         as the mem_tile inputs, in cycle T
-err_conflict               out  1      one cycle with a conflict
-err_late                   out  1      one late issue
-=========================  ===  =====  ======================================
+op_valid, op_data          in    1, 64
+op_ready                   out   1      before the top's reset gating
+init_done                  in    1      no issue while low
+cmd_*                      out          as the mem_tile inputs, in cycle T
+err_conflict               out   1      one cycle with a conflict
+err_late                   out   1      one late issue
+=========================  ====  =====  ======================================
 
 7.3 mem_slice
 -------------
 
-=========================  ===  =====  ======================================
-Port                       Dir  Width  Description
-=========================  ===  =====  ======================================
-clk, ctl_clk               in   1
-rst_n, ctl_rst_n           in   1
-scan_en, test_mode         in   1
-scan_in, scan_out          in,  16     chains 0 to 11 tiles (three each),
-                           out         12 and 13 mem_seq, 14 top clk,
-                                       15 top ctl_clk
-st_e_in, st_e_out          in,  4096
+=========================  ====  =====  ======================================
+Port                       Dir   Width  Description
+=========================  ====  =====  ======================================
+clk, ctl_clk               in    1
+rst_n, ctl_rst_n           in    1
+scan_en, test_mode         in    1
+scan_in, scan_out          in,   16     chains 0 to 11 tiles (three each),
+                           out          12 and 13 mem_seq, 14 top clk,
+                                        15 top ctl_clk
+st_e_in, st_e_out          in,   4096
                            out
-st_w_in, st_w_out          in,  4096
+st_w_in, st_w_out          in,   4096
                            out
-op_valid, op_ready         in,  1
+op_valid, op_ready         in,   1
                            out
-op_data                    in   64
-axi_awvalid, axi_awready   in,  1
+op_data                    in    64
+axi_awvalid, axi_awready   in,   1
                            out
-axi_awaddr                 in   12
-axi_wvalid, axi_wready     in,  1
+axi_awaddr                 in    12
+axi_wvalid, axi_wready     in,   1
                            out
-axi_wdata                  in   32
-axi_wstrb                  in   4
-axi_bvalid, axi_bready     out, 1
+axi_wdata                  in    32
+axi_wstrb                  in    4
+axi_bvalid, axi_bready     out,  1
                            in
-axi_bresp                  out  2
-axi_arvalid, axi_arready   in,  1
+axi_bresp                  out   2
+axi_arvalid, axi_arready   in,   1
                            out
-axi_araddr                 in   12
-axi_rvalid, axi_rready     out, 1
+axi_araddr                 in    12
+axi_rvalid, axi_rready     out,  1
                            in
-axi_rdata                  out  32
-axi_rresp                  out  2
-irq                        out  1      ctl_clk domain
-=========================  ===  =====  ======================================
+axi_rdata                  out   32
+axi_rresp                  out   2
+irq                        out   1      ctl_clk domain
+=========================  ====  =====  ======================================

@@ -190,14 +190,15 @@ below.
 Cycle  Read                                    Write
 =====  ======================================  ==================================
 C0     row from the command or from byte 0 of  tap selects the source stream (or
-       the address stream, into the bank       zero) into the write-data
-       address register                        register, row as for reads
-C1     address at the SRAM, read at the end    ECC encode, data and check bits at
-       of C1                                   the SRAM, written at the end of C1
-C2     SRAM output through the bank mux into
-       the raw-read register (256 + 56 bits)
-C3     syndrome, correction and error flags
-       into the corrected register
+       the address stream, into the read row   zero) into the write-data
+       register                                register, row as for reads
+C1     bank select of the row, address at the  ECC encode, data and check bits at
+       SRAM, read at the end of C1             the SRAM, written at the end of C1
+C2     SRAM output through the bank mux and
+       the syndrome logic into the raw-read
+       register (256 data + 56 syndrome bits)
+C3     correction and error flags into the
+       corrected register
 C4     corrected data through the overwrite
        mux into the destination fabric
        register, error pulses to the top
@@ -236,8 +237,29 @@ power-on initialization leaves no ECC error. The check operation of "mem_slice
 ports and registers", section 3.2, inverts chosen codeword bits after
 encoding, which lets the testbench inject single and double errors.
 
-C3 computes the syndrome of each word, corrects a single-bit error and flags a
-double-bit error. A read with at least one corrected word raises ``err_corr``,
+C2 computes the syndrome of each word, and C3 corrects a single-bit error and
+flags a double-bit error. The syndrome is placed in C2 because C2 holds only
+the macro's clock-to-output and the bank mux, while the correction in C3
+needs the rest of the cycle.
+
+The code's parity-check matrix is given in the table below. Check bit ``ci``
+is codeword bit ``32+i`` and is the XOR of the data bits of its mask. Each
+data column is one of the 35 weight-3 vectors of 7 bits, in ascending order,
+leaving out {0,1,2}, {0,3,4} and {1,5,6}.
+
+=====  ============  ======================================================
+Check  Mask          Data bits
+=====  ============  ======================================================
+c0     0x00001FFF    0 to 12
+c1     0x003FE00F    0 to 3, 13 to 21
+c2     0x0FC1E0F0    4 to 7, 13 to 16, 22 to 27
+c3     0x71CE2311    0, 4, 8, 9, 13, 17, 18, 19, 22, 23, 24, 28, 29, 30
+c4     0xB6724C22    1, 5, 10, 11, 14, 17, 20, 21, 22, 25, 26, 28, 29, 31
+c5     0xDA949544    2, 6, 8, 10, 12, 15, 18, 20, 23, 25, 27, 28, 30, 31
+c6     0xED291A88    3, 7, 9, 11, 12, 16, 19, 21, 24, 26, 27, 29, 30, 31
+=====  ============  ======================================================
+
+A read with at least one corrected word raises ``err_corr``,
 and a read with an uncorrectable word delivers the data as stored and raises
 ``err_uncorr``. Both are registered pulses in C4, sent to the top with the
 bank and row. They are qualified by an ungated read-valid bit that travels
