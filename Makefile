@@ -10,3 +10,4 @@ all: test
 
 -include flow/partitions.mk
 -include flow/top.mk
+-include tests/checks.mk
