@@ -66,7 +66,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=latency",
+      "+test=init",
+      "+test=schedule",
+      "+test=ecc",
+      "+test=conflict",
+      "+test=sync",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=axi",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

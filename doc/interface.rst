@@ -89,7 +89,9 @@ Operations enter on ``op_valid``, ``op_ready`` and ``op_data[63:0]``. One
 is accepted at each rising edge where ``op_valid`` and ``op_ready`` are both
 high. ``op_ready`` is low while the core domain is in reset and during
 power-on initialization, and while 128 accepted operations have not yet
-issued. It is high otherwise. ``op_data`` is ignored when ``op_valid`` is
+issued. It is high otherwise. An operation counts as issued from its own
+issue cycle, so ``op_ready`` in cycle N is low when 128 operations accepted
+before cycle N issue after cycle N. ``op_data`` is ignored when ``op_valid`` is
 low.
 
 3.2 Formats
@@ -362,6 +364,8 @@ register on ``ctl_clk``, held low during a control reset, and follows a
 count within 4 cycles of ``ctl_clk``.
 
 Writes to the read-only registers (ID, STATUS and ERR_LOGt) have no effect.
+A write of any value with any strobes clears CONFLICT, LATE or ERR_COUNTt.
+STATUS bit 0 follows ``init_done`` within 8 cycles of ``clk``.
 Address bits 11 to 2 are fully decoded, so an address outside the table is
 reserved.
 
@@ -372,8 +376,8 @@ The control domain holds a copy of the core reset state, sampled at each
 rising edge of ``ctl_clk``; STATUS bit 1 reads it. A read of a core
 register whose address handshake happens while that copy is 1, and a write
 whose later handshake happens while it is 1, complete with SLVERR (response
-2) and have no effect; such a read returns zero. Every other access
-completes with OKAY (response 0).
+2) and have no effect; such a read returns zero. Every other access,
+including one to a reserved address, completes with OKAY (response 0).
 
 6 Resets alone
 ==============

@@ -30,6 +30,15 @@ sdc  = ["constraints/mem_seq_shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The top's bench builds every partition, so it needs every macro model
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -34,6 +34,11 @@ model = ["models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The top's bench builds every partition, so it needs every macro model
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
