@@ -11,3 +11,4 @@ all: test
 -include flow/partitions.mk
 -include flow/top.mk
 -include tests/checks.mk
+-include eco/eco.mk

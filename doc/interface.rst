@@ -433,13 +433,15 @@ cmd_rd_valid               in    1      read in C0
 cmd_rd_bank                in    1
 cmd_rd_row                 in    8      row, or base for a gather
 cmd_rd_gather              in    1      row from byte 0 of cmd_rd_addr
-cmd_rd_addr                in    3      address stream
+cmd_rd_addr                in    8      address stream, one-hot, 0 unless
+                                         a gather
 cmd_rd_stream              in    3      destination stream
 cmd_wr_valid               in    1      write in C0
 cmd_wr_bank                in    1
 cmd_wr_row                 in    8      row, or base for a scatter
 cmd_wr_scatter             in    1      row from byte 0 of cmd_wr_addr
-cmd_wr_addr                in    3      address stream
+cmd_wr_addr                in    8      address stream, one-hot, 0 unless
+                                         a scatter
 cmd_wr_stream              in    3      source stream
 cmd_wr_zero                in    1      write zeros
 cmd_wr_inject              in    2      check test mode

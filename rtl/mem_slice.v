@@ -65,13 +65,13 @@ module mem_slice (
     wire       seq_rd_bank;
     wire [7:0] seq_rd_row;
     wire       seq_rd_gather;
-    wire [2:0] seq_rd_addr;
+    wire [7:0] seq_rd_addr;
     wire [2:0] seq_rd_stream;
     wire       seq_wr_valid;
     wire       seq_wr_bank;
     wire [7:0] seq_wr_row;
     wire       seq_wr_scatter;
-    wire [2:0] seq_wr_addr;
+    wire [7:0] seq_wr_addr;
     wire [2:0] seq_wr_stream;
     wire       seq_wr_zero;
     wire [1:0] seq_wr_inject;
@@ -150,13 +150,13 @@ module mem_slice (
     wire [3:0]  tile_rd_bank;
     wire [31:0] tile_rd_row;
     wire [3:0]  tile_rd_gather;
-    wire [11:0] tile_rd_addr;
+    wire [31:0] tile_rd_addr;
     wire [11:0] tile_rd_stream;
     wire [3:0]  tile_wr_valid;
     wire [3:0]  tile_wr_bank;
     wire [31:0] tile_wr_row;
     wire [3:0]  tile_wr_scatter;
-    wire [11:0] tile_wr_addr;
+    wire [31:0] tile_wr_addr;
     wire [11:0] tile_wr_stream;
     wire [3:0]  tile_wr_zero;
     wire [7:0]  tile_wr_inject;
@@ -191,13 +191,13 @@ module mem_slice (
         .cmd_rd_bank         (tile_rd_bank[0]),
         .cmd_rd_row          (tile_rd_row[7:0]),
         .cmd_rd_gather       (tile_rd_gather[0]),
-        .cmd_rd_addr         (tile_rd_addr[2:0]),
+        .cmd_rd_addr         (tile_rd_addr[7:0]),
         .cmd_rd_stream       (tile_rd_stream[2:0]),
         .cmd_wr_valid        (tile_wr_valid[0]),
         .cmd_wr_bank         (tile_wr_bank[0]),
         .cmd_wr_row          (tile_wr_row[7:0]),
         .cmd_wr_scatter      (tile_wr_scatter[0]),
-        .cmd_wr_addr         (tile_wr_addr[2:0]),
+        .cmd_wr_addr         (tile_wr_addr[7:0]),
         .cmd_wr_stream       (tile_wr_stream[2:0]),
         .cmd_wr_zero         (tile_wr_zero[0]),
         .cmd_wr_inject       (tile_wr_inject[1:0]),
@@ -233,13 +233,13 @@ module mem_slice (
         .cmd_rd_bank         (tile_rd_bank[1]),
         .cmd_rd_row          (tile_rd_row[15:8]),
         .cmd_rd_gather       (tile_rd_gather[1]),
-        .cmd_rd_addr         (tile_rd_addr[5:3]),
+        .cmd_rd_addr         (tile_rd_addr[15:8]),
         .cmd_rd_stream       (tile_rd_stream[5:3]),
         .cmd_wr_valid        (tile_wr_valid[1]),
         .cmd_wr_bank         (tile_wr_bank[1]),
         .cmd_wr_row          (tile_wr_row[15:8]),
         .cmd_wr_scatter      (tile_wr_scatter[1]),
-        .cmd_wr_addr         (tile_wr_addr[5:3]),
+        .cmd_wr_addr         (tile_wr_addr[15:8]),
         .cmd_wr_stream       (tile_wr_stream[5:3]),
         .cmd_wr_zero         (tile_wr_zero[1]),
         .cmd_wr_inject       (tile_wr_inject[3:2]),
@@ -275,13 +275,13 @@ module mem_slice (
         .cmd_rd_bank         (tile_rd_bank[2]),
         .cmd_rd_row          (tile_rd_row[23:16]),
         .cmd_rd_gather       (tile_rd_gather[2]),
-        .cmd_rd_addr         (tile_rd_addr[8:6]),
+        .cmd_rd_addr         (tile_rd_addr[23:16]),
         .cmd_rd_stream       (tile_rd_stream[8:6]),
         .cmd_wr_valid        (tile_wr_valid[2]),
         .cmd_wr_bank         (tile_wr_bank[2]),
         .cmd_wr_row          (tile_wr_row[23:16]),
         .cmd_wr_scatter      (tile_wr_scatter[2]),
-        .cmd_wr_addr         (tile_wr_addr[8:6]),
+        .cmd_wr_addr         (tile_wr_addr[23:16]),
         .cmd_wr_stream       (tile_wr_stream[8:6]),
         .cmd_wr_zero         (tile_wr_zero[2]),
         .cmd_wr_inject       (tile_wr_inject[5:4]),
@@ -317,13 +317,13 @@ module mem_slice (
         .cmd_rd_bank         (tile_rd_bank[3]),
         .cmd_rd_row          (tile_rd_row[31:24]),
         .cmd_rd_gather       (tile_rd_gather[3]),
-        .cmd_rd_addr         (tile_rd_addr[11:9]),
+        .cmd_rd_addr         (tile_rd_addr[31:24]),
         .cmd_rd_stream       (tile_rd_stream[11:9]),
         .cmd_wr_valid        (tile_wr_valid[3]),
         .cmd_wr_bank         (tile_wr_bank[3]),
         .cmd_wr_row          (tile_wr_row[31:24]),
         .cmd_wr_scatter      (tile_wr_scatter[3]),
-        .cmd_wr_addr         (tile_wr_addr[11:9]),
+        .cmd_wr_addr         (tile_wr_addr[31:24]),
         .cmd_wr_stream       (tile_wr_stream[11:9]),
         .cmd_wr_zero         (tile_wr_zero[3]),
         .cmd_wr_inject       (tile_wr_inject[7:6]),
@@ -357,13 +357,13 @@ module mem_slice (
         .cmd_rd_bank       (tile_rd_bank[0]),
         .cmd_rd_row        (tile_rd_row[7:0]),
         .cmd_rd_gather     (tile_rd_gather[0]),
-        .cmd_rd_addr       (tile_rd_addr[2:0]),
+        .cmd_rd_addr       (tile_rd_addr[7:0]),
         .cmd_rd_stream     (tile_rd_stream[2:0]),
         .cmd_wr_valid      (tile_wr_valid[0]),
         .cmd_wr_bank       (tile_wr_bank[0]),
         .cmd_wr_row        (tile_wr_row[7:0]),
         .cmd_wr_scatter    (tile_wr_scatter[0]),
-        .cmd_wr_addr       (tile_wr_addr[2:0]),
+        .cmd_wr_addr       (tile_wr_addr[7:0]),
         .cmd_wr_stream     (tile_wr_stream[2:0]),
         .cmd_wr_zero       (tile_wr_zero[0]),
         .cmd_wr_inject     (tile_wr_inject[1:0]),
@@ -389,13 +389,13 @@ module mem_slice (
         .cmd_rd_bank       (tile_rd_bank[1]),
         .cmd_rd_row        (tile_rd_row[15:8]),
         .cmd_rd_gather     (tile_rd_gather[1]),
-        .cmd_rd_addr       (tile_rd_addr[5:3]),
+        .cmd_rd_addr       (tile_rd_addr[15:8]),
         .cmd_rd_stream     (tile_rd_stream[5:3]),
         .cmd_wr_valid      (tile_wr_valid[1]),
         .cmd_wr_bank       (tile_wr_bank[1]),
         .cmd_wr_row        (tile_wr_row[15:8]),
         .cmd_wr_scatter    (tile_wr_scatter[1]),
-        .cmd_wr_addr       (tile_wr_addr[5:3]),
+        .cmd_wr_addr       (tile_wr_addr[15:8]),
         .cmd_wr_stream     (tile_wr_stream[5:3]),
         .cmd_wr_zero       (tile_wr_zero[1]),
         .cmd_wr_inject     (tile_wr_inject[3:2]),
@@ -421,13 +421,13 @@ module mem_slice (
         .cmd_rd_bank       (tile_rd_bank[2]),
         .cmd_rd_row        (tile_rd_row[23:16]),
         .cmd_rd_gather     (tile_rd_gather[2]),
-        .cmd_rd_addr       (tile_rd_addr[8:6]),
+        .cmd_rd_addr       (tile_rd_addr[23:16]),
         .cmd_rd_stream     (tile_rd_stream[8:6]),
         .cmd_wr_valid      (tile_wr_valid[2]),
         .cmd_wr_bank       (tile_wr_bank[2]),
         .cmd_wr_row        (tile_wr_row[23:16]),
         .cmd_wr_scatter    (tile_wr_scatter[2]),
-        .cmd_wr_addr       (tile_wr_addr[8:6]),
+        .cmd_wr_addr       (tile_wr_addr[23:16]),
         .cmd_wr_stream     (tile_wr_stream[8:6]),
         .cmd_wr_zero       (tile_wr_zero[2]),
         .cmd_wr_inject     (tile_wr_inject[5:4]),
@@ -453,13 +453,13 @@ module mem_slice (
         .cmd_rd_bank       (tile_rd_bank[3]),
         .cmd_rd_row        (tile_rd_row[31:24]),
         .cmd_rd_gather     (tile_rd_gather[3]),
-        .cmd_rd_addr       (tile_rd_addr[11:9]),
+        .cmd_rd_addr       (tile_rd_addr[31:24]),
         .cmd_rd_stream     (tile_rd_stream[11:9]),
         .cmd_wr_valid      (tile_wr_valid[3]),
         .cmd_wr_bank       (tile_wr_bank[3]),
         .cmd_wr_row        (tile_wr_row[31:24]),
         .cmd_wr_scatter    (tile_wr_scatter[3]),
-        .cmd_wr_addr       (tile_wr_addr[11:9]),
+        .cmd_wr_addr       (tile_wr_addr[31:24]),
         .cmd_wr_stream     (tile_wr_stream[11:9]),
         .cmd_wr_zero       (tile_wr_zero[3]),
         .cmd_wr_inject     (tile_wr_inject[7:6]),

@@ -30,13 +30,13 @@ module seq_issue #(
     output reg                   cmd_rd_bank,
     output reg  [7:0]            cmd_rd_row,
     output reg                   cmd_rd_gather,
-    output reg  [2:0]            cmd_rd_addr,
+    output reg  [7:0]            cmd_rd_addr,
     output reg  [2:0]            cmd_rd_stream,
     output reg                   cmd_wr_valid,
     output reg                   cmd_wr_bank,
     output reg  [7:0]            cmd_wr_row,
     output reg                   cmd_wr_scatter,
-    output reg  [2:0]            cmd_wr_addr,
+    output reg  [7:0]            cmd_wr_addr,
     output reg  [2:0]            cmd_wr_stream,
     output reg                   cmd_wr_zero,
     output reg  [1:0]            cmd_wr_inject,
@@ -176,20 +176,22 @@ module seq_issue #(
     // Issue register
     // ------------------------------------------------------------------------
 
-    // Every cmd field is 0 while its valid is 0.
+    // Every cmd field is 0 while its valid is 0. The address stream goes out
+    // one-hot, so that the tiles select byte 0 without a decoder on the C0
+    // path that the gather base adder will lengthen.
     always @(posedge clk) begin
         if (reset) begin
             cmd_rd_valid      <= 1'b0;
             cmd_rd_bank       <= 1'b0;
             cmd_rd_row        <= 8'd0;
             cmd_rd_gather     <= 1'b0;
-            cmd_rd_addr       <= 3'd0;
+            cmd_rd_addr       <= 8'd0;
             cmd_rd_stream     <= 3'd0;
             cmd_wr_valid      <= 1'b0;
             cmd_wr_bank       <= 1'b0;
             cmd_wr_row        <= 8'd0;
             cmd_wr_scatter    <= 1'b0;
-            cmd_wr_addr       <= 3'd0;
+            cmd_wr_addr       <= 8'd0;
             cmd_wr_stream     <= 3'd0;
             cmd_wr_zero       <= 1'b0;
             cmd_wr_inject     <= 2'd0;
@@ -201,13 +203,13 @@ module seq_issue #(
             cmd_rd_bank       <= read_bank;
             cmd_rd_row        <= read_row;
             cmd_rd_gather     <= read_gather;
-            cmd_rd_addr       <= read_addr;
+            cmd_rd_addr       <= {8{read_gather}} & (8'd1 << read_addr);
             cmd_rd_stream     <= read_stream;
             cmd_wr_valid      <= write_go;
             cmd_wr_bank       <= write_go & write_bank;
             cmd_wr_row        <= {8{write_go}} & write_row;
             cmd_wr_scatter    <= write_go & write_scatter;
-            cmd_wr_addr       <= {3{write_go}} & write_addr;
+            cmd_wr_addr       <= {8{write_go & write_scatter}} & (8'd1 << write_addr);
             cmd_wr_stream     <= {3{write_go}} & write_stream;
             cmd_wr_zero       <= write_go & op_write & op_zero;
             cmd_wr_inject     <= {2{write_go & op_write}} & op_inject;

@@ -10,12 +10,12 @@ module tile_row (
     input  wire        cmd_rd_bank,
     input  wire [7:0]  cmd_rd_row,
     input  wire        cmd_rd_gather,
-    input  wire [2:0]  cmd_rd_addr,
+    input  wire [7:0]  cmd_rd_addr,
     input  wire        cmd_wr_valid,
     input  wire        cmd_wr_bank,
     input  wire [7:0]  cmd_wr_row,
     input  wire        cmd_wr_scatter,
-    input  wire [2:0]  cmd_wr_addr,
+    input  wire [7:0]  cmd_wr_addr,
     output reg  [7:0]  read_row,
     output reg  [7:0]  write_row,
     output reg         bank_a_read,
@@ -28,38 +28,29 @@ module tile_row (
     // Byte 0 of the address stream
     // ------------------------------------------------------------------------
 
-    // The selects are zero unless the command gathers or scatters, so
-    // gather_row and scatter_row are zero for a row taken from the command.
-    wire [7:0] gather_select;
-    wire [7:0] scatter_select;
+    // The address streams arrive one-hot and are zero unless the command
+    // gathers or scatters, so gather_row and scatter_row are zero for a row
+    // taken from the command.
     wire [7:0] gather_row;
     wire [7:0] scatter_row;
 
-    genvar index;
-    generate
-        for (index = 0; index < 8; index = index + 1) begin : g_select
-            assign gather_select[index]  = cmd_rd_gather & (cmd_rd_addr == index);
-            assign scatter_select[index] = cmd_wr_scatter & (cmd_wr_addr == index);
-        end
-    endgenerate
+    assign gather_row = ({8{cmd_rd_addr[0]}} & stream_byte0[7:0])
+                      | ({8{cmd_rd_addr[1]}} & stream_byte0[15:8])
+                      | ({8{cmd_rd_addr[2]}} & stream_byte0[23:16])
+                      | ({8{cmd_rd_addr[3]}} & stream_byte0[31:24])
+                      | ({8{cmd_rd_addr[4]}} & stream_byte0[39:32])
+                      | ({8{cmd_rd_addr[5]}} & stream_byte0[47:40])
+                      | ({8{cmd_rd_addr[6]}} & stream_byte0[55:48])
+                      | ({8{cmd_rd_addr[7]}} & stream_byte0[63:56]);
 
-    assign gather_row = ({8{gather_select[0]}} & stream_byte0[7:0])
-                      | ({8{gather_select[1]}} & stream_byte0[15:8])
-                      | ({8{gather_select[2]}} & stream_byte0[23:16])
-                      | ({8{gather_select[3]}} & stream_byte0[31:24])
-                      | ({8{gather_select[4]}} & stream_byte0[39:32])
-                      | ({8{gather_select[5]}} & stream_byte0[47:40])
-                      | ({8{gather_select[6]}} & stream_byte0[55:48])
-                      | ({8{gather_select[7]}} & stream_byte0[63:56]);
-
-    assign scatter_row = ({8{scatter_select[0]}} & stream_byte0[7:0])
-                       | ({8{scatter_select[1]}} & stream_byte0[15:8])
-                       | ({8{scatter_select[2]}} & stream_byte0[23:16])
-                       | ({8{scatter_select[3]}} & stream_byte0[31:24])
-                       | ({8{scatter_select[4]}} & stream_byte0[39:32])
-                       | ({8{scatter_select[5]}} & stream_byte0[47:40])
-                       | ({8{scatter_select[6]}} & stream_byte0[55:48])
-                       | ({8{scatter_select[7]}} & stream_byte0[63:56]);
+    assign scatter_row = ({8{cmd_wr_addr[0]}} & stream_byte0[7:0])
+                       | ({8{cmd_wr_addr[1]}} & stream_byte0[15:8])
+                       | ({8{cmd_wr_addr[2]}} & stream_byte0[23:16])
+                       | ({8{cmd_wr_addr[3]}} & stream_byte0[31:24])
+                       | ({8{cmd_wr_addr[4]}} & stream_byte0[39:32])
+                       | ({8{cmd_wr_addr[5]}} & stream_byte0[47:40])
+                       | ({8{cmd_wr_addr[6]}} & stream_byte0[55:48])
+                       | ({8{cmd_wr_addr[7]}} & stream_byte0[63:56]);
 
     // ------------------------------------------------------------------------
     // Row registers

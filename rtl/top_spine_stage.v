@@ -8,13 +8,13 @@ module top_spine_stage (
     input  wire       issue_rd_bank,
     input  wire [7:0] issue_rd_row,
     input  wire       issue_rd_gather,
-    input  wire [2:0] issue_rd_addr,
+    input  wire [7:0] issue_rd_addr,
     input  wire [2:0] issue_rd_stream,
     input  wire       issue_wr_valid,
     input  wire       issue_wr_bank,
     input  wire [7:0] issue_wr_row,
     input  wire       issue_wr_scatter,
-    input  wire [2:0] issue_wr_addr,
+    input  wire [7:0] issue_wr_addr,
     input  wire [2:0] issue_wr_stream,
     input  wire       issue_wr_zero,
     input  wire [1:0] issue_wr_inject,
@@ -23,13 +23,13 @@ module top_spine_stage (
     output wire       cmd_rd_bank,
     output wire [7:0] cmd_rd_row,
     output wire       cmd_rd_gather,
-    output wire [2:0] cmd_rd_addr,
+    output wire [7:0] cmd_rd_addr,
     output wire [2:0] cmd_rd_stream,
     output wire       cmd_wr_valid,
     output wire       cmd_wr_bank,
     output wire [7:0] cmd_wr_row,
     output wire       cmd_wr_scatter,
-    output wire [2:0] cmd_wr_addr,
+    output wire [7:0] cmd_wr_addr,
     output wire [2:0] cmd_wr_stream,
     output wire       cmd_wr_zero,
     output wire [1:0] cmd_wr_inject,
@@ -44,7 +44,7 @@ module top_spine_stage (
     output wire [7:0] err_row
 );
 
-    reg [42:0] command;
+    reg [52:0] command;
     reg [10:0] error;
 
     // The four stages hold equal commands. keep on the process marks its

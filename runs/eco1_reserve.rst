@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. eco1_reserve.rst: gather base timing reserve before RTL freeze
+.. ===========================================================================
+
+===========================
+ECO 1 timing reserve run
+===========================
+
+1 Run
+=====
+
+ECO 1 puts an 8-bit adder in front of the row registers ``read_row`` and
+``write_row`` of mem_tile, adding byte 0 of the address stream to the base on
+``cmd_rd_row`` or ``cmd_wr_row``. "mem_slice specification", section 8.2,
+asks the base design for at least 300 ps of setup slack at the slow corner on
+both adder inputs, and for free placement area beside the registers.
+
+The base tile and a copy of its RTL with the gather base patch were each
+synthesized and placed with the base settings on 4 threads. Both placed
+databases were then timed at the slow corner with the functional constraints
+of the tile. These hold 5% OCV derates, 27 ps of setup uncertainty and the
+250 ps budget of the ``cmd_`` inputs, with ideal clocks and placement
+parasitics. Row and fabric registers are scan flops (SDFHx1). The run is
+repeated by ``make eco1-reserve``, which writes its reports to
+``build/mem_tile_eco1``.
+
+The byte 0 input of the adder is the output of the byte 0 mux. Its paths
+start at the fabric registers (the data) and at ``cmd_rd_gather``,
+``cmd_rd_addr``, ``cmd_wr_scatter`` and ``cmd_wr_addr`` (the select), and
+both are judged. The row input starts at ``cmd_rd_row`` and ``cmd_wr_row``.
+
+2 Results
+=========
+
+The worst setup slack into the row registers at the slow corner is given in
+the table below for each group of startpoints.
+
+==========================  ==========  ==========  ========
+Startpoints                 Base (ps)   Patched     Limit
+                                        (ps)        (ps)
+==========================  ==========  ==========  ========
+Fabric registers, byte 0    553.3       313.7       300 / 0
+Address select ports        289.4       79.1        300 / 0
+``cmd_rd_row``              465.6       298.4       300 / 0
+``cmd_wr_row``              432.2       293.7       300 / 0
+Whole tile                  100.8       51.4
+==========================  ==========  ==========  ========
+
+The limit is 300 ps for the base and 0 ps for the patched tile. The adder
+takes 139 to 240 ps, in line with the estimate of about 240 ps in section 8.2.
+The worst path of the patched tile is in the tap's write data register
+(``u_tap/write_data[8]``) and not in the row logic. It moved there from
+``write_data[94]`` only because the tile was placed again.
+
+The free area was measured in a box of 20 x 20 um centred on the 16 row
+registers, as given in the table below.
+
+=========================  =========  =========
+Figure                     Base       Patched
+=========================  =========  =========
+Row area in the box        400.0 um2  400.0 um2
+Cell area in the box       178.6 um2  181.9 um2
+Free area                  221.4 um2  218.1 um2
+Density                    45%        45%
+Logic ahead of the rows    24.5 um2   33.1 um2
+=========================  =========  =========
+
+The adders add 8.6 um2 of logic ahead of the row registers, which fits about
+25 times into the free area beside them.
+
+3 Worst paths
+=============
+
+The worst base path into the row registers starts at the write address select
+and loses most of its time in the fanout of the port buffer and of the first
+inverter of the decode::
+
+    250.0  250.0 ^ input external delay
+      6.8  256.8 ^ cmd_wr_addr[2] (in)
+     82.3  339.1 ^ input39/Y (BUFx2_ASAP7_75t_R)        fanout 25, slew 129.6
+     66.5  405.6 v _358_/Y (INVx2_ASAP7_75t_L)          fanout 21
+     49.1  454.7 v _454_/Y (AO21x1_ASAP7_75t_R)
+     49.6  504.4 v _459_/Y (AO222x2_ASAP7_75t_L)
+     44.1  548.4 v _460_/Y (AO221x1_ASAP7_75t_L)
+            548.8   data arrival time
+            838.2   data required time
+            289.4   slack (MET)
+
+In the patched tile the same select ends in the carry chain of the adder::
+
+     81.9  341.2 ^ input20/Y (BUFx2_ASAP7_75t_R)        fanout 25
+     62.0  403.2 v _336_/Y (INVx2_ASAP7_75t_L)          fanout 20
+     ...
+     37.5  735.9 v _454_/Y (MAJx2_ASAP7_75t_L)
+     23.7  759.7 v _455_/Y (XNOR2x1_ASAP7_75t_L)
+            759.7   data arrival time
+            838.8   data required time
+             79.1   slack (MET)
+
+4 Verdict
+=========
+
+The reserve check fails. The byte 0 input keeps only 289.4 ps in the base,
+10.6 ps under the 300 ps limit, because of the address select. Its data from
+the fabric registers keeps 553.3 ps, and the row input keeps 432.2 ps. The
+patched tile meets setup on both inputs, with 79.1 ps on the select path, and
+the free area beside the registers is sufficient. The 312 ps that section 8.2
+leaves for the port buffer, decode and row mux are exceeded on the select
+path (322.5 ps including the setup time). The fanout of the ``cmd_*_addr``
+port buffers is the cause. No fix has been applied in this run.
+
+5 Not checked
+=============
+
+The following were not checked by this run:
+
+- the clock tree, which moves the ``cmd_`` budgets to the mean clock arrival
+  at the port registers, and routed parasitics
+- hold of the new paths at the fast corner
+- the ECO itself on the frozen routed database, with its limit of 1% of moved
+  instances, and its equivalence to the patched RTL
+- the testbench and the reference model with the patch applied
