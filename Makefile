@@ -6,9 +6,12 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test
-all: test
+all: ci
+
+test: ci
 
 -include flow/partitions.mk
 -include flow/top.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include tests/ci.mk

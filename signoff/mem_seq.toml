@@ -23,6 +23,82 @@ name = "shift"
 sdc  = ["constraints/mem_seq_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the specification, section 5
+# ----------------------------------------------------------------------------
+
+# Ready to the instruction control unit, through the top's reset gate
+[[timing.port]]
+name      = "op_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Operations from the instruction control unit, through the top's port buffers
+[[timing.port]]
+name     = "op_*"
+modes    = ["func"]
+input_ns = [0.0, 0.500]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Commands up the spine to the channel registers
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Conflict and late pulses to the top's counters
+[[timing.port]]
+name      = "err_*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Initialization done and the synchronized core reset from the top
+[[timing.port]]
+name     = "init_done"
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Scan chain ends in functional mode, held off by scan_en = 0
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clock and test pins in functional mode
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every port in scan shift, 30% of the shift period as at the top
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
