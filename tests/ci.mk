@@ -49,12 +49,12 @@ ci-xprop:
 # Flow: mem_tile through global placement, early sign-off of every level
 # ----------------------------------------------------------------------------
 
-CI_TILE_GPL := build/mem_tile-ci/results/asap7/mem_tile/base/3_3_place_gp.odb
-CI_SEQ_SYNTH := build/mem_seq-ci/results/asap7/mem_seq/base/1_2_yosys.v
+CI_TILE_GPL := build/mem_tile/ci/results/asap7/mem_tile/base/3_3_place_gp.odb
+CI_SEQ_SYNTH := build/mem_seq/ci/results/asap7/mem_seq/base/1_2_yosys.v
 
 .PHONY: ci-placed
 ci-placed:
 	@$(call ci_step,tile-placement,$(MAKE) --no-print-directory mem_tile-gpl-check CI_THREADS=$(CI_THREADS))
 	@$(call ci_step,tile-early,test -e $(CI_TILE_GPL) && signoff run signoff/mem_tile.toml --early $(CI_TILE_GPL) -j 4 --out $(CI_HOME)/signoff_tile_early)
-	@$(call ci_step,seq-early,rm -rf build/mem_seq-ci && $(call orfs,mem_seq,build/mem_seq-ci,$(CI_THREADS)) synth && signoff run signoff/mem_seq.toml --early $(CI_SEQ_SYNTH) -j 4 --out $(CI_HOME)/signoff_seq_early)
+	@$(call ci_step,seq-early,rm -rf build/mem_seq/ci && $(call orfs,mem_seq,build/mem_seq/ci,$(CI_THREADS)) synth && signoff run signoff/mem_seq.toml --early $(CI_SEQ_SYNTH) -j 4 --out $(CI_HOME)/signoff_seq_early)
 	@$(call ci_step,top-early,$(MAKE) --no-print-directory mem_slice-ci-early CI_HOME=$(CI_HOME))

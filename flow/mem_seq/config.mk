@@ -1,0 +1,40 @@
+# ============================================================================
+# config.mk: ORFS settings of the sequencer
+# ============================================================================
+
+export DESIGN_NAME     = mem_seq
+export DESIGN_NICKNAME = mem_seq
+
+include flow/common/settings.mk
+
+export VERILOG_FILES   ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE         = constraints/mem_seq.sdc
+export PARTITION_SDC    = constraints/mem_seq.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 120 x 64 um rounded to the placement grid: 2222 sites of 0.054 um by 237
+# rows of 0.27 um. The core stands ten sites inside the west and east edges and
+# one row inside the south and north edges, so that no rail end becomes a
+# supply pin.
+export DIE_AREA  = 0 0 119.988 63.990
+export CORE_AREA = 0.540 0.270 119.448 63.720
+
+export FOOTPRINT_TCL       = flow/mem_seq/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/mem_seq/macros.tcl
+export PDN_TCL             = flow/common/pdn.tcl
+
+# The kit's fakeregfile has no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.65
+export SCAN_CHAINS   = clk {0 1}

@@ -1,0 +1,73 @@
+# ============================================================================
+# partitions.mk: flow targets of mem_tile and mem_seq
+# ============================================================================
+
+PARTITIONS   := mem_tile mem_seq
+FLOW_THREADS ?= 4
+CI_THREADS   ?= 8
+
+# The platform assigns DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 is added because it has no scan twin.
+PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS for one partition: $(call orfs,PARTITION,BUILD,THREADS)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) NUM_CORES=$(3) \
+	DONT_USE_CELLS="$(PARTITION_DONT_USE)"
+
+# An own script in the flow's settings, on one database:
+# $(call session,PARTITION,BUILD,THREADS,SCRIPT,DATABASE[,VARIABLES])
+session = $(call orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(4) \
+	RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) FLOW_DATABASE=$(5) FLOW_REPORTS=$(2) $(6)
+
+results = $(1)/results/asap7/$(2)/base
+
+.PHONY: partitions
+partitions: mem_tile-grt mem_seq-place
+
+# ----------------------------------------------------------------------------
+# Stages of each partition
+# ----------------------------------------------------------------------------
+
+define partition_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-check $(1)-gpl-check $(1)-clean
+
+$(1)-synth:
+	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) synth
+
+$(1)-floorplan:
+	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) floorplan
+	cp $(call results,build/$(1),$(1))/2_floorplan.odb build/$(1)/floorplan.odb
+
+$(1)-place:
+	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) place
+	cp $(call results,build/$(1),$(1))/3_place.odb build/$(1)/placed.odb
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/report_timing.tcl,build/$(1)/placed.odb,TIMING_SDC=constraints/$(1)_func.sdc)
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/report_timing.tcl,build/$(1)/placed.odb,TIMING_SDC=constraints/$(1)_shift.sdc)
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/check_floorplan.tcl,build/$(1)/placed.odb)
+
+$(1)-cts: $(1)-place
+	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) cts
+	cp $(call results,build/$(1),$(1))/4_cts.odb build/$(1)/cts.odb
+
+# A study of the first floorplan: global route on the built tree, overflow
+# and pictures. The report fails on any overflow.
+$(1)-grt: $(1)-cts
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/global_route.tcl,build/$(1)/grt.odb)
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/report_route.tcl,build/$(1)/grt.odb)
+
+$(1)-check:
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/check_floorplan.tcl,build/$(1)/placed.odb)
+
+# From the RTL through global placement in a fresh folder, as CI runs it
+$(1)-gpl-check:
+	rm -rf build/$(1)/ci
+	$$(call orfs,$(1),build/$(1)/ci,$$(CI_THREADS)) 3_3_place_gp
+	$$(call session,$(1),build/$(1)/ci,$$(CI_THREADS),flow/common/check_placed.tcl,$(call results,build/$(1)/ci,$(1))/3_3_place_gp.odb)
+	$$(call session,$(1),build/$(1)/ci,$$(CI_THREADS),flow/common/check_floorplan.tcl,$(call results,build/$(1)/ci,$(1))/3_3_place_gp.odb)
+
+$(1)-clean:
+	rm -rf build/$(1)
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition))))
