@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk: ORFS settings of the mem_slice top level
+# ============================================================================
+
+export DESIGN_NAME = mem_slice
+export PLATFORM    = asap7
+
+TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW     := $(TOP_ROOT)/flow/mem_slice
+ABSTRACT_DIR ?= $(TOP_ROOT)/build/mem_slice/abstract
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The partitions and their SRAMs enter as abstracts, never as RTL
+TOP_RTL ?= $(TOP_ROOT)/rtl/mem_slice.v \
+           $(sort $(wildcard $(TOP_ROOT)/rtl/top_*.v)) \
+           $(TOP_ROOT)/rtl/clock_gate.v \
+           $(TOP_ROOT)/rtl/sync_2ff.v
+
+export VERILOG_FILES   = $(TOP_RTL)
+export SDC_FILE        = $(TOP_ROOT)/constraints/mem_slice.sdc
+export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/mem_tile.lef $(ABSTRACT_DIR)/mem_seq.lef
+export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/mem_tile_slow.lib $(ABSTRACT_DIR)/mem_seq_slow.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# As in the partitions: no stock adder map, whose half adders left ripple
+# carries in the error counters, and LVT first for flops and clock buffers
+export CORNER         = WC
+export SYNTH_ARGS     = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT   = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Rows start one row above the south edge, so that no rail lies on the die
+# edge, and stop 1 um short of the partitions, which leaves 4 um of rows in
+# each side strip
+export DIE_AREA           = 0 0 130 690
+export CORE_AREA          = 0 0.27 130 690
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export MACRO_PLACE_HALO   = 1 1
+export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER  = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven placement starts by removing buffers, port buffers included.
+# Routability-driven placement spent most of the stage's time on the first
+# runs' congestion estimate above the partitions. Timing repair keeps every
+# buffer for the same reason.
+export DONT_BUFFER_PORTS      = 1
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_BUFFER_REMOVAL    = 1
+export SKIP_REPORT_METRICS    = 1
+export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL         = $(TOP_FLOW)/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
+
+# Chains 14 and 15 hold the top's own flops, one for each clock
+export SCAN_CHAINS = clk {14} ctl_clk {15}

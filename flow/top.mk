@@ -1,0 +1,90 @@
+# ============================================================================
+# top.mk: flow targets of the mem_slice top level
+# ============================================================================
+
+TOP_HOME      := $(CURDIR)/build/mem_slice
+TOP_ABSTRACTS := $(TOP_HOME)/abstract
+TOP_CORES     ?= 4
+
+# Yosys maps flops to DFFHQx4, which has no scan twin. The platform overwrites
+# DONT_USE_CELLS, so the whole list goes on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/mem_slice/config.mk \
+           WORK_HOME=$(TOP_HOME) \
+           ABSTRACT_DIR=$(TOP_ABSTRACTS) \
+           NUM_CORES=$(TOP_CORES) \
+           DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Partition abstracts
+# ----------------------------------------------------------------------------
+
+# Views come from the partition's latest database, or from the stage that
+# ABSTRACT_SOURCE names, in one session for each corner.
+ABSTRACT_STAGES := 3_place 4_cts 5_route 6_final
+ABSTRACT_VIEWS  := slow:WC fast:BC typ:TC
+
+abstract_home    = $(or $(ABSTRACT_HOME_$(1)),$(CURDIR)/build/$(1))
+abstract_config  = $(or $(ABSTRACT_CONFIG_$(1)),$(CURDIR)/flow/$(1)/config.mk)
+abstract_results = $(call abstract_home,$(1))/results/asap7/$(1)/base
+abstract_latest  = $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(call abstract_results,$(1))/$(stage).odb)))
+abstract_stage   = $(or $(ABSTRACT_SOURCE),$(basename $(notdir $(call abstract_latest,$(1)))))
+
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1):
+	@test -n "$$(call abstract_stage,$(1))" || \
+	  { echo "abstract-$(1): no database in $$(call abstract_results,$(1))"; exit 1; }
+	@for view in $(ABSTRACT_VIEWS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
+	    DESIGN_CONFIG=$$(call abstract_config,$(1)) \
+	    WORK_HOME=$$(call abstract_home,$(1)) \
+	    NUM_CORES=$(TOP_CORES) CORNERS= CORNER=$$$${view#*:} \
+	    ABSTRACT_CORNER=$$$${view%:*} \
+	    ABSTRACT_STAGE=$$(call abstract_stage,$(1)) \
+	    ABSTRACT_DIR=$(TOP_ABSTRACTS) \
+	    LOG_DIR=$(TOP_ABSTRACTS)/logs \
+	    RUN_SCRIPT=$(CURDIR)/flow/mem_slice/abstract.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_$$$${view%:*} || exit 1; \
+	done
+
+$(TOP_ABSTRACTS)/$(1).lef:
+	$(MAKE) --no-print-directory abstract-$(1)
+endef
+
+$(foreach partition,mem_tile mem_seq,$(eval $(call abstract_rules,$(partition))))
+
+.PHONY: mem_slice-abstracts
+mem_slice-abstracts: abstract-mem_tile abstract-mem_seq
+
+# ----------------------------------------------------------------------------
+# Top stages
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS := $(TOP_ABSTRACTS)/mem_tile.lef $(TOP_ABSTRACTS)/mem_seq.lef
+
+.PHONY: mem_slice-synth mem_slice-floorplan mem_slice-place mem_slice-report mem_slice-clean
+
+# A partition view older than the RTL shows as a port that Yosys resizes
+mem_slice-synth: $(TOP_VIEWS)
+	$(TOP_ORFS) synth
+	@! grep "Resizing cell port" $(TOP_HOME)/logs/asap7/mem_slice/base/1_1_yosys_canonicalize.log
+
+mem_slice-floorplan: mem_slice-synth
+	$(TOP_ORFS) floorplan
+
+mem_slice-place: mem_slice-floorplan
+	$(TOP_ORFS) place
+	cp $(TOP_HOME)/results/asap7/mem_slice/base/3_place.odb $(TOP_HOME)/placed.odb
+
+# Cells, scan chain ends and slow-corner timing of the placed top, with
+# placement and with global-route parasitics
+mem_slice-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mem_slice/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place
+
+mem_slice-clean:
+	rm -rf $(TOP_HOME)/logs $(TOP_HOME)/objects $(TOP_HOME)/reports $(TOP_HOME)/results \
+	  $(TOP_HOME)/placed.odb
