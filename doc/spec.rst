@@ -320,7 +320,10 @@ uncorrectable count is non-zero.
 
 After a core reset the initialization writes zero to all 256 rows of both
 banks in all tiles through the spine, which takes 512 cycles. It then sets
-``init_done``, and the sequencer may issue.
+``init_done``, and the sequencer may issue. The initialization counter and
+the mux that puts its writes on the spine are placed in channel 0, at the
+root of the spine, because from the south band the sequencer's commands would
+run down and back up, which cost about 100 ps on the spine path to tile 3.
 
 The command spine is a broadcast. The issue register of the sequencer drives
 one register in the channel below each tile. Each tile sees a command in the
@@ -399,12 +402,12 @@ lower edge of each.
 ============  ============  ======  ================================================
 Region        Size (um)     y (um)  Contents
 ============  ============  ======  ================================================
-South band    130 x 18      0       AXI4-Lite slave and registers, counters,
-                                    initialization and reset synchronizers, beside
-                                    the op, AXI4-Lite, irq, clock, reset and scan
-                                    pins
+South band    130 x 18      0       AXI4-Lite slave and registers, counters and
+                                    reset synchronizers, beside the op, AXI4-Lite,
+                                    irq, clock, reset and scan pins
 mem_seq       120 x 64      18      queue, address generators and issue logic
-Channel 0     130 x 8       82      spine register, error return register, repeaters
+Channel 0     130 x 8       82      spine register, error return register,
+                                    initialization, repeaters
 Tile 0        120 x 144     90      u_tile0
 Channel 1     130 x 8       234     as channel 0
 Tile 1        120 x 144     242     u_tile1
