@@ -97,8 +97,8 @@ In the patched tile the same select ends in the carry chain of the adder::
             838.8   data required time
              79.1   slack (MET)
 
-4 Verdict
-=========
+4 Verdict of the first run
+==========================
 
 The reserve check fails. The byte 0 input keeps only 289.4 ps in the base,
 10.6 ps under the 300 ps limit, because of the address select. Its data from
@@ -109,7 +109,33 @@ leaves for the port buffer, decode and row mux are exceeded on the select
 path (322.5 ps including the setup time). The fanout of the ``cmd_*_addr``
 port buffers is the cause. No fix has been applied in this run.
 
-5 Not checked
+5 Fix and second run
+====================
+
+The address stream now travels the spine one-hot (commit 28cce34): the
+sequencer decodes it before its issue register, and the tile's byte 0
+select is a single AND-OR level with no decoder behind the port buffer. The
+check was run again with ``make eco1-place eco1-reserve`` on the base tile of
+that commit and the patched copy. The slack at the slow corner, before and
+after the fix, is given in the table below.
+
+==========================  ===========  ===========  ===========
+Startpoints                 Base, first  Base, fixed  Patched,
+                            run (ps)     (ps)         fixed (ps)
+==========================  ===========  ===========  ===========
+Fabric registers, byte 0    553.3        585.2        353.5
+Address select ports        289.4        426.4        222.7
+``cmd_rd_row``              465.6        482.0        297.8
+``cmd_wr_row``              432.2        474.0        339.2
+Whole tile                  100.8        103.2        23.9
+==========================  ===========  ===========  ===========
+
+The reserve is met: every adder input keeps at least 426.4 ps in the base,
+and the patched tile meets setup on all paths. The free area in the box
+around the row registers is 229.9 um2 in the base, against 10.0 um2 of logic
+that the adders add.
+
+6 Not checked
 =============
 
 The following were not checked by this run:

@@ -58,3 +58,20 @@ ci-placed:
 	@$(call ci_step,tile-early,test -e $(CI_TILE_GPL) && signoff run signoff/mem_tile.toml --early $(CI_TILE_GPL) -j 4 --out $(CI_HOME)/signoff_tile_early)
 	@$(call ci_step,seq-early,rm -rf build/mem_seq/ci && $(call orfs,mem_seq,build/mem_seq/ci,$(CI_THREADS)) synth && signoff run signoff/mem_seq.toml --early $(CI_SEQ_SYNTH) -j 4 --out $(CI_HOME)/signoff_seq_early)
 	@$(call ci_step,top-early,$(MAKE) --no-print-directory mem_slice-ci-early CI_HOME=$(CI_HOME))
+
+# ----------------------------------------------------------------------------
+# Top: views from the partitions' CI floorplans, synthesis, early sign-off
+# ----------------------------------------------------------------------------
+
+# CI stops the partitions early, so the top's views come from their
+# floorplans. They carry the ports and pin places but no placed timing, which
+# is enough for the early run on the top's netlist.
+CI_TOP_SYNTH := build/mem_slice/results/asap7/mem_slice/base/1_2_yosys.v
+
+.PHONY: mem_slice-ci-early
+mem_slice-ci-early:
+	$(call orfs,mem_seq,build/mem_seq/ci,$(CI_THREADS)) floorplan
+	$(MAKE) --no-print-directory mem_slice-abstracts ABSTRACT_SOURCE=2_floorplan \
+	  ABSTRACT_HOME_mem_tile=$(CURDIR)/build/mem_tile/ci ABSTRACT_HOME_mem_seq=$(CURDIR)/build/mem_seq/ci
+	$(MAKE) --no-print-directory mem_slice-synth
+	signoff run signoff/mem_slice.toml --early $(CI_TOP_SYNTH) -j 4 --out $(CI_HOME)/signoff_top_early
