@@ -15,8 +15,12 @@ ci_step = mkdir -p $(CI_HOME); rm -f $(CI_HOME)/$(1).pass $(CI_HOME)/$(1).fail; 
 CI_STEPS := function partitions model xprop tile-placement tile-early seq-early top-early
 
 .PHONY: ci ci-clean $(addprefix ci-,$(CI_STEPS))
+# The flow steps run in a make of their own without parallel jobs, because
+# the ORFS makefile is not safe under -j.
 ci: ci-clean
-	$(MAKE) --no-print-directory -j4 ci-function ci-partitions ci-model ci-xprop ci-placed
+	$(MAKE) --no-print-directory -j1 ci-placed & \
+	$(MAKE) --no-print-directory -j4 ci-function ci-partitions ci-model ci-xprop; \
+	wait
 	@passed=$$(ls $(CI_HOME)/*.pass 2>/dev/null | wc -l); \
 	failed=$$(ls $(CI_HOME)/*.fail 2>/dev/null | wc -l); \
 	missing=0; for step in $(CI_STEPS); do \
@@ -33,11 +37,16 @@ ci-clean:
 # Function: bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
 
+# Commas would split the arguments of call, so the commands are variables.
+CI_FUNCTION   = signoff run signoff/mem_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_HOME)/signoff_function
+CI_PARTITIONS = signoff run signoff/mem_tile.toml --only lock,design --out $(CI_HOME)/signoff_tile && \
+	signoff run signoff/mem_seq.toml --only lock,design --out $(CI_HOME)/signoff_seq
+
 ci-function:
-	@$(call ci_step,function,signoff run signoff/mem_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_HOME)/signoff_function)
+	@$(call ci_step,function,$(CI_FUNCTION))
 
 ci-partitions:
-	@$(call ci_step,partitions,signoff run signoff/mem_tile.toml --only lock,design --out $(CI_HOME)/signoff_tile && signoff run signoff/mem_seq.toml --only lock,design --out $(CI_HOME)/signoff_seq)
+	@$(call ci_step,partitions,$(CI_PARTITIONS))
 
 ci-model:
 	@$(call ci_step,model,rm -rf $(CI_HOME)/model && verilator --binary --timing -Wno-fatal -Mdir $(CI_HOME)/model --top-module model_test model/mem_slice_model.sv model/model_test.sv && $(CI_HOME)/model/Vmodel_test)
