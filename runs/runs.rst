@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. runs.rst: table of flow and sign-off runs
+.. ===========================================================================
+
+==============
+mem_slice runs
+==============
+
+Every run that decided something is listed below, failed ones too. Slack is
+at the slow corner in functional mode unless stated, with 5% OCV and 27 ps of
+setup uncertainty. Hold is at the fast corner. Before a clock tree, clocks are
+ideal and hold is only indicative. Area is standard-cell area without the
+macros. Timing of paths into and out of the SRAMs rests on the kit's
+typical-only SRAM views and is an estimate.
+
+====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
+Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Area (um2)  Commit     Record
+                 reached                           (ps)
+====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
+1     mem_tile   placement    +30.3     0          -4.2    n/a         n/a    2,812       937272d    first placement
+2     mem_seq    placement    +199.5    0          -9.1    n/a         n/a    889         9f38d10    first placement
+3     mem_tile   placement    +100.8    0          n/a     n/a         n/a    n/a         937272d    eco1_reserve.rst
+4     mem_tile   placement    +103.2    0          -3.2    n/a         n/a    2,809       28cce34    eco1_reserve.rst
+5     mem_tile   global rt.   n/a       n/a        n/a     52,161      n/a    2,809       1ec46a7    mem_tile_grt1.rst
+6     mem_tile   global rt.   n/a       n/a        n/a     46,311      n/a    n/a         1ec46a7    mem_tile_grt1.rst
+7     mem_seq    placement    +131      0          n/a     n/a         n/a    889         1ec46a7    first placement
+8     mem_slice  placement    -0.01     -0.01      n/a     n/a         n/a    n/a         2750488    top placement
+====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
+
+Notes on the runs:
+
+1. First placement of the tile on its first floorplan (120 x 144 um), 28.0%
+   of the free core. Its worst path was ``test_mode`` in the flow's own
+   constraints, which leave the test inputs free.
+2. First placement of the sequencer at NUM_AGEN 8, 12.2% of the free core.
+3. Base run of the ECO 1 reserve check: 289.4 ps on the byte 0 select, under
+   the 300 ps limit.
+4. Tile with the one-hot address spine: the reserve rose to 426.4 ps. Worst
+   path ``cmd_wr_stream`` through the tap select tree, a fanout of 2,048.
+5. First global route of the tile, placement density 0.60. Not routable: the
+   stream slots beside the macro band need more east-west tracks than M6
+   gives over the macros.
+6. The same at placement density 0.35. The overflow moved into the margins
+   and channels.
+7. Sequencer at NUM_AGEN 12 with the one-hot spine, 12.6% of the free core.
+   Worst path ``u_fetch.head`` through the generator select into the outer
+   row register.
+8. Top with the partitions' views (tile from its clock tree database,
+   sequencer from a placement). Worst path from the core reset synchronizer
+   into the tile 3 spine register. Estimated from global route, the slack is
+   0 ps at worst, with +70 ps on the spine to tile 3.
+
+Runs 1, 2, 7 and 8 have no record of their own. Their reports are
+``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
