@@ -14,25 +14,29 @@ engineers who had no part in it and were given only the requirements and the
 plan. They worked concrete cases through it, recomputed its budgets, and
 reported only faults that they could show with a failing case. The plan was
 then fixed, and "mem_slice specification" describes the fixed design. Findings
-R1 to R15 come from the first review and S1 from a second review of the plan.
+R1 to R15 come from that review. S1 is a case of the same kind that was found
+after it, and it is handled in the same way.
 
 2 Findings
 ==========
 
 Each finding is given in the table below with its failing case, its severity,
-the fix in the design and the testbench runs or flow runs that cover it. Run
-names are those of "mem_slice specification", section 9.
+the fix in the design and the testbench runs or flow runs that cover it. The
+testbench runs and the project checks are described in "mem_slice
+specification", sections 9.2 and 9.4, and the flow runs are started with the
+make targets named here.
 
 ===  ========  ==================================  ==================================  ========================
 ID   Severity  Failing case                        Fix in the design                   Covered by
 ===  ========  ==================================  ==================================  ========================
-R1   high      With one spine register per tile    The spine is a broadcast. The       basic run (latency 6 in
-               hop, read data reaches the streams  issue register drives one register  all four tiles, a gather
-               6, 7, 8 and 9 cycles after issue    below each tile, so all tiles are   and a scatter in one
-               in tiles 0 to 3, against a fixed    in C0 one cycle after issue and     cycle). Flat timing of
-               limit of 6. A scatter then writes   read data is on the streams 6       the spine to tile 3 at
-               stream data of different cycles in  cycles after issue.                 the slow corner.
-               different tiles.
+R1   high      With one spine register per tile    The spine is a broadcast. The       latency run (read data
+               hop, read data reaches the streams  issue register drives one register  6 cycles after issue in
+               6, 7, 8 and 9 cycles after issue    below each tile, so all tiles are   all four tiles, a gather
+               in tiles 0 to 3, against a fixed    in C0 one cycle after issue and     and a scatter in one
+               limit of 6. A scatter then writes   read data is on the streams 6       cycle). Spine timing at
+               stream data of different cycles in  cycles after issue.                 the top's placement
+               different tiles.                                                        (make mem_slice-report).
+                                                                                       Flat timing at SS.
 
 R2   high      Gather and scatter are single       A pattern can take its rows from    workload run, strided
                operations, and the op port         byte 0 of an address stream at      and stream-addressed,
@@ -42,19 +46,19 @@ R2   high      Gather and scatter are single       A pattern can take its rows f
                a strided-only workload would
                still report 256.
 
-R3   high      The fakeram models of the kit OR    A behavioral model of each macro    basic run (a row written
-               each write into the old row, so     is written behind its wrapper and   twice reads the second
-               initialization leaves unknown rows  named for simulation and sign-off.  value, all rows zero
-               and a rewritten row is not a                                            after initialization).
-               codeword. Its fakeregfile_128x64                                        Four-state run with the
-               model is single-port, unlike its                                        same models.
-               LEF and Liberty, and none of the
-               models parse in Icarus.
+R3   high      The fakeram models of the kit OR    A behavioral model of each macro    latency run (a row
+               each write into the old row, so     is written behind its wrapper and   written twice reads the
+               initialization leaves unknown rows  named for simulation and sign-off.  second value). init run
+               and a rewritten row is not a                                            (all rows zero without
+               codeword. Its fakeregfile_128x64                                        error after
+               model is single-port, unlike its                                        initialization). make
+               LEF and Liberty, and none of the                                        check-xprop with the
+               models parse in Icarus.                                                 same models.
 
 R4   medium    The queue read is registered. An    A prefetch register sits ahead of   schedule run (delay 1 on
                operation accepted in cycle t       issue. The earliest issue is five   consecutive cycles, late
-               cannot issue before about t+3,      cycles after acceptance, and a      operations).
-               back-to-back issue needs a          late operation issues then and is
+               cannot issue before about t+3,      cycles after acceptance, and a      operations, a full
+               back-to-back issue needs a          late operation issues then and is   queue).
                prefetch stage, and an operation    counted.
                due with the queue empty has no
                defined outcome.
@@ -67,8 +71,8 @@ R5   low       An error flag held in a             The flags are qualified by an
 
 R6   low       The counters have no clear. irq     An AXI4-Lite write clears the       ecc run (irq rises on an
                can then fall only through a core   counters and the log of a tile.     uncorrectable error and
-               reset, which also clears the                                            falls after a clear).
-               memory.
+               reset, which also clears the                                            falls after the last
+               memory.                                                                 clear).
 
 R7   high      The local reset of the sequencer    The top gates op_ready and all      core_reset and ctl_reset
                lags the top synchronizer by a      AXI4-Lite readies with the          runs (reset in
@@ -79,17 +83,17 @@ R7   high      The local reset of the sequencer    The top gates op_ready and al
                readies behave alike with
                ctl_rst_n.
 
-R8   medium    ECO 1 adds an 8-bit add in C0. It   At least 300 ps of setup slack at   Placed timing of the
-               takes about 240 ps in RVT at SS,    SS with OCV on both adder inputs    base and of the patched
-               or about 430 ps as a ripple of      into the bank address registers,    RTL at SS, recorded with
-               full adders, against a reserve of   with free area beside them.         the runs before RTL
-               150 ps, and the ``cmd_`` row input                                      freeze.
+R8   medium    ECO 1 adds an 8-bit add in C0. It   At least 300 ps of setup slack at   make eco1-reserve (base
+               takes about 240 ps in RVT at SS,    SS with OCV on both adder inputs    and patched tile placed
+               or about 430 ps as a ripple of      into the bank address registers,    and timed at SS),
+               full adders, against a reserve of   with free area beside them.         recorded with the runs
+               150 ps, and the ``cmd_`` row input                                      before RTL freeze.
                of the adder has no reserve.
 
 R9   medium    With synchronous reset, a register  The enable of each clock gate       ctl_reset run (control
                behind a closed clock gate gets no  includes the synchronized reset of  registers read their
-               edge during reset. A control        its domain.                         reset values).
-               register keeps its value through                                        Four-state run.
+               edge during reset. A control        its domain.                         reset values). make
+               register keeps its value through                                        check-xprop.
                ctl_rst_n, and gated state stays
                unknown after power-on.
 
@@ -107,16 +111,18 @@ R11  low       A sticky flag on ctl_clk misses a   The ECO 2 flags live in the c
                an error that arrives during the                                        phases).
                clear.
 
-R12  high      Read as one 0.5 um slot per stream  A 0.5 um slot belongs to one bit    Floorplan check in CI
-               bit and layer, the 1,024 slots on   position and holds its eight pins,  (pin order, layers and
-               a layer need 512 um of edge on a    four on M4 and four on M6. The 256  heights on both edges
-               134 um tile.                        slots span 128 um. Slots and M6     against the lane order).
-                                                   straps share one grid.
+R12  high      Read as one 0.5 um slot per stream  A 0.5 um slot belongs to one bit    Floorplan check (make
+               bit and layer, the 1,024 slots on   position and holds its eight pins,  mem_tile-check, make
+               a layer need 512 um of edge on a    four on M4 and four on M6. The 256  mem_tile-gpl-check in
+               134 um tile.                        slots span 128 um. Slots and M6     CI): pin order, layers
+                                                   straps share one grid.              and heights on both
+                                                                                       edges against the lane
+                                                                                       order.
 
 R13  high      A switching port needs a buffer.    Side strips of 5 um hold the port   Sign-off electrical
                The 16,384 stream port buffers of   buffers of the top. Port, hold and  check at all levels.
-               the top have no room in 2 um        clock buffers count in the area     Utilization script on
-               strips, and each tile gains about   that sizes each outline.            the routed tile.
+               the top have no room in 2 um        clock buffers count in the area     make check-util-mem_tile
+               strips, and each tile gains about   that sizes each outline.            on the routed tile.
                4,100 port buffers and hold
                buffers on about 700 SRAM inputs.
                Sized without them, a tile lands
@@ -129,18 +135,75 @@ R14  medium    Five 16.72 um macro columns with    The tile is 120 um wide, and 
                wrongly.                                                                (keep-outs, orientation,
                                                                                        channels).
 
-R15  medium    The track budget derates the free   The first floorplan is 120 x 144    Global route of mem_tile
-               band but not M6 over the macros.    um with a free band of 60 um. If    at the first and at the
-               With one derate on all layers and   the outline at 46% leaves much      freeze outline, with
-               about 600 other crossing nets, the  less, its first global route        overflow and congestion
-               free band needs about 58 um, not    decides.                            recorded with the runs.
+R15  medium    The track budget derates the free   The first floorplan is 120 x 144    make mem_tile-grt at the
+               band but not M6 over the macros.    um with a free band of 60 um. If    first and at the freeze
+               With one derate on all layers and   the outline at 46% leaves much      outline, with overflow
+               about 600 other crossing nets, the  less, its first global route        and congestion recorded
+               free band needs about 58 um, not    decides.                            with the runs.
                46 um.
 
 S1   high      Each slice synchronizes rst_n by    The SYNC operation and the          sync run (reset released
-               itself, so two slices can leave     integration rule of "mem_slice      at two phases, issue
-               reset one cycle apart. The first    ports and registers", section 3.3.  timing after SYNC,
-               issue has no chip-wide reference,   Operations before the first SYNC    operations before it
-               and the schedules of the two        are discarded.                      discarded and counted).
-               slices start one cycle apart and
+               itself, so two slices can leave     integration rule of "mem_slice      at both phases,
+               reset one cycle apart. The first    ports and registers", section 3.3.  operations before SYNC
+               issue has no chip-wide reference,   Operations before the first SYNC    discarded and counted,
+               and the schedules of the two        are discarded.                      issue timing after
+               slices start one cycle apart and                                        SYNC).
                never realign.
 ===  ========  ==================================  ==================================  ========================
+
+3 Status
+========
+
+The runs made so far and their results are given for each finding in the
+table below. The flow figures are at the slow corner, and the records named
+are kept with the runs.
+
+===  ==========================================================================
+ID   Status
+===  ==========================================================================
+R1   The latency run passes. At the top's placement the spine to tile 3 misses
+     by 0.01 ps with placement parasitics and keeps 69.7 ps with global route
+     parasitics. Flat timing has not run, since its script is not written.
+R2   The workload run passes with 256.0 bytes per cycle for both kinds of
+     row.
+R3   The latency and init runs pass, and make check-xprop passes.
+R4   The schedule run passes.
+R5   The ecc run passes.
+R6   The ecc run passes.
+R7   The core_reset and ctl_reset runs pass.
+R8   The reserve is met. make eco1-reserve leaves 426.4 ps in the base and
+     222.7 ps in the patched tile on the worst adder input, the address
+     select, after the address stream went one-hot on the spine (commit
+     28cce34). The first run found 289.4 ps ("ECO 1 timing reserve run").
+     The ECO itself and its gather_base run have not run.
+R9   The ctl_reset run passes, and make check-xprop passes.
+R10  The core_reset run passes. The crossing check has not run.
+R11  Not run. The ECO 2 revision and its testbench run are not written yet.
+R12  The floorplan check passes on the tile in CI (make mem_tile-gpl-check
+     at commit a77c587), with the 4,096 stream pins in slot order, eastbound
+     on M4 and westbound on M6, clear of the M6 straps, and pins, straps and
+     route guides on M6 and below. At the top's placement no stream pin is
+     off the height or layer of its tile pin.
+R13  The top's placement (commit 2750488) holds 16,589 port buffers, and
+     every stream buffer stands in a side strip, at most 3.02 um from its
+     pin. The electrical check and the utilization check of the routed tile
+     have not run.
+R14  The same floorplan check passes with the six macros fixed, R0 or MY,
+     on the track grid, halos clear and the widest channel 8.85 um. The
+     sign-off macro check has not run.
+R15  The first global route of the tile (make mem_tile-grt) overflowed by
+     52,161, and by 46,311 at a lower placement density ("mem_tile first
+     global route (R15)"). The tile is routing-limited on this floorplan. A
+     floorplan with the macro band across the middle of the tile and the two
+     halves of the data path on either side is being tried.
+S1   The sync run passes.
+===  ==========================================================================
+
+Every bench run passes on the RTL in the sign-off function checks at
+mem_slice (CI at commit a77c587), with 16 of 16 bench items, 100% of lines
+(428) and of branches (167) covered, and 30 of 30 mutants and 19 of 20
+control mutants caught.
+
+Gate-level runs, detailed routing and the full sign-off have not run at any
+level. The only clock tree built so far is the tile's, for its global route
+study.

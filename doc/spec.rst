@@ -82,9 +82,10 @@ Cells (estimate)          20,000 per tile, 19,000 in the sequencer, 9,000 in
                           the top and its 16,384 stream port buffers
 ========================  ====================================================
 
-The cell counts are planning estimates, about 108,000 cells in all, and are
-replaced by measured counts at the first synthesis. The sign-off configuration
-of each level sets its cell ceiling at twice the estimate.
+The cell counts are planning estimates, about 108,000 cells in all. The
+sign-off configuration of each level sets its cell ceiling at twice the
+estimate. The counts measured at the first synthesis are given in "Cell counts
+at synthesis", and every level is well below its estimate.
 
 3 Clocks, resets and test
 =========================
@@ -180,7 +181,10 @@ or the corrected read data when a read targets that stream. The tap reads the
 fabric register outputs. It selects one stream (or zero) into the write-data
 register, and it fans the corrected read data back to all eight overwrite
 muxes. The row of a gather or scatter is taken from byte 0 of the address
-stream, also at the fabric register output.
+stream, also at the fabric register output. The command names that stream
+one-hot on ``cmd_rd_addr`` or ``cmd_wr_addr``, which are zero unless the
+command is a gather or a scatter. The byte 0 select is therefore a single
+AND-OR level ahead of the row register, with no decoder.
 
 Cycle C0 is the cycle in which a command is on the ``cmd_`` pins of the tile,
 one cycle after the sequencer issues it. The pipeline is given in the table
@@ -292,7 +296,7 @@ issues SYNC five cycles after accepting it, in the same cycle as the others.
 
 NUM_AGEN address generators each run one pattern at a time. Eight were
 planned, and any number from 6 to 12 is accepted. NUM_AGEN is 12, the number
-that brings the sequencer nearest its cell estimate: trial synthesis gave
+that brings the sequencer nearest its cell estimate. Trial synthesis gave
 about 2,500 cells at 6 generators, 3,200 at 8 and 4,400 at 12, far below the
 estimate of 19,000, because each generator holds only its pattern registers,
 two 8-bit row adders and its counters. The rows of a pattern are either
@@ -306,6 +310,12 @@ the spine. Competing requests are resolved by the rules in "mem_slice ports
 and registers", section 3.5, and the conflict counter records them. Both
 commands always carry the operation's 8-bit row field, which holds the base
 for gather and scatter accesses.
+
+The 3-bit address stream of a gather or scatter is decoded to one-hot before
+the issue register, and the 8-bit field on the spine is zero for every other
+access. This widens the spine by ten bits. In return no decoder stands
+between the tile's port buffers and its row registers, which keeps the setup
+reserve that ECO 1 needs (section 8.2).
 
 4.4 Top
 -------
@@ -372,6 +382,7 @@ mem_tile   st_* out              370 ps  as for inputs                          
 mem_tile   cmd_* in              250 ps  clock-to-output of the channel register,      612 ps
                                          wire and a buffer
 mem_tile   err_* out             250 ps  wire and setup of the channel register        612 ps
+mem_tile   rst_n in              250 ps  from the top's synchronizer register          612 ps
 mem_seq    op_valid, op_data in  500 ps  445 ps outside the slice and 55 ps through    362 ps
                                          the top's port buffer and wire
 mem_seq    op_ready out          520 ps  445 ps and the top's reset AND gate and       342 ps
@@ -384,10 +395,14 @@ mem_seq    err_* out             300 ps  to the top's counters                  
 mem_seq    rst_n in              250 ps  from the top's synchronizer register          612 ps
 =========  ====================  ======  ============================================  ======
 
+In functional mode the scan ports of both partitions also have 250 ps, and
+``scan_en`` holds the chains. In shift mode every partition port has 3 ns, as
+at the top.
+
 Sign-off times each level alone and does not check that the budgets of two
-levels add up to one cycle. The flat timing script of section 9.4 times the
+levels add up to one cycle. The flat timing check of section 9.4 times the
 slice as one design from the routed netlists and parasitics of all levels, and
-it is the check of these budgets and of the spine.
+it is the check of these budgets and of the spine. It is not written yet.
 
 6 Floorplan
 ===========
@@ -483,15 +498,15 @@ um, 48 per um after the adjustment, and about 42 where M2 also serves pin
 access. The free band must then be (3,300 - 850) / 42 = 58 um tall, and the
 first floorplan gives 60 um.
 
-The stream pins of slots 120 to 255 lie beside the macro band. About 1,100
-stream bits must therefore reach the free band or M6 through the margins. The
-pitch of the M6 straps over the macro band is a trade between this budget and
-the IR drop.
+The slots of bits 104 to 255 lie beside the macro band, so 1,216 stream bits
+must reach the free band or M6 through the margins. The pitch of the M6
+straps over the macro band is a trade between this budget and the IR drop.
 
 The outline is fixed at RTL freeze from the measured cell area and the
 utilization target. If the outline at 46% leaves a free band well under 58 um,
 the tile is routing-limited, and its first global route at that outline
-decides the next step.
+decides the next step. The global route of the first floorplan already
+overflows (section 10).
 
 6.4 Stream pins
 ---------------
@@ -534,7 +549,7 @@ mem_seq    7,680       281           7,399            54%     3,995
 =========  ==========  ============  ===============  ======  ===============
 
 The macros take 41% of the tile core. The utilization that sign-off reports
-counts macros over the whole core. The utilization script of section 9.4
+counts macros over the whole core. The utilization check of section 9.4
 measures the figure defined here.
 
 Plain channels are at most 12 um wide. The channels between partitions are 8
@@ -596,11 +611,13 @@ modulo 256, in the same cycle C0. The change is in mem_tile only.
 An 8-bit add takes about 240 ps in RVT at the slow corner, and about 430 ps as
 a ripple of full adders. The ECO uses the faster form. The base design keeps
 at least 300 ps of setup slack at the slow corner, with OCV, on both adder
-inputs into the bank address registers. These are the byte-0 path from the
-fabric registers and the ``cmd_`` row path, whose 612 ps inside the tile then
-leave 312 ps for the port buffer, decode and row mux. Free placement area is
-left beside those registers. The reserve is checked before RTL freeze by
-placing and timing the patched RTL.
+inputs into the bank address registers. These are the byte-0 path, which
+starts at the fabric registers and at the address select (``cmd_rd_addr``,
+``cmd_wr_addr``), and the ``cmd_`` row path. A ``cmd_`` input has 612 ps
+inside the tile, which leaves 312 ps for the port buffer, the byte 0 select
+and the row mux. Free placement area is left beside those registers. The
+reserve is checked before RTL freeze by placing and timing the base and the
+patched RTL (``make eco1-reserve``).
 
 8.3 ECO 2, uncorrectable flag
 -----------------------------
@@ -620,10 +637,14 @@ given in that revision of "mem_slice ports and registers".
 -----------------------
 
 A reference model of the slice is written from this specification and
-"mem_slice ports and registers" before the RTL. The self-checking top-level
-testbench is written from the same documents by a different author from that
-of the RTL. It tests the partitions in place, all four tiles included, and
-checks each latency of section 4.5 as an exact cycle count.
+"mem_slice ports and registers" before the RTL, and it has a test of its own.
+The self-checking top-level testbench is written from the same documents by a
+different author from that of the RTL. It tests the partitions in place, all
+four tiles included. In every cycle it compares each stream output of each
+tile and ``op_ready`` with the model, and in every ``ctl_clk`` cycle the
+AXI4-Lite outputs and ``irq``. It also checks each latency of section 4.5 as
+an exact cycle count. A run therefore covers whatever its traffic exercises,
+beside the values that it checks by name.
 
 The fakeram models of the kit OR each write into the old row, and its
 fakeregfile_128x64 model is single-port, unlike its LEF and Liberty. The
@@ -634,37 +655,61 @@ and names it for simulation and sign-off.
 ------------------
 
 The testbench runs and the review findings that each covers are given in the
-table below. The findings are listed in "mem_slice design review".
+table below. The findings are listed in "mem_slice design review". A run is
+selected with ``+test=NAME``, and the random run is made with ``+seed=1`` and
+with ``+seed=2``, which gives the 12 runs of the bench.
 
 ==========  ============================================================  ========
 Run         Checks                                                        Findings
 ==========  ============================================================  ========
-basic       reads and writes in each tile and bank, read latency of 6 in  R1, R3
-            all four tiles, a gather and a scatter issued in one cycle,
-            a row written twice reads the second value, every row reads
-            zero without error after initialization
-ecc         single and double errors injected at each codeword position,  R5, R6
-            counters and logs, one corrected read followed by idle
-            cycles counts once, irq rises on an uncorrectable error and
-            falls after a counter clear
-conflicts   all conflict cases and all cases where requests meet on one   none
-            resource, with the conflict counter
-schedule    delay 1 on consecutive cycles, delay 0, a late operation, an  R4
-            empty queue, a full queue and op_ready, strided and
-            stream-row patterns
-core_reset  core reset alone in mid-traffic with op_valid held high, no   R7, R10
-            handshake from the reset edge on, SLVERR around the reset,
-            the first operation accepted when op_ready rises
-ctl_reset   control reset alone in mid-traffic, readies low, control      R7, R9
-            registers back to their reset values, counters still
-            counting, an access in the first cycle after the reset
-workload    one read and one write per cycle in each tile, with strided   R2
-            and with stream-addressed patterns, printing bytes_per_cycle
-            (256 for both) and giving the activity for power
-axi         register map, byte strobes, the orders of address and data    none
-            handshakes, held responses, reserved addresses
-sync        rst_n released at two phases, operations before SYNC          S1
-            discarded and counted, issue timing after SYNC
+latency     read data exactly 6 cycles after issue in all four tiles, a   R1, R3
+            row written twice read after each write, gather and scatter
+            patterns with a SCATTER or GATHER issued in the same cycle,
+            each tile with its own rows, a write tapping a stream that a
+            read overwrites, two reads to one stream, a gather whose
+            address stream carries read data, the zero bit
+init        every row of both banks in every tile reads zero after        R3
+            power-on, and again after a core reset that follows rows
+            written with check errors, no count, log or ``irq`` after
+            initialization, and STATUS read during the reset
+schedule    a NOP delay, delay 1 on consecutive cycles, delay 0 taken as  R4
+            1, SYNC ignoring its delay, late operations and the A+5
+            boundary, the LATE count and its clear, 128 waiting
+            operations and ``op_ready``
+ecc         one corrected read followed by idle cycles counting once,     R5, R6
+            single errors at all 39 codeword positions, double errors
+            across data and check bits and wrapping from 38 to 0, logs,
+            repeated reads, a gather from a different row in each tile,
+            counters cleared one tile at a time with ``irq`` falling at
+            the last clear and rising again
+conflict    every case of "mem_slice ports and registers", section 3.5,   none
+            with the conflict counter, including operations before the
+            first SYNC, a PATTERN on a busy generator and generator
+            numbers of 12 and above
+sync        core reset released in both phases of ``ctl_clk``,            S1
+            operations waiting before ``op_ready`` rises, each discarded
+            and counted and none late, SYNC in A+5 and the schedule
+            after it
+core_reset  core reset alone in mid-traffic at both ``ctl_clk`` phases,   R7, R10
+            with operations waiting on the op port and AXI4-Lite
+            accesses around the reset, no operation accepted from the
+            reset on, SLVERR on core registers and OKAY on SCRATCH, the
+            first operation accepted in R+513, SCRATCH kept, and counts,
+            ``irq`` and rows cleared
+ctl_reset   control reset alone in mid-traffic at both phases, a held     R7, R9
+            write response discarded, valid held high through the
+            reset, a write and a read taken in the first cycle out of
+            reset, counts kept, SCRATCH back to zero
+axi         register map and reset values, byte strobes, ignored address  none
+            bits, read-only and reserved addresses (UERR_FLAGS and
+            IRQ_MASK included), address and data in either order,
+            back-pressure on B and R, CONFLICT and LATE read and
+            cleared, random accesses over the map
+workload    strided and stream-addressed patterns at one read and one     R2
+            write per cycle in every tile, all twelve generators at
+            once, the figure bytes_per_cycle, and the activity for power
+random      random operations of every kind, with injected errors and     none
+            generator numbers up to 13, and random register accesses
 ==========  ============================================================  ========
 
 The ECO revisions add a run each to their testbench. The gather_base run
@@ -675,58 +720,110 @@ cycles of a ``ctl_clk`` period (R11).
 9.3 Coverage, mutants and gate level
 ------------------------------------
 
-Each run also passes on the synthesized and final netlists of all levels.
-Mutants are run from the first landing whose testbench passes, and coverage of
-the lines and branches of the RTL from RTL freeze, each held to the sign-off
-bars. A surviving mutant is answered with a better test.
+Sign-off measures the coverage of the lines and branches of the RTL and the
+mutants over all runs, and holds each to its bars. A surviving mutant is
+answered with a better test. Sign-off also repeats every run on the
+synthesized and the final netlist of each level.
 
-9.4 Project scripts
--------------------
+9.4 Project checks
+------------------
 
-The targets that the sign-off command does not measure are checked by the
-project scripts listed in the table below.
+The targets that the sign-off command does not measure are held by the
+project's own checks, listed in the table below with the make targets that
+run them. LEVEL stands for mem_tile, mem_seq or mem_slice, and PARTITION for
+mem_tile or mem_seq. ``make checks`` runs the four-state run and the scan,
+SLVT, channel and utilization checks of every level on its latest database.
 
-===============  ====================================================  ============
-Script           Checks                                                Runs
-===============  ====================================================  ============
-Floorplan check  utilization, keep-outs, pin sides, order, layers and  CI
-                 heights against the lane order, macro orientation,
-                 channels, scan chains, routing layers, on the placed
-                 design (R12, R14)
-Scan shift       a pattern shifted through every chain at 100 MHz on   make signoff
-                 the final netlists
-Four-state run   a short Icarus simulation in which no control output  make signoff
+===============  ====================================================  ========================
+Check            Holds                                                 Make target
+===============  ====================================================  ========================
+Floorplan        utilization, SLVT share, macro orientation and grid,  PARTITION-place,
+                 keep-outs, pins facing channels, pin sides, lane      PARTITION-check,
+                 order, layers and heights of the stream pins, scan    mem_tile-gpl-check (CI)
+                 chains and routing layers of a placed partition
+                 (R12, R14)
+Placement        SDC read without warnings, every endpoint             mem_tile-gpl-check (CI)
+                 constrained, every supply pin and the power grid
+                 connected
+Top placement    cells, port buffers, stream pins at the height and    mem_slice-report
+                 layer of their tile pins, slack of the spine to each
+                 tile (R1, R12, R13)
+Four-state run   a short Icarus simulation in which no control output  check-xprop (CI)
                  is unknown after reset (R3, R9)
-Flat timing      the slice timed as one design at both corners,        make signoff
-                 partition budgets and spine (R1)
-Utilization      the definition of section 6.5 on each routed          make signoff
-                 partition (R13)
-Channels         plain channels at most 12 um                          make signoff
-SLVT share       at most 28% of cells                                  make signoff
-Skew             core clock skew at most 100 ps                        make signoff
-ECO 1 reserve    placed timing of the base and the patched RTL at the  before RTL
-                 slow corner (R8)                                      freeze
-Global route     overflow and congestion of mem_tile at the first and  before RTL
-                 the freeze outline (R15)                              freeze
-===============  ====================================================  ============
+Scan shift       a pattern shifted through every chain of the          check-scan-LEVEL
+                 layout's netlist in shift mode
+SLVT share       at most 28% of cells                                  check-vt-LEVEL
+Channels         plain channels at most 12 um                          check-channels-LEVEL
+Utilization      the definition of section 6.5 on the routed           check-util-PARTITION
+                 partition (R13), reported after placement
+ECO 1 reserve    placed timing of the base and the patched tile at     eco1-reserve
+                 the slow corner, free area beside the row registers
+                 (R8)
+Global route     overflow and congestion of mem_tile on a floorplan    mem_tile-grt
+                 (R15)
+Flat timing      the slice timed as one design at both corners, with   not written yet
+                 the partition budgets and the spine (R1)
+Skew             core clock skew at most 100 ps                        not written yet
+===============  ====================================================  ========================
 
-The ECO 1 reserve and the global routes are recorded with the runs.
+The results of the ECO 1 reserve and of each global route are recorded with
+the runs.
 
 9.5 Sign-off
 ------------
 
-Each hardened partition, the top and both ECO revisions have a sign-off
-configuration for the ``signoff`` command. On each landing, CI runs
-``signoff run --only lock,design,bench``, then ``signoff run --early`` on each
-level, and the flow through global placement of mem_tile. ``make signoff``
-rebuilds all levels from a clean checkout to GDS, the ECOs included, and runs
-the command and the scripts above. The design is signed off when one such run
-gives SIGNOFF PASS at all levels and the scripts pass. Until then, each miss
-is listed as pending with its figure. Slack on the macro paths rests on the
-typical-only SRAM Liberty and stays an estimate.
+Each hardened partition and the top have a sign-off configuration for the
+``signoff`` command, and each ECO revision will have its own with the same
+limits. ``make ci`` runs on every landing. It runs the bench, coverage and
+mutants at mem_slice, the lock and design checks of the partitions, the
+reference model's test and the four-state run. It also takes mem_tile from
+its RTL through global placement with the placement and floorplan checks, and
+runs ``signoff run --early`` on every level, on the tile's globally placed
+database and on the synthesized netlists of the sequencer and the top.
+``make PARTITION-signoff`` takes a partition to its final layout and runs the
+command on it.
+
+The design is signed off when one rebuild of every level from a clean
+checkout to GDS, the ECOs included, gives SIGNOFF PASS at all levels and the
+project checks pass. The make target for that rebuild is not written yet.
+Until then each miss is listed as pending with its figure. Slack on the macro paths rests on the typical-only SRAM Liberty and
+stays an estimate.
 
 10 Status
 =========
 
-The RTL is not frozen yet. RTL freeze, with the tile outline and the number
-of address generators, will be stated here.
+The RTL is not frozen, and the tile outline is not fixed yet. NUM_AGEN is 12
+(section 4.3).
+
+Every testbench run passes on the RTL in the sign-off function checks at
+mem_slice, and the coverage and mutant bars are met. The reference model's
+test and the four-state run pass. The figures are given with the findings in
+"mem_slice design review", section 3. In CI at commit a77c587 the early
+sign-off run passes on the tile and the sequencer. On the top's netlist it
+fails, because the top's configuration gives no functional-mode delay for
+the ``scan_in`` and ``scan_out`` ports.
+
+Every level is placed at 0.8889 ns on its first floorplan, the top with views
+of the partitions. The timing and floorplan results are listed in
+"mem_slice runs". The ECO 1 reserve is met with the one-hot address stream of
+section 4.3. The first floorplans are far below the utilization targets of
+section 6.5, which are judged only on the routed outlines. The sequencer fails
+the plain-channel check with an empty strip of about 30 um north of its queue.
+
+The tile is routing-limited on its first floorplan. Its global route
+overflows, also at a lower placement density, because the slots beside the
+macro band (section 6.3) need more crossing tracks than M6 and the margins
+give. The data path is bit-sliced, since words 0 to 3 use only bits 0 to 127
+and the low data macros. A floorplan with the macro band across the middle of
+the tile and the two halves of the data path on either side is being tried,
+which leaves no stream pin beside a macro.
+
+The following have not run yet:
+
+- the testbench runs on the synthesized and final netlists
+- clock trees, apart from the tile's global route study, and detailed routing
+  of any level
+- the flat timing and skew checks, and the utilization check on routed
+  partitions
+- the full sign-off of any level
+- both ECO revisions and their testbench runs

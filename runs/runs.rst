@@ -46,9 +46,10 @@ Notes on the runs:
    Worst path ``u_fetch.head`` through the generator select into the outer
    row register.
 8. Top with the partitions' views (tile from its clock tree database,
-   sequencer from a placement). Worst path from the core reset synchronizer
-   into the tile 3 spine register. Estimated from global route, the slack is
-   0 ps at worst, with +70 ps on the spine to tile 3.
+   sequencer from a placement). Worst path ``u_spine3.command[30]``, the
+   spine register below tile 3, fed from the initialization mux in channel 0.
+   Estimated from global route, the slack is 0 ps at worst, with +70 ps on
+   the spine to tile 3.
 
 Runs 1, 2, 7 and 8 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -40,7 +40,7 @@ typical-only SRAM views and is an estimate.
 | Plain channels | at most 12 um | tile 8.85 um, top 8.15 um; sequencer fails with a 30 um empty strip | 1ec46a7, 2750488 |
 | Layers | partitions M1-M6, top M1-M7 | as set in the flow; partitions not routed | |
 | Static IR drop | 1.5% per level | not run; the flow's own estimate of the tile is 4.5% | |
-| Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,706, sequencer 5,917, top 2,585 after synthesis | 1ec46a7, 2750488 |
+| Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
 | Tile routing | no overflow | 52,161 overflow at global route | 1ec46a7, [mem_tile_grt1](runs/mem_tile_grt1.rst) |
 | Sign-off | SIGNOFF PASS at every level | function checks pass at every level; the rest not run | a77c587 |
