@@ -84,7 +84,7 @@ set_output_delay {*}$control -min 0   [get_ports irq]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The scan ports take a delay only so that they count as constrained. With
+# The scan ports take a nominal delay only so that they count as constrained. With
 # scan_en low they carry no function, but the partitions' views keep their
 # shift arcs, so the paths through these ports are cut here and timed in the
 # shift mode.
@@ -96,10 +96,14 @@ set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
                                   scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                                   scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                                   scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay  {*}$core    0 $scan_core_inputs
-set_output_delay {*}$core    0 $scan_core_outputs
-set_input_delay  {*}$control 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$control 0 [get_ports {scan_out[15]}]
+set_input_delay  {*}$core    -max 100 $scan_core_inputs
+set_input_delay  {*}$core    -min 0   $scan_core_inputs
+set_output_delay {*}$core    -max 100 $scan_core_outputs
+set_output_delay {*}$core    -min 0   $scan_core_outputs
+set_input_delay  {*}$control -max 100 [get_ports {scan_in[15]}]
+set_input_delay  {*}$control -min 0   [get_ports {scan_in[15]}]
+set_output_delay {*}$control -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$control -min 0   [get_ports {scan_out[15]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to   [get_ports {scan_out[*]}]
 

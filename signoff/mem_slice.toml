@@ -26,6 +26,21 @@ name = "shift"
 sdc  = ["constraints/mem_slice_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# scan_en is 0 in functional mode, so the chains carry no function there. The
+# constraints give the scan ports a nominal delay of 100 ps, so that they
+# count as constrained, and cut their paths with a written reason.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Hardened partitions and macros
 # ----------------------------------------------------------------------------
 
