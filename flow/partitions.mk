@@ -22,6 +22,12 @@ session = $(call orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(4) \
 
 results = $(1)/results/asap7/$(2)/base
 
+# Make follows the RTL, the SDC and the stage databases, but not the hook
+# scripts. FROM=STAGE (synth, floorplan, place, cts, route or finish) clears
+# that stage, so that it and every later one run again.
+FROM ?=
+restart = $(if $(FROM),$(call orfs,$(1),build/$(1),$(FLOW_THREADS)) clean_$(FROM))
+
 .PHONY: partitions
 partitions: mem_tile-grt mem_seq-place
 
@@ -30,7 +36,8 @@ partitions: mem_tile-grt mem_seq-place
 # ----------------------------------------------------------------------------
 
 define partition_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-check $(1)-gpl-check $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-signoff
+.PHONY: $(1)-check $(1)-gpl-check $(1)-clean
 
 $(1)-synth:
 	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) synth
@@ -47,6 +54,7 @@ $(1)-place:
 	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/check_floorplan.tcl,build/$(1)/placed.odb)
 
 $(1)-cts: $(1)-place
+	$$(call restart,$(1))
 	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) cts
 	cp $(call results,build/$(1),$(1))/4_cts.odb build/$(1)/cts.odb
 
@@ -55,6 +63,21 @@ $(1)-cts: $(1)-place
 $(1)-grt: $(1)-cts
 	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/global_route.tcl,build/$(1)/grt.odb)
 	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/report_route.tcl,build/$(1)/grt.odb)
+
+$(1)-route:
+	$$(call restart,$(1))
+	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) route
+	cp $(call results,build/$(1),$(1))/4_cts.odb build/$(1)/cts.odb
+	cp $(call results,build/$(1),$(1))/5_route.odb build/$(1)/routed.odb
+
+# Fill, extraction, final netlist and GDS
+$(1)-final:
+	$$(call restart,$(1))
+	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) finish
+	cp $(call results,build/$(1),$(1))/6_final.odb build/$(1)/final.odb
+
+$(1)-signoff: $(1)-final
+	signoff run signoff/$(1).toml -j $$(FLOW_THREADS) --out build/signoff/$(1)
 
 $(1)-check:
 	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/check_floorplan.tcl,build/$(1)/placed.odb)

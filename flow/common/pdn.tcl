@@ -65,3 +65,12 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
     -halo $halo
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A partition whose macro draws more current than two M5 pairs carry asks for
+# denser pairs over it (SRAM_M5_PITCH, in um). They replace the core grid's
+# M5 over the macro body and join its M4 pins to the M6 straps.
+if {[info exists ::env(SRAM_M5_PITCH)] && $::env(SRAM_M5_PITCH) ne ""} {
+    add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+        -pitch $::env(SRAM_M5_PITCH) -offset 0.3 -snap_to_grid
+    add_pdn_connect -grid sram -layers {M5 M6}
+}

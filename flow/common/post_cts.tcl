@@ -1,6 +1,75 @@
 # ============================================================================
-# post_cts.tcl: read the SDC again on the built tree, then repair
+# post_cts.tcl: macro clocks, SDC read again on the built tree, repair
 # ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# Each macro gets a buffer of its own, a copy of the leaf buffer nearest its
+# clock pins and fed from the same net, so that it is clocked with its flops.
+set leaf_buffers {}
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            dict set leaf_buffers [$driver getName] $driver
+        }
+    }
+}
+
+set macro_pins {}
+foreach iterm $::macro_clock_pins {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+
+set count 0
+dict for {macro pins} $macro_pins {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+
+    set nearest ""
+    set best ""
+    dict for {name leaf} $leaf_buffers {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf buffer found for the clock pins of $macro"
+    }
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer$count]
+    set net [odb::dbNet_create $block macro_clock$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $macro clocked by [$buffer getName], beside [$nearest getName]"
+    incr count
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair on the tree
+# ----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival of the tree, which the SDC finds
 # only once the tree is built. The flow has dropped SDC_FILE by now.

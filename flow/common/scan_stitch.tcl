@@ -39,7 +39,7 @@ proc chain_head {port} {
     return $net
 }
 
-# Drive a scan_out port from the last flop, through its port buffer if any
+# Drive a scan_out port from the last flop through a port buffer
 proc chain_tail {port net} {
     set block [ord::get_db_block]
     set old [$port getNet]
@@ -57,9 +57,23 @@ proc chain_tail {port net} {
         $input disconnect
         $input connect $net
     } else {
+        # Synthesis leaves no buffer on a tied output, so the port gets one here
         set tied $old
+        set name [string map {[ _ ] {}} [$port getName]]
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
         $port disconnect
-        $port connect $net
+        $port connect $output
+
+        set core [$block getCoreArea]
+        set pin  [$port getBBox]
+        set x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax], ([$pin yMin] + [$pin yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
 
     # A tie cell left without loads goes too

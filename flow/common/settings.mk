@@ -69,3 +69,9 @@ export HOLD_SLACK_MARGIN      = 10
 
 export PRE_GLOBAL_ROUTE_TCL  = flow/common/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/connect_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = flow/common/final_timing.tcl

@@ -29,6 +29,12 @@ export FOOTPRINT_TCL       = flow/mem_seq/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/mem_seq/macros.tcl
 export PDN_TCL             = flow/common/pdn.tcl
 
+# The queue draws 8.7 mW in sign-off's power run (Liberty's internal power
+# and its own 2.5 mW) through its M4 pins. With the core grid's two M5 pairs
+# above it, VSS dropped 1.69% from the top's M7 feed points. Pairs every
+# 1.35 um, a quarter of the core pitch, spread that current.
+export SRAM_M5_PITCH = 1.35
+
 # The kit's fakeregfile has no layout.
 export GDS_ALLOW_EMPTY = fake.*
 
