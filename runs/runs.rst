@@ -25,6 +25,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 6     mem_tile   global rt.   n/a       n/a        n/a     46,311      n/a    n/a         1ec46a7    mem_tile_grt1.rst
 7     mem_seq    placement    +131      0          n/a     n/a         n/a    889         1ec46a7    first placement
 8     mem_slice  placement    -0.01     -0.01      n/a     n/a         n/a    n/a         2750488    top placement
+9     mem_seq    final        +15.8     0          +6.4    0           0      1,040       2b22b90    mem_seq_first_pass.rst
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -50,6 +51,10 @@ Notes on the runs:
    spine register below tile 3, fed from the initialization mux in channel 0.
    Estimated from global route, the slack is 0 ps at worst, with +70 ps on
    the spine to tile 3.
+
+9. Sequencer from placement to GDS and a full sign-off run: SIGNOFF PASS.
+   Hold is at the fast corner with routed parasitics, DRC counts the markers
+   that the sign-off deck judges.
 
 Runs 1, 2, 7 and 8 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -15,9 +15,10 @@ The top as placed (130 x 690 um, the four tiles above the sequencer, partitions
 in grey) and one tile's placement on its first floorplan (macros in grey).
 
 **Status: not signed off.** The RTL, testbench and reference model are
-complete and pass their sign-off function checks. Every level is placed at
-0.8889 ns. The tile does not route on its first floorplan, and no level has
-been routed or run through the full sign-off yet. The RTL is not frozen.
+complete and pass their sign-off function checks. The sequencer partition
+(mem_seq) is routed and gives SIGNOFF PASS. The tile and the top are placed
+at 0.8889 ns. The tile does not route on its first floorplan, and a second
+floorplan that routes is being adopted. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -39,11 +40,11 @@ typical-only SRAM views and is an estimate.
 | Utilization | tile 46%, sequencer 54% | tile 28.0%, sequencer 12.6% at placement, first floorplans | 1ec46a7 |
 | Plain channels | at most 12 um | tile 8.85 um, top 8.15 um; sequencer fails with a 30 um empty strip | 1ec46a7, 2750488 |
 | Layers | partitions M1-M6, top M1-M7 | as set in the flow; partitions not routed | |
-| Static IR drop | 1.5% per level | not run; the flow's own estimate of the tile is 4.5% | |
+| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); tile and top not run | 2b22b90 run 9 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
 | Tile routing | no overflow | 52,161 overflow at global route | 1ec46a7, [mem_tile_grt1](runs/mem_tile_grt1.rst) |
-| Sign-off | SIGNOFF PASS at every level | function checks pass at every level; the rest not run | a77c587 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS (setup +15.8 ps, hold +6.4 ps, IR 1.01%); mem_tile and mem_slice: function checks only | 2b22b90 run 9 |
 
 ## Documents
 
