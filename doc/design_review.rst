@@ -207,3 +207,70 @@ control mutants caught.
 Gate-level runs, detailed routing and the full sign-off have not run at any
 level. The only clock tree built so far is the tile's, for its global route
 study.
+
+4 Review of later changes
+=========================
+
+Three later changes to the architecture were reviewed in the same way, by a
+reviewer who had no part in them and was given the requirements, the
+specification and a description of each change: the address stream sent
+one-hot on the spine, the initialization moved to channel 0, and a tile
+floorplan with the macro band across the middle of the tile and the stream
+slots split between the south and north logic (0.256 um slots, a tile about
+120 x 158.8 um). The reviewer's measurements were taken on the top's placed
+database, the tile's first clock tree database and the study run of the new
+floorplan. The findings are given in the table below. None is open against
+the one-hot address, which held in every case worked.
+
+===  ========  ==================================  ==================================  ========================
+ID   Severity  Failing case                        Fix in the design                   Covered by
+===  ========  ==================================  ==================================  ========================
+C1   medium    The top's worst spine path starts   Drive the spine from the OR of the  Top placement timing;
+               at the core reset synchronizer in   sequencer's commands, which are     init and core_reset runs.
+               the south band and crosses a        zero when it does not issue, and a
+               buffer tree to the initialization   registered initialization command
+               mux in channel 0 (381 ps), then     that is zero once initialization
+               457 ps of spine to tile 3: -0.01    is done, or drive the select from
+               ps at placement. Taller tiles add   a flop in channel 0.
+               about 44 um of spine, -40 ps.
+C2   medium    The partition budgets of the tile   Derive section 5 of the             Flat timing script at
+               rst_n and the sequencer's cmd_*     specification again from the        SS and FF.
+               outputs do not add up with the      measured top side (rst_n about 720
+               top's side: rst_n reaches u_tile3   ps outside, sequencer cmd_* about
+               at 660.6 ps against a 250 ps        600 ps outside) and write the flat
+               budget, cmd_* reaches u_spine3      timing check before RTL freeze.
+               after 555 ps against 400 ps. Each
+               level passes alone only because
+               the partitions use little of their
+               share.
+C3   medium    On the new floorplan the tap        Send cmd_wr_stream and              Tile clock tree run with
+               select cmd_wr_stream, with a        cmd_rd_stream one-hot on the        repair, at SS.
+               fanout of 2,048 across both         spine as well, with one port
+               halves, misses setup after the      buffer tree per half, and repair
+               clock tree by 88 ps with global     timing after the clock tree.
+               route parasitics, before repair.
+C4   medium    The tile's 46% utilization target   Listed as open with its figure and  Utilization check on the
+               cannot be met: the new floorplan    cause (routing-limited), or         routed tile.
+               measures 24.2%, and no outline      settled as a ceiling in writing.
+               under change 3 exceeds about 29%.
+C5   low       Global route uses 86.6 to 89.5% of  Detail-route the tile before its    Detailed route of the
+               the derated horizontal capacity in  outline is adopted.                 tile.
+               the pin bands, above the 80% that
+               section 6 plans for.
+C6   medium    The top's side-strip supply ties    Tie M7, M6 and M5 in each side      IR drop at the top.
+               M5 to M7 only in the channels, so   strip beside the macro band and in
+               about 159 um of strip beside tile   every channel, so that no pin band
+               3 is fed from one end: an           runs more than 32.6 um between
+               estimated 134 mV at an assumed      ties.
+               activity of 0.1.
+C7   low       The strip is 749 / 130 = 5.8 times  Keep the tile at the least height   Floorplan check.
+               taller than wide, and the tile      the split floorplan allows.
+               1.32 times, at the edge of "about
+               five" and "slightly taller than
+               wide".
+===  ========  ==================================  ==================================  ========================
+
+The new tile floorplan routes globally with no overflow, against 52,161 on
+the first one. It is adopted only together with the fixes for C1, C3 and C6
+and a detailed route of the tile (C5). C2 and C4 stand open until the flat
+timing check and the routed utilization give their figures.
