@@ -23,7 +23,9 @@ module top_init (
 );
 
     reg  [8:0] init_count;
-    wire       init_write;
+    reg        init_write;
+    reg        init_bank;
+    reg  [7:0] init_row;
 
     // Row counter, bank in the top bit
     always @(posedge clk) begin
@@ -37,20 +39,29 @@ module top_init (
         end
     end
 
-    // The first zero write enters the channel registers in the first cycle
-    // out of reset. It reaches the tiles one cycle later, the first cycle in
-    // which their own reset copy is released.
-    assign init_write = rst_n & ~init_done;
+    // Zero writes from a register of their own, one cycle behind the counter.
+    // The spine is then the OR of this register and the sequencer's commands,
+    // which are zero while it does not issue, so neither the reset nor
+    // init_done selects anything on the path up the spine. The last write
+    // reaches the tiles in C0 four cycles before the first operation can.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            init_write <= 1'b0;
+            init_bank  <= 1'b0;
+            init_row   <= 8'd0;
+        end else begin
+            init_write <= ~init_done;
+            init_bank  <= ~init_done & init_count[8];
+            init_row   <= {8{~init_done}} & init_count[7:0];
+        end
+    end
 
-    // Only the fields that decide the access are switched. Stream, address and
-    // inject position pass from the sequencer unchanged, because a zero write
-    // with no inject and no scatter does not use them.
-    assign spine_rd_valid   = init_done & seq_rd_valid;
-    assign spine_wr_valid   = init_done ? seq_wr_valid : init_write;
-    assign spine_wr_bank    = init_done ? seq_wr_bank : init_count[8];
-    assign spine_wr_row     = init_done ? seq_wr_row : init_count[7:0];
-    assign spine_wr_scatter = init_done & seq_wr_scatter;
-    assign spine_wr_zero    = ~init_done | seq_wr_zero;
-    assign spine_wr_inject  = {2{init_done}} & seq_wr_inject;
+    assign spine_rd_valid   = seq_rd_valid;
+    assign spine_wr_valid   = seq_wr_valid | init_write;
+    assign spine_wr_bank    = seq_wr_bank | init_bank;
+    assign spine_wr_row     = seq_wr_row | init_row;
+    assign spine_wr_scatter = seq_wr_scatter;
+    assign spine_wr_zero    = seq_wr_zero | init_write;
+    assign spine_wr_inject  = seq_wr_inject;
 
 endmodule
