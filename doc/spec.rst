@@ -410,33 +410,39 @@ it is the check of these budgets and of the spine. It is not written yet.
 6.1 Strip
 ---------
 
-The slice is a strip 130 um wide and 690 um tall, about five times taller than
+The slice is a strip 130 um wide and 749.25 um tall, 5.8 times taller than
 wide. Its regions are listed from south to north in the table below, with the
 lower edge of each.
 
-============  ============  ======  ================================================
-Region        Size (um)     y (um)  Contents
-============  ============  ======  ================================================
-South band    130 x 18      0       AXI4-Lite slave and registers, counters and
-                                    reset synchronizers, beside the op, AXI4-Lite,
-                                    irq, clock, reset and scan pins
-mem_seq       120 x 64      18      queue, address generators and issue logic
-Channel 0     130 x 8       82      spine register, error return register,
-                                    initialization, repeaters
-Tile 0        120 x 144     90      u_tile0
-Channel 1     130 x 8       234     as channel 0
-Tile 1        120 x 144     242     u_tile1
-Channel 2     130 x 8       386     as channel 0
-Tile 2        120 x 144     394     u_tile2
-Channel 3     130 x 8       538     as channel 0
-Tile 3        120 x 144     546     u_tile3
-============  ============  ======  ================================================
+============  ================  ========  ============================================
+Region        Size (um)         y (um)    Contents
+============  ================  ========  ============================================
+South band    130 x 18          0         AXI4-Lite slave and registers, counters
+                                          and reset synchronizers, beside the op,
+                                          AXI4-Lite, irq, clock, reset and scan pins
+mem_seq       119.988 x 63.99   18.000    queue, address generators and issue logic
+Channel 0     130 x 7.866       81.990    spine register, error return register,
+                                          initialization, repeaters
+Tile 0        119.988 x 158.76  89.856    u_tile0
+Channel 1     130 x 8.088       248.616   as channel 0
+Tile 1        119.988 x 158.76  256.704   u_tile1
+Channel 2     130 x 8.088       415.464   as channel 0
+Tile 2        119.988 x 158.76  423.552   u_tile2
+Channel 3     130 x 8.088       582.312   as channel 0
+Tile 3        119.988 x 158.76  590.400   u_tile3
+============  ================  ========  ============================================
 
-The height is 18 + 64 + 4 x (8 + 144) = 690 um. The partitions sit 5 um inside
-the west and east edges, and the width is 5 + 120 + 5 = 130 um. The side
-strips beside the tiles hold the top's stream port buffers. Each strip takes
-2,048 buffers per tile, which at 0.073 um2 for a BUFx2 fill about 149 um2 of
-the 720 um2 beside a tile, or about 21%.
+The height is 18 + 63.99 + 4 x (8 + 158.76) um, rounded up to whole rows of
+0.27 um, which gives 749.25 um. The flow computes it from the partitions'
+views. Tile origins lie on a 0.192 um grid, so that tile pins stay on the
+top's tracks. The partitions sit 4.992 um inside the west and east edges, and
+the side strips beside the tiles hold the top's stream port buffers. Each
+strip takes 2,048 buffers per tile, which at 0.073 um2 for a BUFx2 fill about
+149 um2 of the 790 um2 beside a tile, placed next to the pin bands.
+
+The side strips carry M7 straps tied down to M6 and M5 in every channel and
+beside each tile's macro band, where the tile has no stream pins, so that no
+pin band is fed from one end over more than about 38 um.
 
 The queue macro sits at the south-west corner of mem_seq, near the op pins.
 The generators fill the middle, and the issue logic sits at its north edge
@@ -445,77 +451,62 @@ next to the spine.
 6.2 Tile
 --------
 
-The tile core is 120 x 144 um for the first floorplan, slightly taller than
-wide. Its six macros stand in one band 84 um tall along the north edge, and
-the free band of 60 um below holds the tap, ECC, address and control logic.
-The band is placed in one piece because a data macro blocks M1 to M4 over its
-full 84 um height and M5 runs vertically. A west-to-east wire that crosses a
-macro column can use only M6.
+The tile is 119.988 x 158.760 um, 1.32 times taller than wide. Its six macros
+stand in one band 84 um tall across the middle of the tile, from y = 37.4 to
+121.4 um, with a logic region below and above it. The data path is
+bit-sliced: words 0 to 3 (bits 0 to 127) use only the low data macros, and
+words 4 to 7 only the high ones. The south region therefore holds the fabric
+registers, tap, encoder and correction of bits 0 to 127, the north region
+those of bits 128 to 255, and only the row and bank control (about 40 nets)
+and the check bits of the other half (about 112 nets) cross the band.
 
-The macros of the kit have all their pins on one edge, on M4. The data macros
-of each bank are paired back to back, so that their pins face the margin or
-channel on either side, and the two check macros are stacked in one column
-whose pins face the east margin. The columns are listed from west to east in
-the table below.
+The macros of the kit have all their pins on one edge, on M4. The two low data
+macros are paired back to back in the west column and the two high ones in
+the east column, because the bank mux and the write data join banks A and B
+bit by bit. The high pair is flipped (MX and R180), which puts its read pins
+next to the north logic. The two check macros are stacked in the middle
+column. The columns are listed from west to east in the table below.
 
 ==================  ==========  ============================================
 Column              Width (um)  Contents
 ==================  ==========  ============================================
-West margin         8           pins of bank A low
-Bank A              2 x 16.72   data low and high, back to back
-Channel             8           pins of bank A high and bank B low
-Bank B              2 x 16.72   data low and high, back to back
-Channel             8           pins of bank B high
-Check               16.72       check A over check B, 2 x 42 um
-East margin         8           pins of the check macros
+West margin         8.8         pins of data low, bank A
+Low pair            2 x 16.72   data low of banks A and B, back to back
+Channel 1           8.8         pins of data low B and check A
+Check               16.72       check A below check B, 2 x 42 um
+Channel 2           8.8         pins of check B and data high A
+High pair           2 x 16.72   data high of banks A and B, back to back
+East margin         8.8         pins of data high, bank B
 ==================  ==========  ============================================
 
-The band is 83.6 um of macros and 32 um of margins and channels, 115.6 um in
-all. The remaining 4.4 um of the 120 um width widens the margins.
+The band is 83.6 um of macros and about 35 um of margins and channels.
 
 6.3 Crossing tracks
 -------------------
 
-Each stream bit crosses the tile from west to east, and the tap and control
-logic add about 600 more crossing nets. The platform's layer adjustment of
-0.25 is applied to all layers. The budget is given in the table below.
+No stream pin stands beside the macro band, so every stream bit crosses its
+tile in a logic region, where the horizontal layers give 27.8 (M2), 20.8 (M4)
+and 15.6 (M6) tracks per um, 48 per um after the platform's layer adjustment
+of 0.25. A slot of 0.256 um carries eight stream nets, 31.25 per um, or 65%
+of those tracks before the tap and ECC nets. Over the macro band only M5 and
+M6 are free, and only the control and check nets use them.
 
-========================================  ============
-Item                                      Figure
-========================================  ============
-Stream crossings                          2,048
-Other crossing nets                       about 600
-Needed at 80% global-route use            about 3,300
-M6 over the macro band                    about 850
-M2, M4 and M6 in the free band, per um    about 42
-Free band height needed                   about 58 um
-========================================  ============
-
-Over the macro band, 84 um of M6 at a pitch of 0.064 um gives 1,312 tracks, or
-984 after the adjustment, and the power straps leave about 850. In the free
-band the horizontal layers give 27.8 (M2), 20.8 (M4) and 15.6 (M6) tracks per
-um, 48 per um after the adjustment, and about 42 where M2 also serves pin
-access. The free band must then be (3,300 - 850) / 42 = 58 um tall, and the
-first floorplan gives 60 um.
-
-The slots of bits 104 to 255 lie beside the macro band, so 1,216 stream bits
-must reach the free band or M6 through the margins. The pitch of the M6
-straps over the macro band is a trade between this budget and the IR drop.
-
-The outline is fixed at RTL freeze from the measured cell area and the
-utilization target. If the outline at 46% leaves a free band well under 58 um,
-the tile is routing-limited, and its first global route at that outline
-decides the next step. The global route of the first floorplan already
-overflows (section 10).
+The first floorplan had the band along the north edge and 0.5 um slots over
+128 um of the edges. 152 slots then stood beside the macros, needing 16
+crossings per um against about 11 usable M6 tracks per um, and the global
+route overflowed by 52,161 tracks ("mem_tile first global route"). The
+floorplan above routes globally with no overflow ("mem_tile split
+floorplan").
 
 6.4 Stream pins
 ---------------
 
 A tile carries 2,048 stream pins on each of its west and east edges, in the
-fabric's lane order. Each bit position b has a slot 0.5 um tall at the same
-height on both edges, with b = 0 at the south end of the tile. The 256 slots
-span 128 um. A slot holds the eight pins of bit b, placed as given in the
-table below.
+fabric's lane order. Each bit position b has a slot 0.256 um tall at the same
+height on both edges. Bits 0 to 127 lie beside the south region, from y =
+2.032 to 34.800 um, and bits 128 to 255 beside the north region, from y =
+123.952 to 156.720 um. A slot holds the eight pins of bit b, placed as given in
+the table below.
 
 ======  ================================  ================================
 Edge    M4 (eastbound, pitch 0.048 um)    M6 (westbound, pitch 0.064 um)
@@ -524,11 +515,12 @@ West    st_e_in, streams 0 to 3           st_w_out, streams 4 to 7
 East    st_e_out, streams 0 to 3          st_w_in, streams 4 to 7
 ======  ================================  ================================
 
-Abutting slices therefore meet on the same layer at the same height. Four M4
-pins take 0.192 um and four M6 pins 0.256 um of the slot. Slots and M6 straps
-are placed on one grid so that no pin lands on a strap. The top's stream pins
-stand at the heights of the tile pins that they feed, and top bit 1024t + 256s
-+ b belongs to tile t.
+Abutting slices therefore meet on the same layer at the same height. Four M6
+pins fill the four tracks of a slot, and four M4 pins take four of its 5.3 M4
+tracks. Beside the pin regions the M6 straps stop 6 um short of the tile's
+edges, so that no pin lands on a strap. The top's stream pins stand at the
+heights of the tile pins that they feed, and top bit 1024t + 256s + b belongs
+to tile t.
 
 6.5 Utilization, channels and layers
 ------------------------------------

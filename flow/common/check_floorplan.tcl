@@ -91,7 +91,11 @@ verdict slvt-share [expr {$share > $slvt_ceiling}] \
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 
-# Inside the core, fixed, upright or mirrored in x, pins on M4 tracks
+# Inside the core, fixed, in an allowed orientation, signal pins on M4 tracks
+if {![info exists macro_orientations]} {
+    set macro_orientations {R0 MY}
+}
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_offset m4_count m4_pitch
 set problems {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -102,14 +106,19 @@ foreach inst $macros {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend problems "[$inst getName] is [$inst getPlacementStatus]"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
+    if {[$inst getOrient] ni $macro_orientations} {
         lappend problems "[$inst getName] in [$inst getOrient]"
     }
-    if {[$box yMin] % round(0.048 * $dbu)} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            break
+        }
+    }
+    if {([[$iterm getBBox] yCenter] - $m4_offset) % $m4_pitch} {
         lappend problems "[$inst getName] off the M4 track grid"
     }
 }
-verdict macros [llength $problems] [expr {[llength $problems] ? [lrange $problems 0 4] : "[llength $macros] macros fixed in the core, R0 or MY, on the track grid"}]
+verdict macros [llength $problems] [expr {[llength $problems] ? [lrange $problems 0 4] : "[llength $macros] macros fixed in the core, [join $macro_orientations {, }], on the track grid"}]
 
 # No two macros overlap, and no cell stands in a halo
 set problems {}
@@ -151,7 +160,7 @@ foreach inst $macros {
         set pin_x [expr {$pin_x + [[$mterm getBBox] xCenter]}]
         incr pins
     }
-    set pins_west [expr {($pin_x / $pins < [$master getWidth] / 2) == ([$inst getOrient] eq "R0")}]
+    set pins_west [expr {($pin_x / $pins < [$master getWidth] / 2) == ([$inst getOrient] in {R0 MX})}]
     set gap_west [expr {[$box xMin] - [$core xMin]}]
     set gap_east [expr {[$core xMax] - [$box xMax]}]
     foreach other $macros {
@@ -232,7 +241,8 @@ verdict pin-sides [llength $problems] [expr {[llength $problems] ? [lrange $prob
 
 # Lane order: bit b of stream s on M4 (eastbound) and M6 (westbound) inside
 # slot b, streams in order from south to north, equal heights on both edges,
-# and no M6 pin within reach of an M6 strap
+# and no M6 pin within reach of an M6 strap. The slots come in equal groups,
+# one from each base in slot_bases.
 if {$lane_order} {
     set straps {}
     foreach net [$block getNets] {
@@ -242,22 +252,24 @@ if {$lane_order} {
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
                 if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
-                    lappend straps [list [$wire yMin] [$wire yMax]]
+                    lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
                 }
             }
         }
     }
     set clearance [expr {round((0.072 + 0.016) * $dbu)}]
+    set group_size [expr {$slot_count / [llength $slot_bases]}]
     set problems {}
     for {set bit 0} {$bit < 256} {incr bit} {
-        set low  [expr {round((8.0 + 0.5 * $bit) * $dbu)}]
-        set high [expr {$low + round(0.5 * $dbu)}]
+        set base [lindex $slot_bases [expr {$bit / $group_size}]]
+        set low  [expr {round(($base + $slot_height * ($bit % $group_size)) * $dbu)}]
+        set high [expr {$low + round($slot_height * $dbu)}]
         foreach {in out layer} {st_e_in st_e_out M4 st_w_out st_w_in M6} {
             set previous -1
             for {set stream 0} {$stream < 4} {incr stream} {
                 set index [expr {256 * $stream + $bit}]
-                lassign [dict get $pins "$in\[$index\]"]  west_side west_layer west_y
-                lassign [dict get $pins "$out\[$index\]"] east_side east_layer east_y
+                lassign [dict get $pins "$in\[$index\]"]  west_side west_layer west_y west_x
+                lassign [dict get $pins "$out\[$index\]"] east_side east_layer east_y east_x
                 if {$west_layer ne $layer || $east_layer ne $layer} {
                     lappend problems "$in\[$index\] on $west_layer and $east_layer"
                 }
@@ -272,9 +284,12 @@ if {$lane_order} {
                 }
                 set previous $west_y
                 if {$layer eq "M6"} {
+                    # A strap counts only where it reaches the pin, whose
+                    # box spans twice its centre from the die edge.
                     foreach strap $straps {
-                        lassign $strap bottom top
-                        if {$west_y + $clearance > $bottom && $west_y - $clearance < $top} {
+                        lassign $strap left bottom right top
+                        if {$west_y + $clearance > $bottom && $west_y - $clearance < $top
+                            && ($left < 2 * $west_x + $clearance || $right > 2 * $east_x - [$die xMax] - $clearance)} {
                             lappend problems "$in\[$index\] within reach of the strap at [um $bottom]"
                         }
                     }

@@ -98,7 +98,7 @@ proc draw_placement {path scale} {
             foreach wire [$swire getWires] {
                 if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
                     set y [expr {int(([$wire yMin] + [$wire yMax]) / 2 * $unit)}]
-                    canvas_box 0 $y [expr {$::canvas(width) - 1}] $y c0504d
+                    canvas_box [expr {int([$wire xMin] * $unit)}] $y [expr {int([$wire xMax] * $unit)}] $y c0504d
                 }
             }
         }

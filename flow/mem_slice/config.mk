@@ -39,11 +39,20 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The strip holds the south band (18 um), the sequencer and four tiles with a
+# channel of about 8 um below each, taken from the views and rounded up to
+# whole rows. The floorplan shares what the rounding adds among the channels.
+TOP_VIEW_LEFS := $(ABSTRACT_DIR)/mem_seq.lef $(ABSTRACT_DIR)/mem_tile.lef
+TOP_HEIGHT    := $(shell awk -v sequencer=$(word 1,$(TOP_VIEW_LEFS)) -v tile=$(word 2,$(TOP_VIEW_LEFS)) \
+                   '$$1 == "SIZE" && !(FILENAME in size) {size[FILENAME] = $$4} \
+                    END {printf "%.2f", 0.27 * int((18 + size[sequencer] + 4 * (8 + size[tile])) / 0.27 + 0.999)}' \
+                   $(TOP_VIEW_LEFS))
+
 # Rows start one row above the south edge, so that no rail lies on the die
 # edge, and stop 1 um short of the partitions, which leaves 4 um of rows in
 # each side strip
-export DIE_AREA           = 0 0 130 690
-export CORE_AREA          = 0 0.27 130 690
+export DIE_AREA           = 0 0 130 $(TOP_HEIGHT)
+export CORE_AREA          = 0 0.27 130 $(TOP_HEIGHT)
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 export MACRO_PLACE_HALO   = 1 1

@@ -20,20 +20,25 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 120 x 144 um rounded to the placement grid: 2222 sites of 0.054 um by 533
-# rows of 0.27 um. The core stands ten sites inside the west and east edges and
-# one row inside the south and north edges, so that no rail end becomes a
-# supply pin.
-export DIE_AREA  = 0 0 119.988 143.910
-export CORE_AREA = 0.540 0.270 119.448 143.640
+# 120 x 158.76 um on the placement grid: 2222 sites of 0.054 um by 588 rows
+# of 0.27 um. The height is the 84 um macro band plus, on each side, 128
+# slots of 0.256 um (32.768 um), 2 um to the die edge and about 2.6 um to the
+# band. The core stands ten sites inside the west and east edges and one row
+# inside the south and north edges, so that no rail end becomes a supply pin.
+export DIE_AREA  = 0 0 119.988 158.760
+export CORE_AREA = 0.540 0.270 119.448 158.490
 
 export FOOTPRINT_TCL       = flow/mem_tile/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/mem_tile/macros.tcl
-export PDN_TCL             = flow/common/pdn.tcl
+export PDN_TCL             = flow/mem_tile/pdn.tcl
+export POST_PDN_TCL        = flow/mem_tile/post_pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.60
+# The cells fill about a third of each logic region. At 0.35 they spread over
+# its full width, so the middle, where the stream crossings already take most
+# horizontal tracks, keeps within capacity.
+export PLACE_DENSITY = 0.35
 export SCAN_CHAINS   = clk {0 1 2}

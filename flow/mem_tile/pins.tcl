@@ -15,25 +15,48 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 # Stream pins
 # ----------------------------------------------------------------------------
 
-# Bit b owns a slot 0.5 um tall, from 8 um above the south edge. The slot holds
-# the eastbound pins of streams 0 to 3 on M4 and the westbound ones on M6, from
-# south to north, at the same heights on both edges.
-set slot_base    8.0
-set slot_height  0.5
-set slot_count   256
-set stream_count 4
+# Bit b owns a slot of four M6 tracks. The slot holds the westbound pins of
+# streams 4 to 7 on M6 and the eastbound ones of streams 0 to 3 on the four
+# M4 tracks nearest its middle, from south to north, at the same heights on
+# both edges. Bits 0 to 127 sit beside the south logic region and bits 128
+# to 255 beside the north one, so no stream bit meets the macro band.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+set m6_track_offset [expr {double($m6_origin) / $dbu}]
+set m6_track_pitch  [expr {double($m6_step) / $dbu}]
 
-set m6_straps [strap_centres $m6_strap_first $m6_strap_second $m6_strap_pitch $die_height]
+set slot_height  [expr {4 * $m6_track_pitch}]
+set slot_count   256
+set half_count   128
+set stream_count 4
+set half_span    [expr {$half_count * $slot_height}]
+
+# The outermost slots stand 2 um inside the south and north edges, clear of
+# the corner and the south pin row.
+set pin_edge_margin 2.0
+
+# A slot starts half a track below its first M6 track, at or above y.
+proc slot_start {y offset pitch} {
+    set phase [expr {$offset - $pitch / 2}]
+    return [expr {$phase + ceil(($y - $phase) / $pitch - 1e-6) * $pitch}]
+}
+
+set south_base [slot_start $pin_edge_margin $m6_track_offset $m6_track_pitch]
+set north_base [slot_start [expr {$die_height - $pin_edge_margin - $half_span - $m6_track_pitch}] \
+                    $m6_track_offset $m6_track_pitch]
 
 for {set bit 0} {$bit < $slot_count} {incr bit} {
-    set low    [expr {$slot_base + $bit * $slot_height}]
+    if {$bit < $half_count} {
+        set low [expr {$south_base + $bit * $slot_height}]
+    } else {
+        set low [expr {$north_base + ($bit - $half_count) * $slot_height}]
+    }
     set high   [expr {$low + $slot_height}]
     set middle [expr {($low + $high) / 2}]
 
     # Each pin stays half its width inside the slot.
     set m4_tracks [free_tracks M4 y [expr {$low + 0.012}] [expr {$high - 0.012}] {} 0]
-    set m6_tracks [free_tracks M6 y [expr {$low + 0.016}] [expr {$high - 0.016}] \
-                       $m6_straps $m6_pin_clearance]
+    set m6_tracks [free_tracks M6 y [expr {$low + 0.016}] [expr {$high - 0.016}] {} 0]
     set m4_rows [nearest_tracks $m4_tracks $stream_count $middle]
     set m6_rows [nearest_tracks $m6_tracks $stream_count $middle]
 
@@ -47,6 +70,9 @@ for {set bit 0} {$bit < $slot_count} {incr bit} {
         place_pin -pin_name "st_w_in\[$index\]"  -layer M6 -location [list $die_width $m6_y] -force_to_die_boundary
     }
 }
+
+puts [format "pins: bits 0 to 127 from y %.3f to %.3f, bits 128 to 255 from y %.3f to %.3f" \
+          $south_base [expr {$south_base + $half_span}] $north_base [expr {$north_base + $half_span}]]
 
 # ----------------------------------------------------------------------------
 # South edge

@@ -12,7 +12,17 @@ set pin_sides {
     south {cmd_* err_* clk rst_n scan_* test_mode}
 }
 set slvt_ceiling 28.0
-set lane_order   1
+
+# Bits 0 to 127 beside the south logic region and 128 to 255 beside the
+# north one, one slot of four M6 tracks each
+set lane_order  1
+set slot_count  256
+set slot_height 0.256
+set slot_bases  {2.032 123.952}
+
+# Upright in every orientation that keeps the pins on a vertical edge
+set macro_orientations {R0 MY MX R180}
+
 set scan_chains  3
 set top_layer    M6
 set max_channel  12.0
