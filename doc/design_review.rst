@@ -193,9 +193,10 @@ R14  The same floorplan check passes with the six macros fixed, R0 or MY,
      sign-off macro check has not run.
 R15  The first global route of the tile (make mem_tile-grt) overflowed by
      52,161, and by 46,311 at a lower placement density ("mem_tile first
-     global route (R15)"). The tile is routing-limited on this floorplan. A
-     floorplan with the macro band across the middle of the tile and the two
-     halves of the data path on either side is being tried.
+     global route (R15)"). The split floorplan, with the macro band across
+     the middle of the tile and the two halves of the data path on either
+     side, routes globally with no overflow ("mem_tile global route, split
+     floorplan", commit f58cfec). Its detailed route has not run.
 S1   The sync run passes.
 ===  ==========================================================================
 
@@ -271,6 +272,13 @@ C7   low       The strip is 749 / 130 = 5.8 times  Keep the tile at the least he
 ===  ========  ==================================  ==================================  ========================
 
 The new tile floorplan routes globally with no overflow, against 52,161 on
-the first one. It is adopted only together with the fixes for C1, C3 and C6
-and a detailed route of the tile (C5). C2 and C4 stand open until the flat
-timing check and the routed utilization give their figures.
+the first one, and is adopted (commit f58cfec). The fixes stand as follows.
+C1 is fixed: the zero writes now come from a register in channel 0 and are
+ORed onto the spine, and the spine to tile 3 keeps +203 ps at the top's
+global-route estimate. C6 is fixed in part: the top ties its side-strip
+straps in every channel and beside each tile's macro band, which leaves at
+most about 38 um of pin band fed from one end, and the north pin band of
+tile 3 fed from below only. Its IR drop has not run. C3, C5 and C7 stand
+open until the tile's clock tree, repair and detailed route have run. C2 and
+C4 stand open until the flat timing check and the routed utilization give
+their figures.

@@ -530,17 +530,22 @@ measured on the final routed database. The cell area includes taps, port
 buffers, hold buffers and the clock tree, and excludes fill and decap. These
 buffers therefore also size the outline. A tile has about 4,100 port buffers,
 and its fakeram inputs need 50 ps of hold. Room is left for up to about five
-buffers on each of its 700 SRAM inputs. The first floorplan gives the figures
-in the table below.
+buffers on each of its 700 SRAM inputs. The present floorplans give the
+figures in the table below, with the cell area that each target asks for.
 
-=========  ==========  ============  ===============  ======  ===============
-Level      Core (um2)  Macros (um2)  Available (um2)  Target  Cell area (um2)
-=========  ==========  ============  ===============  ======  ===============
-mem_tile   17,280      7,022         10,258           46%     4,718
-mem_seq    7,680       281           7,399            54%     3,995
-=========  ==========  ============  ===============  ======  ===============
+=========  ===========  ============  ===============  ======  ===============  ==========
+Level      Core (um2)   Macros (um2)  Available (um2)  Target  Cell area at     Measured
+                                                               target (um2)
+=========  ===========  ============  ===============  ======  ===============  ==========
+mem_tile   18,813       7,022         11,791           46%     5,424            24.2%
+mem_seq    7,545        281           7,264            54%     3,922            14.7%
+=========  ===========  ============  ===============  ======  ===============  ==========
 
-The macros take 41% of the tile core. The utilization that sign-off reports
+The tile's figure is at placement on the split floorplan and the sequencer's
+on its routed first outline. The tile's cells need about 2,850 um2, so no
+split floorplan tall enough to hold both pin bands beside its logic regions
+(at least about 149.5 um) reaches 46%. The tile is routing-limited, and the
+target stands open with its figure. The utilization that sign-off reports
 counts macros over the whole core. The utilization check of section 9.4
 measures the figure defined here.
 
@@ -784,38 +789,33 @@ stays an estimate.
 10 Status
 =========
 
-The RTL is not frozen, and the tile outline is not fixed yet. NUM_AGEN is 12
+The RTL is not frozen, and the outlines are not fixed yet. NUM_AGEN is 12
 (section 4.3).
 
 Every testbench run passes on the RTL in the sign-off function checks at
 mem_slice, and the coverage and mutant bars are met. The reference model's
 test and the four-state run pass. The figures are given with the findings in
-"mem_slice design review", section 3. In CI at commit a77c587 the early
-sign-off run passes on the tile and the sequencer. On the top's netlist it
-fails, because the top's configuration gives no functional-mode delay for
-the ``scan_in`` and ``scan_out`` ports.
+"mem_slice design review", section 3. CI runs the early sign-off on every
+level, and it passes on all three.
 
-Every level is placed at 0.8889 ns on its first floorplan, the top with views
-of the partitions. The timing and floorplan results are listed in
-"mem_slice runs". The ECO 1 reserve is met with the one-hot address stream of
-section 4.3. The first floorplans are far below the utilization targets of
-section 6.5, which are judged only on the routed outlines. The sequencer fails
-the plain-channel check with an empty strip of about 30 um north of its queue.
+The sequencer is routed and passes the full sign-off ("mem_seq first pass to
+GDS and sign-off"). The tile is placed on the split floorplan of section 6.2
+and routes globally with no overflow, against 52,161 tracks on its first
+floorplan ("mem_tile global route, split floorplan"). The top is placed with
+views of the partitions. The timing results are listed in "mem_slice runs".
+The ECO 1 reserve is met with the one-hot address stream of section 4.3.
 
-The tile is routing-limited on its first floorplan. Its global route
-overflows, also at a lower placement density, because the slots beside the
-macro band (section 6.3) need more crossing tracks than M6 and the margins
-give. The data path is bit-sliced, since words 0 to 3 use only bits 0 to 127
-and the low data macros. A floorplan with the macro band across the middle of
-the tile and the two halves of the data path on either side is being tried,
-which leaves no stream pin beside a macro.
+The utilization targets of section 6.5 are not met. The tile measures 24.2%
+at placement on the split floorplan, which cannot exceed about 29% at any
+height it allows, because it is routing-limited. The sequencer measures 14.7%
+on its routed first outline, and its 54% outline would be 68.0 x 34.3 um. The
+sequencer also fails the plain-channel check with an empty strip of about 30
+um north of its queue. These stand open in the sign-off's pending list.
 
 The following have not run yet:
 
-- the testbench runs on the synthesized and final netlists
-- clock trees, apart from the tile's global route study, and detailed routing
-  of any level
-- the flat timing and skew checks, and the utilization check on routed
-  partitions
-- the full sign-off of any level
+- the tile's detailed route, and the top's clock tree and routing
+- the flat timing and skew checks, and the utilization check on the routed
+  tile
+- the full sign-off of the tile and the top
 - both ECO revisions and their testbench runs

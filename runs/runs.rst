@@ -26,6 +26,9 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 7     mem_seq    placement    +131      0          n/a     n/a         n/a    889         1ec46a7    first placement
 8     mem_slice  placement    -0.01     -0.01      n/a     n/a         n/a    n/a         2750488    top placement
 9     mem_seq    final        +15.8     0          +6.4    0           0      1,040       2b22b90    mem_seq_first_pass.rst
+10    mem_tile   placement    +39.0     0          -6.4    n/a         n/a    2,850       f58cfec    mem_tile_grt2.rst
+11    mem_tile   global rt.   n/a       n/a        n/a     0           n/a    2,850       f58cfec    mem_tile_grt2.rst
+12    mem_slice  placement    -0.88     -0.88      n/a     n/a         n/a    n/a         f58cfec    top placement
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -56,5 +59,16 @@ Notes on the runs:
    Hold is at the fast corner with routed parasitics, DRC counts the markers
    that the sign-off deck judges.
 
-Runs 1, 2, 7 and 8 have no record of their own. Their reports are
+10. Tile on the split floorplan (119.988 x 158.760 um, macro band across the
+    middle, stream slots of 0.256 um beside the two logic regions),
+    placement density 0.35, 24.2% of the free core.
+11. Its global route: no overflow, 42.5% use. The flow's own report after
+    the clock tree shows -232.4 ps at the stream outputs, counting the tree's
+    delay against the output budget; this is not yet analysed.
+12. Top on the taller tile, 130 x 749.25 um, with views of the experiment's
+    split tile placement and of the routed sequencer. WNS is 0 with placement
+    parasitics and -0.88 ps at the global-route estimate, on ``op_ready``
+    through the reset gate. The spine to tile 3 keeps +203 ps.
+
+Runs 1, 2, 7, 8 and 12 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
