@@ -274,8 +274,8 @@ C7   low       The strip is 749 / 130 = 5.8 times  Keep the tile at the least he
 The new tile floorplan routes globally with no overflow, against 52,161 on
 the first one, and is adopted (commit f58cfec). The fixes stand as follows.
 C1 is fixed: the zero writes now come from a register in channel 0 and are
-ORed onto the spine, and the spine to tile 3 keeps +203 ps at the top's
-global-route estimate. C6 is fixed in part: the top ties its side-strip
+ORed onto the spine, and the spine to tile 3 keeps +91.8 ps at the top's
+placement and +202.7 ps at its global-route estimate. C6 is fixed in part: the top ties its side-strip
 straps in every channel and beside each tile's macro band, which leaves at
 most about 38 um of pin band fed from one end, and the north pin band of
 tile 3 fed from below only. Its IR drop has not run. C3, C5 and C7 stand

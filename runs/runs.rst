@@ -28,7 +28,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 9     mem_seq    final        +15.8     0          +6.4    0           0      1,040       2b22b90    mem_seq_first_pass.rst
 10    mem_tile   placement    +39.0     0          -6.4    n/a         n/a    2,850       f58cfec    mem_tile_grt2.rst
 11    mem_tile   global rt.   n/a       n/a        n/a     0           n/a    2,850       f58cfec    mem_tile_grt2.rst
-12    mem_slice  placement    -0.88     -0.88      n/a     n/a         n/a    n/a         f58cfec    top placement
+12    mem_slice  placement    0         0          n/a     n/a         n/a    n/a         f58cfec    top placement
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -65,10 +65,13 @@ Notes on the runs:
 11. Its global route: no overflow, 42.5% use. The flow's own report after
     the clock tree shows -232.4 ps at the stream outputs, counting the tree's
     delay against the output budget; this is not yet analysed.
-12. Top on the taller tile, 130 x 749.25 um, with views of the experiment's
-    split tile placement and of the routed sequencer. WNS is 0 with placement
-    parasitics and -0.88 ps at the global-route estimate, on ``op_ready``
-    through the reset gate. The spine to tile 3 keeps +203 ps.
+12. Top on the taller tile, 130 x 749.25 um, with views of the split tile's
+    placement and of the routed sequencer (``make abstract-mem_tile
+    mem_slice-place mem_slice-report``). WNS is 0 with placement and with
+    global-route parasitics. The spine to tile 3 keeps +91.8 ps and +202.7
+    ps. With views of the study placement of the same floorplan, the
+    global-route estimate had given -0.88 ps on ``op_ready`` through the
+    reset gate.
 
 Runs 1, 2, 7, 8 and 12 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
