@@ -29,6 +29,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 10    mem_tile   placement    +39.0     0          -6.4    n/a         n/a    2,850       f58cfec    mem_tile_grt2.rst
 11    mem_tile   global rt.   n/a       n/a        n/a     0           n/a    2,850       f58cfec    mem_tile_grt2.rst
 12    mem_slice  placement    0         0          n/a     n/a         n/a    n/a         f58cfec    top placement
+13    mem_tile   clock tree   -26.7     -153.6     -56.6   n/a         n/a    n/a         f58cfec    tile clock tree
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -63,8 +64,9 @@ Notes on the runs:
     middle, stream slots of 0.256 um beside the two logic regions),
     placement density 0.35, 24.2% of the free core.
 11. Its global route: no overflow, 42.5% use. The flow's own report after
-    the clock tree shows -232.4 ps at the stream outputs, counting the tree's
-    delay against the output budget; this is not yet analysed.
+    the clock tree shows -232.4 ps at the stream outputs, because it counts
+    the tree's delay against the output budget; run 13 times the same
+    database as sign-off does.
 12. Top on the taller tile, 130 x 749.25 um, with views of the split tile's
     placement and of the routed sequencer (``make abstract-mem_tile
     mem_slice-place mem_slice-report``). WNS is 0 with placement and with
@@ -73,5 +75,14 @@ Notes on the runs:
     global-route estimate had given -0.88 ps on ``op_ready`` through the
     reset gate.
 
-Runs 1, 2, 7, 8 and 12 have no record of their own. Their reports are
+13. The tile's clock tree database of run 11, timed with the functional
+    constraints read after the tree (port budgets from the mean clock
+    arrival, 380.6 ps), propagated clocks and placement parasitics, before
+    any repair. The worst path is the tap select ``cmd_wr_stream[2]`` to
+    ``u_tap/write_data[255]`` in the north half: the select fans out to both
+    halves through three buffers, and the tap's clock gate branch reaches
+    its register at 288.2 ps, 92 ps before the mean. This is the review's
+    finding C3. Hold at the fast corner is -56.6 ps before hold repair.
+
+Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
