@@ -29,9 +29,9 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | tile placed +39.0 ps; sequencer routed +15.8 ps (sign-off); top placed -0.88 ps at global-route estimate (within 5%) | f58cfec runs 10, 12; 2b22b90 run 9 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | tile placed +39.0 ps; sequencer routed +15.8 ps (sign-off); top placed WNS 0 with placement and global-route estimates; tile after its clock tree -26.7 ps before repair (open, review C3) | f58cfec runs 10, 12, 13; 2b22b90 run 9 |
 | Control clock | 1.7778 ns, synchronous | timed with the top's placement | 2750488 run 8 |
-| Core skew | 100 ps | not measured: no clock tree at the top yet | |
+| Core skew | 100 ps | mem_seq 26 ps (sign-off); the block's skew is not measured: no clock tree at the top yet | 2b22b90 run 9 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
@@ -40,7 +40,7 @@ typical-only SRAM views and is an estimate.
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) at placement | 1ec46a7 |
 | Utilization | tile 46%, sequencer 54% | tile 24.2% at placement (routing-limited, open), sequencer 14.7% routed (open) | f58cfec run 10, 2b22b90 run 9 |
 | Plain channels | at most 12 um | tile 8.85 um, top 8.09 um; sequencer fails with a 30 um empty strip | f58cfec, 2b22b90 |
-| Layers | partitions M1-M6, top M1-M7 | as set in the flow; partitions not routed | |
+| Layers | partitions M1-M6, top M1-M7 | mem_seq routed on M1-M6 (sign-off routing check); tile and top not routed | 2b22b90 run 9 |
 | Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); tile and top not run | 2b22b90 run 9 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
