@@ -5,10 +5,20 @@
 set -euo pipefail
 
 home=$1
-test -s "$home/netlist.v" && test -s "$home/scan_shift_tb.v" || {
+test -s "$home/sources" && test -s "$home/scan_shift_tb.v" || {
     echo "scan: no netlist or testbench in $home"
     exit 1
 }
+
+# This level's netlist and those of its partitions
+netlists=()
+while read -r source; do
+    test -s "$home/$source" || {
+        echo "scan: no netlist $home/$source"
+        exit 1
+    }
+    netlists+=("$home/$source")
+done < "$home/sources"
 
 # Cell models from the Liberty functions. Yosys leaves out the clock gate,
 # which has its own model. Every corner has the same functions.
@@ -20,7 +30,7 @@ done
 yosys -q -l "$home/cells.log" -p "${commands} write_verilog -noattr $home/cells.v"
 
 iverilog -g2005 -o "$home/scan_shift.vvp" -s scan_shift_tb \
-    "$home/scan_shift_tb.v" "$home/netlist.v" "$home/cells.v" \
+    "$home/scan_shift_tb.v" "${netlists[@]}" "$home/cells.v" \
     models/*.v tests/xprop/ICGx1_ASAP7_75t_R.v
 vvp -n "$home/scan_shift.vvp" | tee "$home/scan_shift.log"
 grep -qx "SCAN PASS" "$home/scan_shift.log"

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # The netlist and its testbench go to SCAN_HOME, where scan_shift.sh runs
-# them.
+# them. A partition of this level must have been traced into
+# SCAN_HOME/MODULE by its own run of this script.
 set home $::env(SCAN_HOME)
 file mkdir $home
 
@@ -11,6 +12,35 @@ source scripts/read_database.tcl
 set block [ord::get_db_block]
 set top   [$block getName]
 source flow/common/trace.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# A block with scan ports is a partition. Its chains are read back as
+# chain, length, inversions, clock port and last flop.
+set partitions [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set module [$master getName]
+    if {![$master isBlock] || [$master findMTerm "scan_in\[0\]"] eq "NULL"} {
+        continue
+    }
+    if {[dict exists $partitions $module]} {
+        continue
+    }
+    if {![file exists $home/$module/chains] || ![file exists $home/$module/netlist.v]} {
+        error "[$inst getName] is a $module, whose chains were not traced into $home/$module"
+    }
+    set file [open $home/$module/chains]
+    set traced [dict create]
+    foreach line [split [read -nonewline $file] "\n"] {
+        dict set traced [lindex $line 0] [lrange $line 1 end]
+    }
+    close $file
+    dict set partitions $module $traced
+    puts "scan: $module has [dict size $traced] traced chains"
+}
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -44,18 +74,32 @@ proc scan_loads {net inversions} {
     return $found
 }
 
+# First stage of a sync_2ff, by the wrapper's register name
+proc first_stage {name} {
+    return [regexp {sync[./]stage1(?!\d)} $name]
+}
+
+set inputs {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+        lappend inputs [list $chain $bterm]
+    }
+}
+
 set chains {}
 set clocks {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
-        continue
-    }
+set seen [dict create]
+foreach input [lsort -integer -index 0 $inputs] {
+    lassign $input chain bterm
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         error "scan_in\[$chain\] is open"
     }
     set length 0
     set inversions 0
+    set domains {}
+    set last ""
+    set route {}
     while 1 {
         set loads [scan_loads $net $inversions]
         if {[llength $loads] != 1} {
@@ -68,36 +112,113 @@ foreach bterm [$block getBTerms] {
             }
             break
         }
-        set flop [$load getInst]
-        if {[[$flop getMaster] isBlock]} {
-            error "chain $chain enters [$flop getName], and chains inside partitions are not followed"
+        set inst [$load getInst]
+        set name [$inst getName]
+
+        # Through a partition, from its scan_in[j] to its scan_out[j]
+        if {[[$inst getMaster] isBlock]} {
+            set module [[$inst getMaster] getName]
+            set pin [[$load getMTerm] getName]
+            if {![dict exists $partitions $module]} {
+                error "chain $chain enters $name, a $module with no scan chains"
+            }
+            if {![regexp {\[(\d+)\]$} $pin -> inner] || ![dict exists $partitions $module $inner]} {
+                error "chain $chain enters $name at $pin, which $module does not trace"
+            }
+            if {[dict exists $seen "$name $inner"]} {
+                error "chain $chain enters $name at $pin a second time"
+            }
+            dict set seen "$name $inner" $chain
+            lassign [dict get $partitions $module $inner] inner_length inner_inversions inner_clock inner_last
+            set clock_pin [$inst findITerm $inner_clock]
+            set clock [expr {$clock_pin eq "NULL" ? "" : [clock_root $clock_pin]}]
+            if {$clock eq ""} {
+                error "$name on chain $chain has no clock port behind its $inner_clock"
+            }
+            incr length $inner_length
+            incr inversions $inner_inversions
+            set last "$name/$inner_last"
+            lappend route "chain $inner of $name"
+            set output [$inst findITerm "scan_out\[$inner\]"]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                error "chain $chain stops at the open scan_out\[$inner\] of $name"
+            }
+            set net [$output getNet]
+        } else {
+            if {[dict exists $seen $name]} {
+                error "chain $chain reaches $name a second time"
+            }
+            dict set seen $name $chain
+            set clock [clock_root [$inst findITerm CLK]]
+            if {$clock eq ""} {
+                error "$name on chain $chain has no clock port"
+            }
+            incr length
+            set last $name
+            set output [$inst findITerm QN]
+            if {$output ne "NULL"} {
+                incr inversions
+            } else {
+                set output [$inst findITerm Q]
+            }
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                error "chain $chain stops at the open output of $name"
+            }
         }
-        set clock [clock_root [$flop findITerm CLK]]
-        if {$clock eq ""} {
-            error "[$flop getName] on chain $chain has no clock port"
+
+        if {$clock ni $domains} {
+            lappend domains $clock
         }
         if {$clock ni $clocks} {
             lappend clocks $clock
         }
-        incr length
-        if {$length > 100000} {
-            error "chain $chain loops through [$flop getName]"
-        }
-        set output [$flop findITerm QN]
-        if {$output ne "NULL"} {
-            incr inversions
-        } else {
-            set output [$flop findITerm Q]
-        }
-        set net [$output getNet]
     }
-    lappend chains [list $chain $length [expr {$inversions % 2}]]
-    puts "scan: chain $chain holds $length flops, [expr {$inversions % 2 ? {inverting} : {not inverting}}]"
+
+    # One clock for each chain, and no synchronizer at its end
+    if {[llength $domains] > 1} {
+        error "chain $chain mixes the clocks [join $domains { and }]"
+    }
+    if {[first_stage $last]} {
+        error "chain $chain ends on the synchronizer stage $last"
+    }
+
+    lappend chains [list $chain $length $inversions [lindex $domains 0] $last]
+    set through [expr {[llength $route] ? " through [join $route {, }]" : ""}]
+    puts "scan: chain $chain on [lindex $domains 0] holds $length flops$through,\
+          [expr {$inversions % 2 ? {inverting} : {not inverting}}]"
 }
 if {![llength $chains]} {
     error "no scan_in ports on $top"
 }
-set chains [lsort -integer -index 0 $chains]
+
+# Every scan flop and every partition chain on exactly one chain
+set stages 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm SI] ne "NULL"} {
+        if {![dict exists $seen $name]} {
+            error "scan flop $name is on no chain"
+        }
+        incr stages [first_stage $name]
+    }
+    set module [[$inst getMaster] getName]
+    if {[dict exists $partitions $module]} {
+        foreach inner [dict keys [dict get $partitions $module]] {
+            if {![dict exists $seen "$name $inner"]} {
+                error "chain $inner of $name is on no chain of $top"
+            }
+        }
+    }
+}
+puts "scan: every scan flop on a chain, $stages synchronizer first stages, none at a chain end"
+
+# Chains as this level's parent reads them
+set file [open $home/chains w]
+foreach entry $chains {
+    puts $file $entry
+}
+close $file
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -111,6 +232,14 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells $physical $home/netlist.v
+
+# The partitions' own netlists join this one in the simulation
+set file [open $home/sources w]
+puts $file netlist.v
+foreach module [dict keys $partitions] {
+    puts $file $module/netlist.v
+}
+close $file
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -148,8 +277,8 @@ puts $bench "    integer cycle = 0;"
 puts $bench "    integer errors = 0;"
 puts $bench ""
 
-# Clocks of the chains at the shift period, scan_en and test_mode high,
-# other inputs low
+# Every clock of the chains at the shift period and in phase, as in the
+# shift constraints. scan_en and test_mode high, other inputs low.
 set connections {}
 dict for {name width} $widths {
     set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
@@ -198,12 +327,15 @@ puts $bench ""
 
 # A bit driven in cycle c is at scan_out in cycle c + length
 foreach entry $chains {
-    lassign $entry chain length inverted
+    lassign $entry chain length inversions
+    set inverted [expr {$inversions % 2}]
     puts $bench "    integer compared_$chain = 0;"
+    puts $bench "    integer mismatches_$chain = 0;"
     puts $bench "    always @(negedge $first) begin"
     puts $bench "        if (cycle >= $length) begin"
     puts $bench "            compared_$chain = compared_$chain + 1;"
     puts $bench "            if (scan_out\[$chain\] !== (pattern($chain, cycle - $length) ^ 1'b$inverted)) begin"
+    puts $bench "                mismatches_$chain = mismatches_$chain + 1;"
     puts $bench "                errors = errors + 1;"
     puts $bench "                if (errors <= 10)"
     puts $bench "                    \$display(\"cycle %0d: scan_out\[$chain\] is %b, not %b\", cycle, scan_out\[$chain\],"
@@ -221,8 +353,10 @@ foreach entry $chains {
 }
 puts $bench "        wait (cycle == $cycles);"
 foreach entry $chains {
-    lassign $entry chain length inverted
-    puts $bench "        \$display(\"scan: chain $chain, $length flops[expr {$inverted ? {, inverting} : {}}], %0d bits compared\", compared_$chain);"
+    lassign $entry chain length inversions
+    set inverted [expr {$inversions % 2 ? {, inverting} : {}}]
+    puts $bench "        \$display(\"scan: chain $chain, $length flops$inverted, %0d bits compared, %0d mismatches\","
+    puts $bench "                 compared_$chain, mismatches_$chain);"
 }
 puts $bench "        \$display(\"scan: %0d cycles, %0d mismatches\", cycle, errors);"
 puts $bench "        if (errors == 0)"

@@ -47,20 +47,52 @@ check-xprop:
 # ----------------------------------------------------------------------------
 
 define level_checks
-.PHONY: check-vt-$(1) check-channels-$(1) check-scan-$(1)
+.PHONY: check-vt-$(1) check-channels-$(1)
 
 check-vt-$(1):
 	$$(call check_session,$(1),scripts/check_vt.tcl,$$(call latest_database,$(1)))
 
 check-channels-$(1):
 	$$(call check_session,$(1),scripts/check_channels.tcl,$$(call latest_database,$(1)))
-
-check-scan-$(1):
-	$$(call check_session,$(1),scripts/scan_shift.tcl,$$(call latest_database,$(1)),SCAN_HOME=$(CHECK_HOME)/$(1)/scan)
-	scripts/scan_shift.sh $(CHECK_HOME)/$(1)/scan
 endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_checks,$(level))))
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# DATABASE_LEVEL=FILE picks the database of one level, and DATABASE that of
+# the level checked. Otherwise the final layout is taken, or the latest stage
+# before it.
+SCAN_STAGES   := 3_place 4_cts 5_route 6_final
+stage_databases = $(foreach stage,$(SCAN_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb)
+scan_database   = $(or $(DATABASE_$(1)),$(lastword $(wildcard $(call stage_databases,$(1)))))
+
+# The top follows its chains through the partitions, each traced on its own
+# database into a folder of the top's scan home first, with its log.
+scan_partitions_mem_slice := $(PARTITIONS)
+
+define scan_checks
+.PHONY: check-scan-$(1)
+
+check-scan-$(1): $(foreach partition,$(scan_partitions_$(1)),scan-trace-$(1)-$(partition))
+	@test -n "$$(or $$(DATABASE),$$(call scan_database,$(1)))" || { echo "scan: no database of $(1)"; exit 1; }
+	$$(call check_session,$(1),scripts/scan_shift.tcl,$$(or $$(DATABASE),$$(call scan_database,$(1))),SCAN_HOME=$(CHECK_HOME)/$(1)/scan)
+	scripts/scan_shift.sh $(CHECK_HOME)/$(1)/scan
+endef
+
+define scan_traces
+.PHONY: scan-trace-$(1)-$(2)
+
+scan-trace-$(1)-$(2):
+	@test -n "$$(call scan_database,$(2))" || { echo "scan: no database of $(2)"; exit 1; }
+	rm -rf $(CHECK_HOME)/$(1)/scan/$(2)
+	$$(call check_session,$(2),scripts/scan_shift.tcl,$$(call scan_database,$(2)),SCAN_HOME=$(CHECK_HOME)/$(1)/scan/$(2) LOG_DIR=$(CHECK_HOME)/$(1)/scan/$(2))
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(foreach partition,$(scan_partitions_$(level)),$(eval $(call scan_traces,$(level),$(partition)))))
 
 # Utilization is reported after placement and judged after routing.
 define partition_checks
