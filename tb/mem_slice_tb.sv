@@ -1482,6 +1482,49 @@ module mem_slice_tb;
         settle();
     endtask
 
+    // Reads are issued in every cycle from X-5 to X+1 around a reset that
+    // falls in cycle X. The model leaves the streams of reads in flight
+    // unjudged up to X+4, so the delivered and the lost reads are named here.
+    task automatic reset_edge_round(int bank, int hold);
+        int           ids [14];
+        int           issue [14];
+        int           fall_cycle;
+        int           entry;
+        int           release_cycle;
+        logic [255:0] rows [4][7];
+
+        sync_now(issue[0]);
+        for (int k = 0; k < 7; k++)
+            ids[k] = push_op(op_write(k == 0 ? 10 : 1, bank, 40 + k, 0));
+        for (int k = 0; k < 7; k++)
+            ids[7 + k] = push_op(op_read(k == 0 ? 10 : 1, bank, 40 + k, k + 1));
+        for (int k = 0; k < 7; k++) begin
+            resolve(ids[k], issue[k]);
+            for (int t = 0; t < 4; t++) begin
+                rows[t][k] = random256();
+                force_stream(issue[k], t, 0, rows[t][k]);
+            end
+        end
+        for (int k = 7; k < 14; k++)
+            resolve(ids[k], issue[k]);
+
+        fall_cycle = issue[7] + 5;
+        for (int k = 0; k < 7; k++) begin
+            require(issue[7 + k] == fall_cycle - 5 + k, "reads around the reset not back to back");
+            for (int t = 0; t < 4; t++) begin
+                if (issue[7 + k] <= fall_cycle - 2)
+                    expect_stream(issue[7 + k] + 6, t, k + 1, rows[t][k]);
+                else
+                    expect_passthrough(issue[7 + k] + 6, t, k + 1);
+            end
+        end
+
+        wait_cycle(fall_cycle);
+        core_reset(hold, entry, release_cycle);
+        require(entry == fall_cycle + 2, "reset edge not in the planned cycle");
+        wait_init(release_cycle);
+    endtask
+
     task automatic test_core_reset();
         int issue;
         // rst_n falls and rises in the second clk cycle of a control cycle,
@@ -1489,6 +1532,11 @@ module mem_slice_tb;
         power_on();
         core_reset_round(0, 20);
         core_reset_round(1, 20);
+
+        // reads at the reset edge, in bank B with the shortest reset and in
+        // bank A with a longer one
+        reset_edge_round(1, 4);
+        reset_edge_round(0, 6);
 
         // rows written before the reset read zero
         sync_now(issue);
