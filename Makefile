@@ -13,5 +13,7 @@ test: ci
 -include flow/partitions.mk
 -include flow/top.mk
 -include tests/checks.mk
+-include flow/signoff.mk
+-include tests/timing.mk
 -include eco/eco.mk
 -include tests/ci.mk

@@ -20,6 +20,16 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAM views are typical only, so they get 10% each way. They are loaded
+# only where the partitions are read flat, hence -quiet.
+foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    set cells [get_lib_cells -quiet */$sram]
+    if {[llength $cells]} {
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late  1.10 -cell_delay $cells
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
