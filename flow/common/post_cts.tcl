@@ -10,18 +10,29 @@ set block [ord::get_db_block]
 
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest its
 # clock pins and fed from the same net, so that it is clocked with its flops.
-set leaf_buffers {}
-foreach pin [all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
+# Only leaves of the macro's own clock net qualify. A leaf behind a clock gate
+# would clock the SRAM only while that gate is open.
+proc leaf_buffers {net} {
+    set found {}
     foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-            dict set leaf_buffers [$driver getName] $driver
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
         }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach load [$output getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+        lappend found {*}[leaf_buffers $output]
     }
+    return $found
 }
 
 set macro_pins {}
@@ -41,7 +52,7 @@ dict for {macro pins} $macro_pins {
 
     set nearest ""
     set best ""
-    dict for {name leaf} $leaf_buffers {
+    foreach leaf [leaf_buffers [$block findNet [dict get $::macro_clock_nets $macro]]] {
         lassign [$leaf getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best} {
@@ -77,9 +88,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
+estimate_parasitics -placement
+
 # Every stream input needs hold buffers against the mean arrival, about 2,000
 # more than the default cap of 20% of the instances.
-estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

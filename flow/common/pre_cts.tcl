@@ -15,6 +15,7 @@ set_wire_rc -clock -layer M5
 # clocks an SRAM far from its flops. The pins leave the clock net here, and
 # post_cts.tcl hangs them on the register tree.
 set ::macro_clock_pins {}
+set ::macro_clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -28,6 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
             continue
         }
         lappend ::macro_clock_pins $iterm
+        dict set ::macro_clock_nets [$inst getName] [[$iterm getNet] getName]
         $iterm disconnect
     }
 }

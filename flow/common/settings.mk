@@ -62,13 +62,22 @@ export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
+# Detailed routing added enough wire to 113 stream output nets of the tile to
+# take their slew from within the limit at global route to 475 ps against
+# 320, so repair keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 export PRE_GLOBAL_ROUTE_TCL  = flow/common/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/common/connect_supplies.tcl
+# The clock leaves are balanced and timing repaired again after the flow's
+# own repair, on global-route parasitics (post_global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = flow/common/post_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
