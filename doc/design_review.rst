@@ -205,9 +205,31 @@ mem_slice (CI at commit a77c587), with 16 of 16 bench items, 100% of lines
 (428) and of branches (167) covered, and 30 of 30 mutants and 19 of 20
 control mutants caught.
 
-Gate-level runs, detailed routing and the full sign-off have not run at any
-level. The only clock tree built so far is the tile's, for its global route
-study.
+The tile's own mutant draw (sign-off of mem_tile, run 14) catches 28 of 30
+mutants and 18 of 20 control mutants, within the bars. The four survivors
+were each applied by hand in tile 0 and in tile 3 and run through all twelve
+bench runs. None of them changes an output under the stimulus that the
+specification allows, so they are listed here as known limits of the bench
+rather than answered with a test. They are given in the table below.
+
+======  ===========================================  ==========================================
+Mutant  Change                                       Why no specified stimulus reaches it
+======  ===========================================  ==========================================
+13      word 7 never flags an uncorrectable error    the check-test field flips the same bits
+                                                     in all eight words, so word 7 is never
+                                                     the only word in error
+27      word 1 takes syndrome 0x6A for a single      0x6A needs two flipped bits that are not
+        error in data bit 30                         adjacent, and the check-test field flips
+                                                     only adjacent pairs
+97      read_b_c2 ignores the first cycle of reset   the effect ends after the second reset
+                                                     cycle, and a reset lasts at least four
+100     the tile's guard against a read and a        the sequencer drops such a write, so the
+        write to bank B in one cycle                 tile never sees the pair
+======  ===========================================  ==========================================
+
+The core_reset run gained reads in flight across the reset edge while these
+were examined. It caught a read pipeline that takes the reset a cycle early,
+which no earlier run did.
 
 4 Review of later changes
 =========================

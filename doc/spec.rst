@@ -529,29 +529,48 @@ Utilization is the standard-cell area over the core area minus the macro area,
 measured on the final routed database. The cell area includes taps, port
 buffers, hold buffers and the clock tree, and excludes fill and decap. These
 buffers therefore also size the outline. A tile has about 4,100 port buffers,
-and its fakeram inputs need 50 ps of hold. Room is left for up to about five
-buffers on each of its 700 SRAM inputs. The present floorplans give the
-figures in the table below, with the cell area that each target asks for.
-
-=========  ===========  ============  ===============  ======  ===============  ==========
-Level      Core (um2)   Macros (um2)  Available (um2)  Target  Cell area at     Measured
-                                                               target (um2)
-=========  ===========  ============  ===============  ======  ===============  ==========
-mem_tile   18,813       7,022         11,791           46%     5,424            24.2%
-mem_seq    7,545        281           7,264            54%     3,922            14.7%
-=========  ===========  ============  ===============  ======  ===============  ==========
-
-The tile's figure is at placement on the split floorplan and the sequencer's
-on its routed first outline. The tile's cells need about 2,850 um2, so no
-split floorplan tall enough to hold both pin bands beside its logic regions
-(at least about 149.5 um) reaches 46%. The tile is routing-limited, and the
-target stands open with its figure. The utilization that sign-off reports
-counts macros over the whole core. The utilization check of section 9.4
-measures the figure defined here.
+and its fakeram inputs need 50 ps of hold.
 
 Plain channels are at most 12 um wide. The channels between partitions are 8
 um and the side strips 5 um. The partitions route signals and supplies on M1
 to M6, and the top on M1 to M7, with the spine on M7.
+
+6.6 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen (section 10). The outline that each partition's
+utilization target gives is computed from its measured routed cell area as
+core = macros + cells / target, with the core as wide as the present one for
+the tile (the macro band needs 115.6 um) and as tall as the queue macro with
+its halo for the sequencer. The figures are given in the table below. The
+tile's cell area is that of its first routed database (run 14) and the
+sequencer's that of run 9.
+
+=========  ==========  ===========  ========  ==================  ====================  ===================
+Level      Cells       Macros       Target    Core at target      Die at target (um)    Present die (um)
+           (um2)       (um2)                  (um2)
+=========  ==========  ===========  ========  ==================  ====================  ===================
+mem_tile   3,560.3     7,022.4      46%       14,762.2            119.988 x 124.74      119.988 x 158.76
+mem_seq    1,067.3     280.9        54%       2,257.4             68.0 x 34.29          119.988 x 63.99
+=========  ==========  ===========  ========  ==================  ====================  ===================
+
+The present outlines measure 30.2% (tile, run 14) and 14.7% (sequencer).
+With the target outlines the strip would be 18 + 34.29 + 4 x (8 + 124.74)
+um tall, 583.47 um in whole rows, and the block 130 x 583.47 um (75,851
+um2) against 130 x 749.25 um (97,403 um2) now. Each tile would be 14,967
+um2 and the sequencer 2,332 um2, against 19,049 um2 and 7,678 um2 now.
+
+The tile's outline at 46% does not keep the free band that the crossing
+needs. Its two logic regions would be about 18 um tall each, 36 um in all,
+against the 58 um that the review's track budget asks for (R15), and each
+half's 128 stream slots (32.8 um) would stand partly beside the macro band,
+as on the first floorplan, which overflowed by 52,161 tracks. The global
+route of the tile at this outline (``make mem_tile-target-grt``) is
+recorded in "mem_tile at its utilization target". The tile is therefore
+routing-limited, and it keeps its present outline with the target open. The
+sequencer at 54% would leave a strip of about 62 um beside it in the top,
+which only the south band's logic could fill. It keeps its present outline
+too, and its utilization and channel targets stay open.
 
 7 Power
 =======
@@ -692,7 +711,9 @@ core_reset  core reset alone in mid-traffic at both ``ctl_clk`` phases,   R7, R1
             accesses around the reset, no operation accepted from the
             reset on, SLVERR on core registers and OKAY on SCRATCH, the
             first operation accepted in R+513, SCRATCH kept, and counts,
-            ``irq`` and rows cleared
+            ``irq`` and rows cleared, reads issued from X-5 to X+1
+            around a 4-cycle and a 6-cycle reset in both banks,
+            delivered up to X-2 and lost after
 ctl_reset   control reset alone in mid-traffic at both phases, a held     R7, R9
             write response discarded, valid held high through the
             reset, a write and a read taken in the first cycle out of

@@ -94,3 +94,26 @@ $(1)-clean:
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition))))
+
+# ----------------------------------------------------------------------------
+# Tile at its utilization target
+# ----------------------------------------------------------------------------
+
+# The same floorplan scripts at the height that 46% utilization gives from
+# the routed tile's cell area (specification, section 6.5), taken through
+# global route with its overflow and pictures. The logic regions are then too
+# short for the stream slots, which stand partly beside the macro band.
+TARGET_TILE_HEIGHT  ?= 124.74
+TARGET_TILE_DENSITY ?= 0.55
+TARGET_TILE_HOME    := build/mem_tile_target
+TARGET_TILE_ORFS     = $(call orfs,mem_tile,$(TARGET_TILE_HOME),$(FLOW_THREADS)) \
+	TILE_HEIGHT=$(TARGET_TILE_HEIGHT) PLACE_DENSITY=$(TARGET_TILE_DENSITY)
+
+.PHONY: mem_tile-target-grt
+mem_tile-target-grt:
+	rm -rf $(TARGET_TILE_HOME)
+	$(TARGET_TILE_ORFS) cts
+	$(TARGET_TILE_ORFS) run RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=global_route \
+	  FLOW_DATABASE=$(TARGET_TILE_HOME)/grt.odb FLOW_REPORTS=$(TARGET_TILE_HOME)
+	$(TARGET_TILE_ORFS) run RUN_SCRIPT=flow/common/report_route.tcl RUN_LOG_NAME_STEM=report_route \
+	  FLOW_DATABASE=$(TARGET_TILE_HOME)/grt.odb FLOW_REPORTS=$(TARGET_TILE_HOME)

@@ -25,8 +25,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # slots of 0.256 um (32.768 um), 2 um to the die edge and about 2.6 um to the
 # band. The core stands ten sites inside the west and east edges and one row
 # inside the south and north edges, so that no rail end becomes a supply pin.
-export DIE_AREA  = 0 0 119.988 158.760
-export CORE_AREA = 0.540 0.270 119.448 158.490
+# TILE_HEIGHT gives another outline of the same floorplan, for studies.
+TILE_HEIGHT     ?= 158.760
+export DIE_AREA  = 0 0 119.988 $(TILE_HEIGHT)
+export CORE_AREA = 0.540 0.270 119.448 $(shell awk "BEGIN {printf \"%.3f\", $(TILE_HEIGHT) - 0.27}")
 
 export FOOTPRINT_TCL       = flow/mem_tile/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/mem_tile/macros.tcl
@@ -40,5 +42,5 @@ export POST_PDN_TCL        = flow/mem_tile/post_pdn.tcl
 # The cells fill about a third of each logic region. At 0.35 they spread over
 # its full width, so the middle, where the stream crossings already take most
 # horizontal tracks, keeps within capacity.
-export PLACE_DENSITY = 0.35
+export PLACE_DENSITY ?= 0.35
 export SCAN_CHAINS   = clk {0 1 2}
