@@ -297,10 +297,14 @@ The new tile floorplan routes globally with no overflow, against 52,161 on
 the first one, and is adopted (commit f58cfec). The fixes stand as follows.
 C1 is fixed: the zero writes now come from a register in channel 0 and are
 ORed onto the spine, and the spine to tile 3 keeps +91.8 ps at the top's
-placement and +202.7 ps at its global-route estimate. C6 is fixed in part: the top ties its side-strip
-straps in every channel and beside each tile's macro band, which leaves at
-most about 38 um of pin band fed from one end, and the north pin band of
-tile 3 fed from below only. Its IR drop has not run. C3, C5 and C7 stand
-open until the tile's clock tree, repair and detailed route have run. C2 and
-C4 stand open until the flat timing check and the routed utilization give
-their figures.
+placement and +202.7 ps at its global-route estimate. C5 is closed: the tile
+detail-routes with one router violation (run 16, "mem_tile second detailed
+route"). C3 stands open. Repair and delays on the tap gate's clock leaves
+brought the gate's leaves within 17 ps of the mean, but the select still
+misses by 32.9 ps after detailed routing, and the fix named in the table
+(one select tree for each half) needs the one-hot stream select that the
+frozen RTL does not have. C4 stands open with its figures (30.2% routed; at
+46% global route overflows by 48,991 tracks). C6 is fixed in part: the top
+ties its side-strip straps in every channel and beside each tile's macro
+band, and its IR drop has not run. C2 and C7 stand open until the flat
+timing check runs on a routed top.

@@ -769,7 +769,8 @@ Top placement    cells, port buffers, stream pins at the height and    mem_slice
 Four-state run   a short Icarus simulation in which no control output  check-xprop (CI)
                  is unknown after reset (R3, R9)
 Scan shift       a pattern shifted through every chain of the          check-scan-LEVEL
-                 layout's netlist in shift mode
+                 layout's netlist in shift mode, at the top through
+                 the partitions' own netlists
 SLVT share       at most 28% of cells                                  check-vt-LEVEL
 Channels         plain channels at most 12 um                          check-channels-LEVEL
 Utilization      the definition of section 6.5 on the routed           check-util-PARTITION
@@ -779,9 +780,12 @@ ECO 1 reserve    placed timing of the base and the patched tile at     eco1-rese
                  (R8)
 Global route     overflow and congestion of mem_tile on a floorplan    mem_tile-grt
                  (R15)
-Flat timing      the slice timed as one design at both corners, with   not written yet
-                 the partition budgets and the spine (R1)
-Skew             core clock skew at most 100 ps                        not written yet
+Flat timing      the slice timed as one design from the final          check-flat-timing
+                 netlists and joined parasitics of all levels, func
+                 and shift at SS and FF, with the partition budgets
+                 and the spine (R1, C2)
+Skew             core clock skew at most 100 ps over every ``clk``      check-skew
+                 register of the block, and insertion delay
 ===============  ====================================================  ========================
 
 The results of the ECO 1 reserve and of each global route are recorded with
@@ -803,40 +807,44 @@ command on it.
 
 The design is signed off when one rebuild of every level from a clean
 checkout to GDS, the ECOs included, gives SIGNOFF PASS at all levels and the
-project checks pass. The make target for that rebuild is not written yet.
+project checks pass. ``make signoff`` makes that rebuild. It builds both
+partitions side by side, then the top on their final views, runs the
+command on each level and then the project checks, and writes one verdict
+line for each to build/signoff/summary.log.
 Until then each miss is listed as pending with its figure. Slack on the macro paths rests on the typical-only SRAM Liberty and
 stays an estimate.
 
 10 Status
 =========
 
-The RTL is not frozen, and the outlines are not fixed yet. NUM_AGEN is 12
-(section 4.3).
+The RTL is frozen. It has not changed since commit cf0a4b3, and from now on
+a change of function is made only as an ECO (section 8). NUM_AGEN is 12
+(section 4.3). The outlines stay as in section 6, for the reasons given in
+section 6.6.
 
 Every testbench run passes on the RTL in the sign-off function checks at
-mem_slice, and the coverage and mutant bars are met. The reference model's
-test and the four-state run pass. The figures are given with the findings in
-"mem_slice design review", section 3. CI runs the early sign-off on every
-level, and it passes on all three.
+mem_slice, and the coverage and mutant bars are met. Coverage (100% of lines
+and branches) runs in CI. The reference model's test and the four-state run
+pass. CI runs the early sign-off on every level, and it passes on all three.
 
 The sequencer is routed and passes the full sign-off ("mem_seq first pass to
-GDS and sign-off"). The tile is placed on the split floorplan of section 6.2
-and routes globally with no overflow, against 52,161 tracks on its first
-floorplan ("mem_tile global route, split floorplan"). The top is placed with
-views of the partitions. The timing results are listed in "mem_slice runs".
-The ECO 1 reserve is met with the one-hot address stream of section 4.3.
+GDS and sign-off"). The tile is routed to GDS and has had its full sign-off
+in both modes at the slow, typical and fast corners ("mem_tile second
+detailed route"). It passes the bench on its final netlist, equivalence,
+crossings, DRC, LVS, IR drop (1.17%) and port skew (35.6 ps), and misses
+setup by 32.9 ps on the tap select, the slew limit on 119 stream output
+nets, the clock slew limit on one register and one router spacing rule.
+These stand open in the sign-off's pending list. The top is placed with
+views of the partitions, and its clock tree is being built.
 
-The utilization targets of section 6.5 are not met. The tile measures 24.2%
-at placement on the split floorplan, which cannot exceed about 29% at any
-height it allows, because it is routing-limited. The sequencer measures 14.7%
-on its routed first outline, and its 54% outline would be 68.0 x 34.3 um. The
-sequencer also fails the plain-channel check with an empty strip of about 30
-um north of its queue. These stand open in the sign-off's pending list.
+The utilization targets of section 6.5 are not met. The tile measures 30.2%
+routed and is routing-limited (section 6.6). The sequencer measures 14.7%
+and also fails the plain-channel check with an empty strip of about 30 um
+north of its queue.
 
-The following have not run yet:
-
-- the tile's detailed route, and the top's clock tree and routing
-- the flat timing and skew checks, and the utilization check on the routed
-  tile
-- the full sign-off of the tile and the top
-- both ECO revisions and their testbench runs
+The own checks of section 9.4 stand as follows. The scan shift check follows
+all 16 chains through the partitions' netlists and passes on the placed top.
+The flat timing and skew checks are written and fail on their bad inputs,
+but have not run on a routed top. ``make signoff`` is written and has not
+been run from a clean checkout. Both ECO revisions and their testbench runs
+are not written yet.

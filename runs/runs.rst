@@ -30,6 +30,9 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 11    mem_tile   global rt.   n/a       n/a        n/a     0           n/a    2,850       f58cfec    mem_tile_grt2.rst
 12    mem_slice  placement    0         0          n/a     n/a         n/a    n/a         f58cfec    top placement
 13    mem_tile   clock tree   -26.7     -153.6     -56.6   n/a         n/a    n/a         f58cfec    tile clock tree
+14    mem_tile   final        -29.2     -1,703     -1.5    0           1      3,454       eb1bd59    mem_tile_route1.rst
+15    mem_tile   global rt.   n/a       n/a        n/a     48,991      n/a    n/a         dd543e8    mem_tile_target.rst
+16    mem_tile   final        -32.9     -1,062     +0.25   0           1      3,449       b50b375    mem_tile_route2.rst
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -83,6 +86,15 @@ Notes on the runs:
     halves through three buffers, and the tap's clock gate branch reaches
     its register at 288.2 ps, 92 ps before the mean. This is the review's
     finding C3. Hold at the fast corner is -56.6 ps before hold repair.
+
+14. First detailed route and sign-off of the tile. Four SRAMs were clocked
+    from leaves behind clock gates, so gate-level simulation failed. DRC
+    counts the router's violations.
+15. The tile's floorplan scripts at the 46% outline (119.988 x 124.74 um),
+    through global route.
+16. The tile rebuilt from its clock tree with the fixes of run 14: gate-level
+    simulation, equivalence, port skew and IR drop (1.17%) pass, and four
+    misses remain.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -75,7 +75,7 @@ dict for {name arrivals} $leaves {
     for {set index 0} {$index < $buffers} {incr index} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "$name/[[$input getMTerm] getName]"] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name leaf_delay -net_name leaf_delay
+            -buffer_name leaf_delay_buffer -net_name leaf_delay_net
     }
     puts [format "global route: %s, %d registers %.1f ps early, %d delay buffers" \
               $name [llength $arrivals] [expr {$early * 1e12}] $buffers]

@@ -1,0 +1,58 @@
+# ============================================================================
+# signoff.mk: every level from its RTL to GDS, then sign-off
+# ============================================================================
+
+SIGNOFF_HOME    := build/signoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LOG     := $(SIGNOFF_HOME)/summary.log
+SIGNOFF_LEVELS  := mem_seq mem_tile mem_slice
+
+# The partitions build side by side, each in a make of its own without
+# parallel jobs, because the ORFS makefile is not safe under -j. The top then
+# builds on views of their final databases.
+.PHONY: signoff signoff-partitions signoff-top signoff-verdicts
+signoff:
+	mkdir -p $(SIGNOFF_HOME)
+	rm -f $(SIGNOFF_LOG)
+	$(MAKE) --no-print-directory signoff-partitions
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k signoff-verdicts
+
+signoff-partitions:
+	$(MAKE) --no-print-directory -j1 mem_seq-final FLOW_THREADS=4 > $(SIGNOFF_HOME)/mem_seq_build.log 2>&1 & \
+	seq=$$!; \
+	$(MAKE) --no-print-directory -j1 mem_tile-final FLOW_THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_HOME)/mem_tile_build.log 2>&1; \
+	tile=$$?; \
+	wait $$seq; seq=$$?; \
+	echo "build mem_seq exit $$seq, mem_tile exit $$tile" | tee -a $(SIGNOFF_LOG); \
+	test $$seq -eq 0 -a $$tile -eq 0
+
+signoff-top:
+	$(MAKE) --no-print-directory -j1 mem_slice-abstracts ABSTRACT_SOURCE=6_final TOP_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory -j1 mem_slice-final TOP_CORES=$(SIGNOFF_THREADS) \
+	  > $(SIGNOFF_HOME)/mem_slice_build.log 2>&1; \
+	status=$$?; echo "build mem_slice exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+
+# Each level's sign-off and each own check adds one line to the summary, and
+# the target fails if any of them fails.
+signoff_line = ( $(2) ) > $(SIGNOFF_HOME)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): $$(tail -1 $(SIGNOFF_HOME)/$(1).log) (exit $$status)" | tee -a $(SIGNOFF_LOG); exit $$status
+
+signoff-verdicts: $(addprefix signoff-verdict-,$(SIGNOFF_LEVELS)) \
+	signoff-verdict-checks signoff-verdict-flat-timing signoff-verdict-skew
+
+signoff-verdict-%:
+	@$(call signoff_line,$*,signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/$*)
+
+signoff-verdict-checks:
+	@$(call signoff_line,checks,$(MAKE) --no-print-directory -k checks)
+
+signoff-verdict-flat-timing:
+	@$(call signoff_line,flat-timing,$(MAKE) --no-print-directory check-flat-timing)
+
+signoff-verdict-skew:
+	@$(call signoff_line,skew,$(MAKE) --no-print-directory check-skew)
