@@ -835,7 +835,7 @@ crossings, DRC, LVS, IR drop (1.17%) and port skew (35.6 ps), and misses
 setup by 32.9 ps on the tap select, the slew limit on 119 stream output
 nets, the clock slew limit on one register and one router spacing rule.
 These stand open in the sign-off's pending list. The top is placed with
-views of the partitions, and its clock tree is being built.
+views of the partitions. Its clock tree, routing and sign-off have not run.
 
 The utilization targets of section 6.5 are not met. The tile measures 30.2%
 routed and is routing-limited (section 6.6). The sequencer measures 14.7%
