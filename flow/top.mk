@@ -2,7 +2,7 @@
 # top.mk: flow targets of the mem_slice top level
 # ============================================================================
 
-TOP_HOME      := $(CURDIR)/build/mem_slice
+TOP_HOME      ?= $(CURDIR)/build/mem_slice
 TOP_ABSTRACTS := $(TOP_HOME)/abstract
 TOP_CORES     ?= 4
 
@@ -10,10 +10,13 @@ TOP_CORES     ?= 4
 # DONT_USE_CELLS, so the whole list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The partitions' layouts come from where their views are taken
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/mem_slice/config.mk \
            WORK_HOME=$(TOP_HOME) \
            ABSTRACT_DIR=$(TOP_ABSTRACTS) \
+           TILE_RESULTS=$(call abstract_results,mem_tile) \
+           SEQUENCER_RESULTS=$(call abstract_results,mem_seq) \
            NUM_CORES=$(TOP_CORES) \
            DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -50,7 +53,7 @@ abstract-$(1):
 	    RUN_LOG_NAME_STEM=$(1)_$$$${view%:*} || exit 1; \
 	done
 
-$(TOP_ABSTRACTS)/$(1).lef:
+$(TOP_ABSTRACTS)/$(1).lef $(TOP_ABSTRACTS)/$(1)_slow.clock:
 	$(MAKE) --no-print-directory abstract-$(1)
 endef
 
@@ -63,9 +66,17 @@ mem_slice-abstracts: abstract-mem_tile abstract-mem_seq
 # Top stages
 # ----------------------------------------------------------------------------
 
-TOP_VIEWS := $(TOP_ABSTRACTS)/mem_tile.lef $(TOP_ABSTRACTS)/mem_seq.lef
+TOP_VIEWS   := $(foreach partition,mem_tile mem_seq,$(TOP_ABSTRACTS)/$(partition).lef \
+                 $(TOP_ABSTRACTS)/$(partition)_slow.clock)
+TOP_RESULTS  = $(TOP_HOME)/results/asap7/mem_slice/base
 
-.PHONY: mem_slice-synth mem_slice-floorplan mem_slice-place mem_slice-report mem_slice-clean
+# Make follows the databases but not the hook scripts. FROM=STAGE (synth,
+# floorplan, place, cts, route or finish) clears that stage, so that it and
+# every later one run again.
+top_restart = $(if $(FROM),$(TOP_ORFS) clean_$(FROM))
+
+.PHONY: mem_slice-synth mem_slice-floorplan mem_slice-place mem_slice-report
+.PHONY: mem_slice-cts mem_slice-route mem_slice-final mem_slice-signoff mem_slice-clean
 
 # A partition view older than the RTL shows as a port that Yosys resizes
 mem_slice-synth: $(TOP_VIEWS)
@@ -77,7 +88,7 @@ mem_slice-floorplan: mem_slice-synth
 
 mem_slice-place: mem_slice-floorplan
 	$(TOP_ORFS) place
-	cp $(TOP_HOME)/results/asap7/mem_slice/base/3_place.odb $(TOP_HOME)/placed.odb
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_HOME)/placed.odb
 
 # Cells, scan chain ends and slow-corner timing of the placed top, with
 # placement and with global-route parasitics
@@ -85,6 +96,26 @@ mem_slice-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mem_slice/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place
 
+# Partition clock trunk, delays on the top's trees, repair at both corners
+mem_slice-cts: $(TOP_VIEWS)
+	$(top_restart)
+	$(TOP_ORFS) cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_HOME)/cts.odb
+
+mem_slice-route: $(TOP_VIEWS)
+	$(top_restart)
+	$(TOP_ORFS) route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_HOME)/routed.odb
+
+# Fill, extraction, final netlist and the GDS with the partitions merged
+mem_slice-final: $(TOP_VIEWS)
+	$(top_restart)
+	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_HOME)/final.odb
+
+mem_slice-signoff: mem_slice-final
+	signoff run signoff/mem_slice.toml -j $(TOP_CORES) --out build/signoff/mem_slice
+
 mem_slice-clean:
 	rm -rf $(TOP_HOME)/logs $(TOP_HOME)/objects $(TOP_HOME)/reports $(TOP_HOME)/results \
-	  $(TOP_HOME)/placed.odb
+	  $(TOP_HOME)/placed.odb $(TOP_HOME)/cts.odb $(TOP_HOME)/routed.odb $(TOP_HOME)/final.odb

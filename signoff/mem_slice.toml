@@ -8,10 +8,17 @@ design  = "designs/mem_slice.json"
 # ctl_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "ctl_clk"]]
 
+# Build folders of the top and of the partitions' final databases, which a
+# run elsewhere names with -D
+[vars]
+top       = "build/mem_slice"
+tile      = "build/mem_tile/results/asap7/mem_tile/base"
+sequencer = "build/mem_seq/results/asap7/mem_seq/base"
+
 [files]
-synth = "build/mem_slice/results/asap7/mem_slice/base/1_2_yosys.v"
-odb   = "build/mem_slice/results/asap7/mem_slice/base/6_final.odb"
-gds   = "build/mem_slice/results/asap7/mem_slice/base/6_final.gds"
+synth = "$top/results/asap7/mem_slice/base/1_2_yosys.v"
+odb   = "$top/results/asap7/mem_slice/base/6_final.odb"
+gds   = "$top/results/asap7/mem_slice/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -46,15 +53,15 @@ load_ff   = 5.0
 
 [[macro]]
 name = "mem_tile"
-lef  = "build/mem_slice/abstract/mem_tile.lef"
-gds  = "build/mem_tile/results/asap7/mem_tile/base/6_final.gds"
-lib  = { slow = "build/mem_slice/abstract/mem_tile_slow.lib", typical = "build/mem_slice/abstract/mem_tile_typ.lib", fast = "build/mem_slice/abstract/mem_tile_fast.lib" }
+lef  = "$top/abstract/mem_tile.lef"
+gds  = "$tile/6_final.gds"
+lib  = { slow = "$top/abstract/mem_tile_slow.lib", typical = "$top/abstract/mem_tile_typ.lib", fast = "$top/abstract/mem_tile_fast.lib" }
 
 [[macro]]
 name = "mem_seq"
-lef  = "build/mem_slice/abstract/mem_seq.lef"
-gds  = "build/mem_seq/results/asap7/mem_seq/base/6_final.gds"
-lib  = { slow = "build/mem_slice/abstract/mem_seq_slow.lib", typical = "build/mem_slice/abstract/mem_seq_typ.lib", fast = "build/mem_slice/abstract/mem_seq_fast.lib" }
+lef  = "$top/abstract/mem_seq.lef"
+gds  = "$sequencer/6_final.gds"
+lib  = { slow = "$top/abstract/mem_seq_slow.lib", typical = "$top/abstract/mem_seq_typ.lib", fast = "$top/abstract/mem_seq_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

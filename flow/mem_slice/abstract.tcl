@@ -73,3 +73,29 @@ if {$::env(ABSTRACT_CORNER) eq "slow"} {
   puts -nonewline $file $text
   close $file
 }
+
+# ----------------------------------------------------------------------------
+# Register clock arrival
+# ----------------------------------------------------------------------------
+
+# The top balances its own registers and the partitions' clock pins against
+# the partition's registers, which the Liberty view hides inside its arcs.
+# Their mean, earliest and latest clock arrival from the clk pin, in ps and
+# without OCV, go to a file beside the view. Taken after the views are
+# written, so that the derates stay in them.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set file [open $output/${design}_$::env(ABSTRACT_CORNER).clock w]
+puts $file [format "dict set ::partition_clock %s %s {mean %.1f early %.1f late %.1f registers %d}" \
+  $design $::env(ABSTRACT_CORNER) \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+close $file

@@ -7,7 +7,7 @@ export PLATFORM    = asap7
 
 TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW     := $(TOP_ROOT)/flow/mem_slice
-ABSTRACT_DIR ?= $(TOP_ROOT)/build/mem_slice/abstract
+export ABSTRACT_DIR ?= $(TOP_ROOT)/build/mem_slice/abstract
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -21,6 +21,7 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/mem_slice.v \
 
 export VERILOG_FILES   = $(TOP_RTL)
 export SDC_FILE        = $(TOP_ROOT)/constraints/mem_slice.sdc
+export TOP_SDC         = $(TOP_ROOT)/constraints/mem_slice.sdc
 export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/mem_tile.lef $(ABSTRACT_DIR)/mem_seq.lef
 export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/mem_tile_slow.lib $(ABSTRACT_DIR)/mem_seq_slow.lib
 
@@ -34,6 +35,15 @@ export CORNER         = WC
 export SYNTH_ARGS     = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT   = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Placement and repair see both corners, each with the partitions' own view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/mem_tile_slow.lib $(ABSTRACT_DIR)/mem_seq_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/mem_tile_fast.lib $(ABSTRACT_DIR)/mem_seq_fast.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -82,3 +92,36 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 
 # Chains 14 and 15 hold the top's own flops, one for each clock
 export SCAN_CHAINS = clk {14} ctl_clk {15}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The partitions' clk pins leave the clock net before the tree is built, and
+# each band's registers get a tap of their own (pre_cts.tcl). post_cts.tcl
+# drives the partitions from a trunk, delays each tap to the partitions'
+# registers and reads the SDC again before repair.
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_ROOT)/flow/common/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/common/connect_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Final report and layout
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/common/final_timing.tcl
+
+# The partitions' layouts are merged from their own results. The kit ships
+# no layout for the fakeram and fakeregfile macros inside them.
+TILE_RESULTS       ?= $(TOP_ROOT)/build/mem_tile/results/asap7/mem_tile/base
+SEQUENCER_RESULTS  ?= $(TOP_ROOT)/build/mem_seq/results/asap7/mem_seq/base
+export ADDITIONAL_GDS  = $(TILE_RESULTS)/6_final.gds $(SEQUENCER_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
