@@ -92,6 +92,11 @@ read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# Where the flow's own repair is skipped, slew and capacitance are repaired
+# here
+if {$::env(SKIP_INCREMENTAL_REPAIR)} {
+    repair_design_helper
+}
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

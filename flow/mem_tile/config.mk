@@ -44,3 +44,14 @@ export POST_PDN_TCL        = flow/mem_tile/post_pdn.tcl
 # horizontal tracks, keeps within capacity.
 export PLACE_DENSITY ?= 0.35
 export SCAN_CHAINS   = clk {0 1 2}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The flow's own repair at global route times the ports against the clock
+# tree's reference register, 25 ps off the routed mean, and put 599 hold
+# buffers on the stream registers. The incremental route that followed ran
+# for over 90 minutes on one thread in the stream bands. The global-route
+# hook repairs design rules and timing once, after the SDC is read again.
+export SKIP_INCREMENTAL_REPAIR = 1
