@@ -827,17 +827,20 @@ mem_slice, and the coverage and mutant bars are met. Coverage (100% of lines
 and branches) runs in CI. The reference model's test and the four-state run
 pass. CI runs the early sign-off on every level, and it passes on all three.
 
-The sequencer is routed and passes the full sign-off ("mem_seq first pass to
-GDS and sign-off"). The tile is routed to GDS and has had its full sign-off
-in both modes at the slow, typical and fast corners ("mem_tile second
-detailed route"). It passes the bench on its final netlist, equivalence,
-crossings, DRC, LVS, IR drop (1.17%) and port skew (35.6 ps), and misses
-setup by 32.9 ps on the tap select, the slew limit on 119 stream output
-nets, the clock slew limit on one register and one router spacing rule.
-These stand open in the sign-off's pending list. The top is placed with
-views of the partitions. Its clock tree, routing and sign-off have not run.
+Every level is routed to GDS and has had its full sign-off in both modes at
+the slow, typical and fast corners. The sequencer, rebuilt from its RTL,
+passes ("First make signoff on the partitions"). The tile passes the bench
+on its final netlist, equivalence, crossings, DRC, LVS, IR drop (1.29%) and
+port skew (35.0 ps), and misses setup by 26.5 ps on three stream outputs,
+hold by 12.3 ps on 24 scan inputs, the slew limit on 195 pins, the clock
+slew limit on one register and one router spacing rule. The top is a first
+pass on views of the partitions' clock tree databases ("mem_slice first
+clock tree and route"). It routes with no violation and passes the bench,
+equivalence and routing, and misses setup by 60.6 ps, hold by 90.4 ps, IR
+drop (12.7% and 15.9%) and core skew (248.2 ps). These stand open in the
+sign-off's pending list.
 
-The utilization targets of section 6.5 are not met. The tile measures 30.2%
+The utilization targets of section 6.5 are not met. The tile measures 30.12%
 routed and is routing-limited (section 6.6). The sequencer measures 14.7%
 and also fails the plain-channel check with an empty strip of about 30 um
 north of its queue.

@@ -76,7 +76,7 @@ TOP_RESULTS  = $(TOP_HOME)/results/asap7/mem_slice/base
 top_restart = $(if $(FROM),$(TOP_ORFS) clean_$(FROM))
 
 .PHONY: mem_slice-synth mem_slice-floorplan mem_slice-place mem_slice-report
-.PHONY: mem_slice-cts mem_slice-route mem_slice-final mem_slice-signoff mem_slice-clean
+.PHONY: mem_slice-cts mem_slice-route mem_slice-final mem_slice-picture mem_slice-signoff mem_slice-clean
 
 # A partition view older than the RTL shows as a port that Yosys resizes
 mem_slice-synth: $(TOP_VIEWS)
@@ -112,6 +112,11 @@ mem_slice-final: $(TOP_VIEWS)
 	$(top_restart)
 	$(TOP_ORFS) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_HOME)/final.odb
+
+# Layout picture for the run records, one pixel a micron. The PNG in runs/ is
+# made by this target.
+mem_slice-picture:
+	$(call check_session,mem_slice,flow/common/picture.tcl,$(or $(DATABASE),$(TOP_RESULTS)/6_final.odb),PICTURE=$(CURDIR)/runs/mem_slice_routed.png PICTURE_SCALE=1)
 
 mem_slice-signoff: mem_slice-final
 	signoff run signoff/mem_slice.toml -j $(TOP_CORES) --out build/signoff/mem_slice

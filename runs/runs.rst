@@ -33,6 +33,10 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 14    mem_tile   final        -29.2     -1,703     -1.5    0           1      3,454       eb1bd59    mem_tile_route1.rst
 15    mem_tile   global rt.   n/a       n/a        n/a     48,991      n/a    n/a         dd543e8    mem_tile_target.rst
 16    mem_tile   final        -32.9     -1,062     +0.25   0           1      3,449       b50b375    mem_tile_route2.rst
+17    mem_seq    final        +33.6     0          +5.0    0           0      1,040       38f10a4    make_signoff1.rst
+18    mem_tile   final        -26.5     -60.8      -12.3   0           1      3,445       25031b4    make_signoff1.rst
+19    mem_slice  clock tree   n/a       n/a        n/a     n/a         n/a    n/a         38f10a4    mem_slice_route1.rst
+20    mem_slice  final        -60.6     -4,215     -90.4   0           0      n/a         deb5b8d    mem_slice_route1.rst
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -95,6 +99,23 @@ Notes on the runs:
 16. The tile rebuilt from its clock tree with the fixes of run 14: gate-level
     simulation, equivalence, port skew and IR drop (1.17%) pass, and four
     misses remain.
+
+17. The sequencer rebuilt from its RTL by ``make signoff`` with the flow of
+    run 9. Sign-off passes every check. Setup moved from +15.8 ps to
+    +33.6 ps, so the first pass failed only ``record``, and the figures were
+    recorded again with ``--record``.
+18. The tile rebuilt from its RTL, then again from global route without the
+    flow's own repair there. Setup -26.5 ps on three stream outputs and
+    -10.6 ps on the tap select, hold -12.3 ps on 24 scan inputs of fabric
+    registers. TNS sums the failing setup endpoints of both kinds.
+19. First clock tree of the top, on views of the partitions' clock tree
+    databases. Hold repair put 7,366 buffers on the stream inputs and
+    detailed placement failed.
+20. The top from its clock tree to GDS on the same views, the stream inputs
+    kept from repair, then signed off with views of the final partitions
+    (``signoff run signoff/mem_slice.toml -D top=...``). Hold is the worst of
+    the three corners. No standard-cell area is given, because the sign-off
+    figure includes the partitions.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

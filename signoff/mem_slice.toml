@@ -85,6 +85,29 @@ from   = ["rst_n", "ctl_rst_n"]
 modes  = ["func"]
 reason = "both reset ports are asynchronous and enter through two-stage synchronizers"
 
+# The partitions' views keep the arc from scan_in to their clock, which the
+# functional constraints cut at the top's scan ports
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_seq.scan_in", "u_tile*.scan_in"]
+modes  = ["func"]
+reason = "with scan_en at 0 every scan flop in the partitions takes its functional input, so scan data reaches no register in functional mode; shift mode times these paths"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only (mem_slice ports and registers, section 5.3), so bit 0 of each response is tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "address bits 1 and 0 are ignored, every register being a 32-bit word (mem_slice ports and registers, section 5.1)"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

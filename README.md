@@ -9,20 +9,21 @@ twelve strided address generators, and the top (mem_slice) holds the
 AXI4-Lite control port, error counters, power-on initialization and the
 command spine. The block has 25 SRAM macros and is built in two levels.
 
-<img src="runs/mem_slice_placed.png" alt="mem_slice placed" height="345"> <img src="runs/mem_tile_routed.png" alt="mem_tile routed" height="345">
+<img src="runs/mem_slice_routed.png" alt="mem_slice routed" height="345"> <img src="runs/mem_tile_routed.png" alt="mem_tile routed" height="345">
 
-The top as placed (130 x 749 um, the four tiles above the sequencer, partitions
+The top as routed (130 x 749 um, the four tiles above the sequencer, partitions
 in grey) and one tile as routed (119.988 x 158.76 um, macros in grey).
 
 **Status: not signed off.** The RTL is frozen (specification, section 6.6).
-The sequencer (mem_seq) is routed to GDS and gives SIGNOFF PASS. The tile
-(mem_tile) is routed to GDS, and its full sign-off passes function,
-equivalence, DRC, LVS, IR drop and port skew, with four misses listed in
-`signoff/pending` (setup -32.9 ps on the tap select, output slew, one clock
-pin's slew, one router spacing violation). The top is placed, and its clock
-tree, routing and sign-off have not run yet. The utilization targets are
-not met: the tile is routing-limited (its 46% outline overflows global
-route by 48,991 tracks).
+All three levels are routed to GDS and have run the full sign-off. The
+sequencer (mem_seq), rebuilt from its RTL, gives SIGNOFF PASS. The tile
+(mem_tile) gives SIGNOFF OPEN with four misses listed in `signoff/pending`
+(setup -26.5 ps, hold -12.3 ps, output slew, one clock pin's slew, one
+router spacing violation). The top (mem_slice) is a first pass built on
+views of the partitions' clock tree databases: it misses setup by 60.6 ps,
+hold by 90.4 ps, IR drop (12.7% and 15.9%) and core skew (248.2 ps). The
+utilization targets are not met: the tile is routing-limited (its 46%
+outline overflows global route by 48,991 tracks).
 
 ## Targets and measured results
 
@@ -32,23 +33,23 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +15.8 ps (sign-off); tile -32.9 ps SS on the tap select, hold +0.25 ps FF (sign-off, open); top placed WNS 0 with placement and global-route estimates | b50b375 run 16; 2b22b90 run 9; f58cfec run 12 |
-| Control clock | 1.7778 ns, synchronous | timed with the top's placement | 2750488 run 8 |
-| Core skew | 100 ps | sequencer 26 ps, tile 63.4 ps alone (sign-off); port skew of the tile 35.6 ps against 44.4 ps; the block's skew is not measured: no clock tree at the top yet | 2b22b90 run 9; b50b375 run 16 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -60.6 ps SS on the op port, hold -90.4 ps FF from the error counters to the AXI4-Lite read buffer (sign-off, open); flat -88.7 ps SS (own script) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
+| Control clock | 1.7778 ns, synchronous | routed top: ctl_clk registers 140 ps after the clk registers at SS, hold misses on the clk to ctl_clk reads (open) | deb5b8d run 20 |
+| Core skew | 100 ps | block 248.2 ps SS, 170.5 ps FF over 13,524 registers (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | deb5b8d run 20; 25031b4 run 18; 38f10a4 run 17 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
 | Gather row at the bank | one cycle after the tap | one cycle (bench run latency) | 233c198 |
 | Bandwidth | 256 bytes per cycle | 256.0, strided and stream-addressed (bench run workload) | 233c198 |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) at placement | 1ec46a7 |
-| Utilization | tile 46%, sequencer 54% | tile 30.2% routed; at its 46% outline global route overflows by 48,991 (routing-limited, open); sequencer 14.7% routed (open) | eb1bd59 run 14, dd543e8 run 15, 2b22b90 run 9 |
-| Plain channels | at most 12 um | tile 8.85 um, top 8.09 um; sequencer fails with a 30 um empty strip | f58cfec, 2b22b90 |
-| Layers | partitions M1-M6, top M1-M7 | mem_seq and mem_tile routed on M1-M6 (sign-off routing check); top not routed | 2b22b90 run 9; b50b375 run 16 |
-| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.17% (sign-off, supplies at its M6 pins); top not run | 2b22b90 run 9; b50b375 run 16 |
+| SLVT share | at most 28% of cells | top 813 of 20,975 cells (3.9%), partitions 0%; 0.54% of the block (own script on the final layouts) | deb5b8d run 20; 25031b4 run 18; 38f10a4 run 17 |
+| Utilization | tile 46%, sequencer 54% | tile 30.12% routed; at its 46% outline global route overflows by 48,991 (routing-limited, open); sequencer 14.7% routed (open) | 25031b4 run 18, dd543e8 run 15, 38f10a4 run 17 |
+| Plain channels | at most 12 um | tile none (cells in every channel), top 8.09 um; sequencer fails with a 30.1 um empty strip | 25031b4 run 18, f58cfec, 38f10a4 run 17 |
+| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
+| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.7%, 15.9% (open) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
-| Tile routing | no overflow, DRC clean | 0 overflow, detailed route with one M4 spacing violation between the stacked check macros (open), DRC 0 judged | b50b375, [mem_tile_route2](runs/mem_tile_route2.rst) |
-| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: function checks and early sign-off only | 2b22b90 run 9; b50b375 run 16 |
+| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 violations | 25031b4 run 18; deb5b8d run 20 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: misses in slack, IR drop, macros and others (see `signoff/pending`) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
 
 ## Documents
 
