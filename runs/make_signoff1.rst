@@ -13,9 +13,9 @@ First make signoff on the partitions
 38f10a4: ``make signoff-partitions`` (the sequencer on 4 threads beside the
 tile on 8), then ``make signoff-verdict-mem_seq`` and
 ``signoff-verdict-mem_tile``. The top's part (``make signoff-top``) was
-started on the final partitions and is recorded in "mem_slice first clock
-tree and route" as far as it went. The scan, threshold voltage, channel and
-utilization checks of the partitions were run by their make targets.
+started on the final partitions (section 3). The scan, threshold voltage,
+channel and utilization checks of the partitions were run by their make
+targets.
 
 The sequencer built from its RTL to GDS in 22 minutes. The tile's flow
 stalled at global route. The flow's own repair there times the ports
@@ -61,10 +61,24 @@ left 24 hold misses on scan inputs and more stream output nets that
 detailed routing lengthened. Both are the kind of miss that a repair on the
 routed database would take, which this pass did not run.
 
-3 Not run
+3 Top part
+==========
+
+``make signoff-top`` wrote the partitions' views from their final databases
+and built the top on them (commit deb5b8d). The clock tree stage took 28
+minutes. With these views the chains put the top's registers 38 to 86 ps
+after the tiles' at SS and -1 to +36 ps at FF (placement parasitics), and
+hold repair met every endpoint with 764 buffers, the stream inputs included
+although they were kept from repair. Setup was left at -3.0 ps on
+``u_seq/op_valid``. Global route had no overflow (8.7% of the tracks) and
+added 166 hold buffers. The run was stopped in the second iteration of
+detailed route (3,434 violations after the first), because its sign-off
+could not end within the session. The top's figures in the README come
+from run 20.
+
+4 Not run
 =========
 
-``make signoff`` did not run as one command from a clean checkout, and its
-top part was not finished in this pass. The top's sign-off, flat timing and
-skew figures come from run 20 on views of the partitions' clock tree
-databases.
+``make signoff`` did not run as one command from a clean checkout. The
+top's part stopped in detailed route, so its verdicts, and the flat timing
+and skew on its layout, were not run.

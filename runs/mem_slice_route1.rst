@@ -69,8 +69,10 @@ the GDS with both partitions merged.
 ==========
 
 ``signoff run signoff/mem_slice.toml -D top=build/mem_slice_dev2`` judged
-the layout with the final partitions' views. The figures are in the table
-below.
+the layout with the final partitions' views, and ``make check-skew
+check-flat-timing`` read the final netlists and parasitics of all three
+levels (``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` naming this build). The
+figures are in the table below.
 
 =========================  ====================================  ==========
 Item                       Run 20                                Limit
@@ -85,6 +87,12 @@ hold, func, FF             -90.4 ps, error counters into the     0
 output hold, func, FF      -35.1 ps, 554 stream outputs          0
 IR drop                    VDD 12.7%, VSS 15.9%                  1.5%
 core skew (own script)     248.2 ps SS, 170.5 ps FF              100 ps
+flat, func, SS (own)       setup -88.7 ps (rst_n synchronizer    0
+                           to op_ready), hold -88.9 ps
+flat, func, FF (own)       hold -90.7 ps, TNS -46,281 ps         0
+flat, shift, SS (own)      hold -232.1 ps (rst_n into its        0
+                           synchronizer, scan_in[14])
+flat, shift, FF (own)      hold -164.3 ps, TNS -34,519 ps        0
 =========================  ====================================  ==========
 
 The skew script gives the causes. After routing, the long chains were
