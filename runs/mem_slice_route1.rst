@@ -77,8 +77,11 @@ figures are in the table below.
 =========================  ====================================  ==========
 Item                       Run 20                                Limit
 =========================  ====================================  ==========
-routing, DRC, LVS          see section 5
+routing                    pass, no router marker
+DRC, LVS                   not finished when this record was
+                           written
 bench, gatesim, equiv      pass
+scan shift (own script)    16 chains, 0 mismatches
 setup, func, SS            -60.6 ps, op_data[30] into u_seq,     0
                            286 endpoints
 hold, func, FF             -90.4 ps, error counters into the     0
@@ -104,6 +107,12 @@ at 674.6 ps, tile 0 at 711.3 ps), and the top's registers spread over 111
 ps. The op port misses setup because its budget counts from the top's
 registers, which the chains put 80 ps after the tiles' at SS, and the
 sequencer's clock came 43 ps later again.
+
+The sign-off's timing audit, which gives the sdc, exceptions, constrained
+and clocks checks, did not finish within its 60-minute time-out on the top,
+so those four checks were not judged. Its log ends after the Liberty files
+and the database are read, while the slack check, which reads the same
+files, finished in 12 minutes.
 
 IR drop is highest in the side strips beside the tiles' pin bands (30 to
 50 mV on average), which get current only along their M5 straps from the
