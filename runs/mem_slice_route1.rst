@@ -105,8 +105,8 @@ ps on average), which makes the hold misses between the error counters and
 the AXI4-Lite read buffer. The trunk reaches the tiles 37 ps apart (tile 3
 at 674.6 ps, tile 0 at 711.3 ps), and the top's registers spread over 111
 ps. The op port misses setup because its budget counts from the top's
-registers, which the chains put 80 ps after the tiles' at SS, and the
-sequencer's clock came 43 ps later again.
+registers, at 850.5 ps on average after routing, while the sequencer's
+registers that capture it are at 773.3 ps.
 
 The sign-off's timing audit, which gives the sdc, exceptions, constrained
 and clocks checks, did not finish within its 60-minute time-out on the top,

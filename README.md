@@ -84,7 +84,8 @@ Other entry points:
 | `make mem_tile-grt` | tile through global route, with congestion pictures |
 | `make mem_tile-final`, `make mem_seq-final` | partition to its final layout and GDS |
 | `make PARTITION-signoff` | partition to GDS, then `signoff run` on it |
-| `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS |
+| `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS (`FROM=cts` and the like start again at a stage) |
+| `make mem_slice-picture` | the top's layout picture in `runs/` |
 | `make mem_tile-target-grt` | tile at its 46% outline through global route |
 | `make eco1-reserve` | ECO 1 timing reserve on the base and patched tile |
 | `make checks` | the project's own checks (VT share, channels, utilization, scan shift through every chain, four-state run) |
