@@ -37,6 +37,9 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 18    mem_tile   final        -26.5     -60.8      -12.3   0           1      3,445       25031b4    make_signoff1.rst
 19    mem_slice  clock tree   n/a       n/a        n/a     n/a         n/a    n/a         38f10a4    mem_slice_route1.rst
 20    mem_slice  final        -60.6     -4,215     -90.4   0           0      n/a         deb5b8d    mem_slice_route1.rst
+21    mem_slice  final        -9.7      -9.7       -76.1   0           2      n/a         39f2ec5    mem_slice_route2.rst
+22    mem_tile   det. route   -48.2     n/a        +6.6    0           1      n/a         39f2ec5    mem_tile_route3.rst
+23    mem_slice  det. route   n/a       n/a        n/a     0           9,486  n/a         39f2ec5    mem_slice_route2.rst
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -116,6 +119,16 @@ Notes on the runs:
     (``signoff run signoff/mem_slice.toml -D top=...``). Hold is the worst of
     the three corners. No standard-cell area is given, because the sign-off
     figure includes the partitions.
+21. The top from its RTL to GDS on views of the final partitions of runs 17
+    and 18, signed off in full, with the timing audit finished at patience
+    6. Hold is at FF in functional mode; at SS in shift mode it is -86.0 ps.
+    DRC counts the deck's markers in the 195 windows it ran.
+22. A repair hook after detailed routing on the tile of run 18, on its
+    extracted parasitics, then a second detailed route of the whole tile.
+    The figures are the flow's extraction, not sign-off's. Not kept.
+23. The top of run 21 from its floorplan with wide M5 straps in the side
+    strips. Detailed routing was stopped after three passes (DRC is the
+    router's count). The grid was not kept.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -5,6 +5,11 @@
 include = "signoff/mem_slice.limits.toml"
 design  = "designs/mem_slice.json"
 
+# The timing audit traces every one of the 16,582 ports, once before and once
+# after the exceptions. At the default patience it ran past its time-out on
+# the top, two thirds of the way through.
+patience = 6
+
 # ctl_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "ctl_clk"]]
 

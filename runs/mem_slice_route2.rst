@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. mem_slice_route2.rst: top on the final views, grid and clock balance
+.. ===========================================================================
+
+==============================================
+mem_slice on the partitions' final views
+==============================================
+
+1 Run
+=====
+
+Run 21 built the top from its RTL to GDS on views of the partitions' final
+databases (runs 17 and 18), with the flow of run 20, which is what ``make
+signoff-top`` does (``make mem_slice-abstracts ABSTRACT_SOURCE=6_final``,
+then ``make mem_slice-final``, 6 threads). Hold repair at the clock tree met
+every endpoint with 764 buffers, and global route added 166 more. Global
+route had no overflow, and detailed route ended with no violation.
+
+The full sign-off ran on it (``signoff run signoff/mem_slice.toml``, 6
+threads, 99 minutes). With ``patience = 6`` in the configuration, the timing
+audit finished in 46 minutes, so the sdc, exceptions, constrained and clocks
+checks were judged for the first time, and they pass. The results are given
+in the table below, with the own scripts on the same layouts.
+
+=========================  ======================================  ==========
+Item                       Run 21                                  Limit
+=========================  ======================================  ==========
+sdc, exceptions,           pass
+constrained, clocks
+LVS                        pass (metal and vias traced to the
+                           cells' pins)
+macros                     pass
+electrical                 pass
+bench, gatesim, equiv,     pass
+crossings, mutants
+setup, func, SS            -9.7 ps, op_valid into u_seq            0
+hold, func, SS / FF        -76.4 / -76.1 ps, error counters into   0
+                           the AXI4-Lite read buffer (clk to
+                           ctl_clk), 34 / 79 endpoints
+hold, shift, SS            -86.0 ps, ctl_rst_n into its            0
+                           synchronizer, 37 endpoints
+output hold, FF            pass (was -35.1 ps in run 20)           0
+IR drop                    VDD 12.70%, VSS 16.02%                  1.5%
+DRC                        2 markers of M6.AUX.3 (M6 may not
+                           bend) at (127.83, 589.02) and
+                           (127.94, 589.02), 195 of 975 windows
+core skew (own script)     158.7 ps SS, 106.6 ps FF                100 ps
+flat, func, SS (own)       setup -33.4 ps, hold -77.4 ps           0
+flat, func, FF (own)       hold -76.4 ps, TNS -71,172 ps           0
+flat, shift, SS (own)      hold -147.8 ps                          0
+flat, shift, FF (own)      hold -101.2 ps, TNS -47,591 ps          0
+=========================  ======================================  ==========
+
+The DRC markers lie at the east end of the VDD M6 strap in the top of
+channel 3, where the narrow M5 strap ends on it. The own skew script shows
+that the trunk reaches the tiles over 43 ps (tile 3 at 671.6 ps, tile 1 at
+714.4 ps at SS), while global route had estimated 17 ps. The top's
+registers lie 56 to 96 ps after the tiles' mean. In flat timing at FF the
+stream inputs of tile 1, the latest tile, miss hold by up to 38.5 ps, which
+the partition's view hides. The clock to the AXI4-Lite registers is late by
+the same kind of error: its chain of 15 wire stages was slower once
+extracted than any estimate.
+
+2 Wide M5 straps in the side strips (run 23)
+============================================
+
+IR drop is highest in two places, both found in the drop map of run 20:
+
+- the side strips beside the tiles' pin bands, where every M6 track holds a
+  stream pin, so the port buffers are fed along the 0.12 um M5 pair over up
+  to 33 um, and from one end only beside the north band of tile 3 (VDD
+  88.9 mV there);
+- the last rail row below each partition in the channels (VSS 112 mV in
+  channel 1), whose M2 to M5 vias fell inside the 1 um grid halo of the
+  partitions, so that those rails were fed along their length only.
+
+Run 23 gave each side strip one 0.984 um M5 strap for each supply and
+halved the halo in height, from the floorplan on. Global route had no
+overflow (9.2%), but detailed route did not converge: 10,598, 8,520 and
+9,486 violations after its first three passes, against 3,434, 566 and 480
+in run 21. The wide straps take the M5 tracks that the streams' vias need
+in the side strips. The run was stopped, and the grid of run 21 stays. The
+next grid keeps more M5 free for the vias, for example narrower straps
+spread over the strip, and keeps the lower halo.
+
+3 Open
+======
+
+The misses stand in ``signoff/pending``. The top's clock needs balancing on
+the extracted layout, since every estimate before it missed, and a repair
+after routing for the hold misses that remain, on extracted parasitics,
+that routes only the changed nets. The grid must feed the pin bands' side
+strips without taking the streams' M5 tracks.
+
+.. image:: mem_slice_routed.png
+   :height: 320
