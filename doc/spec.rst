@@ -163,6 +163,24 @@ first stage of a synchronizer. The scan ports (``scan_en``, ``test_mode``,
 LEF and RTL of a partition agree. Each ``scan_out`` of the top reads 0 in
 functional mode.
 
+3.5 Clock distribution
+----------------------
+
+Each partition builds its own tree. At the top, the tiles' ``clk`` pins are
+driven from a trunk in the east side strip, which branches at the midpoints
+between them with repeaters every 90 um or less. The south band and each
+channel have a tap buffer with a small tree for their registers. The south
+band's tap and the sequencer's ``clk`` pin hang on the trunk's leaf below
+tile 0, and each channel's tap on the leaf below its tile, each through a
+delay chain. ``ctl_clk`` has its own tap in the south band behind a chain
+from its port.
+
+The chains are sized at the clock tree so that the top's registers stand
+after the tiles' registers, by 80 ps asked at SS and 40 ps at FF, which the stream
+inputs' hold at FF needs. On the extracted layout, the trunk's branch buffers
+and the chain stages are balanced once more by swapping each between LVT,
+RVT and SLVT, which leaves every wire in place.
+
 4 Architecture
 ==============
 

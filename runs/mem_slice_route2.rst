@@ -83,13 +83,54 @@ in the side strips. The run was stopped, and the grid of run 21 stays. The
 next grid keeps more M5 free for the vias, for example narrower straps
 spread over the strip, and keeps the lower halo.
 
-3 Open
+3 Clock balance on the extracted layout (run 24)
+================================================
+
+Every estimate before extraction missed the routed clock: global route
+put the trunk's branches within 17 ps, extraction 43 ps apart. A hook
+before the final report (``final_clock_balance.tcl``) now extracts the
+layout, reads the SPEF into both corners, and balances the clock by
+swapping buffers between LVT, RVT and SLVT, which share one layout, so no
+wire moves. The trunk is balanced from its root down, the earlier side's
+own buffers made slower and then the later side's faster. Each tap's and
+the sequencer's chain is then brought to the clock tree's target. A swap is
+kept only while both corners ask for the same direction and the larger
+error falls.
+
+Run 24 applied the hook to the routed top of run 21 (``make do-6_report
+do-gds`` of the flow on its ``6_1_fill.odb``, 8 threads, 21 minutes for the
+stage). The hook's own lines, in ps short of the target at SS / FF before
+and after::
+
+    u_tile2/clk+u_tile3/clk slower   29.7 /  25.2 before,  -4.8 /   9.9 after, 4 swapped
+    u_tile2/clk faster              -18.0 / -15.1 before,  -5.0 /  -9.2 after, 1 swapped
+    u_tile3/clk slower               18.0 /  15.1 before,  18.0 /  15.1 after, 0 swapped
+    clk_tap_channel0                -12.6 / -12.2 before,   1.4 /  -6.8 after, 2 swapped
+    clk_tap_channel3                 38.5 /  42.4 before,  -0.2 /  26.5 after, 5 swapped
+    ctl_clk_tap_south              -101.1 / -69.9 before, -12.8 / -37.9 after, 15 swapped
+    sequencer                        -0.9 /  14.6 before,  -0.9 /  14.6 after, 0 swapped
+
+Every buffer of the control clock's chain went to SLVT and it is still
+late, most at FF. Tile 3's own leaf buffer was already RVT after the
+halves were balanced, so it stays 18 ps early. The flow's final report
+then gave the figures below, against run 21's.
+
+=====================  ===========  ===========
+Figure (flow report)   Run 21       Run 24
+=====================  ===========  ===========
+setup WNS, SS          -4.4 ps      -2.8 ps
+hold WNS, SS           -76.4 ps     +12.6 ps
+hold WNS, FF           -76.1 ps     -43.4 ps
+=====================  ===========  ===========
+
+
+4 Open
 ======
 
-The misses stand in ``signoff/pending``. The top's clock needs balancing on
-the extracted layout, since every estimate before it missed, and a repair
-after routing for the hold misses that remain, on extracted parasitics,
-that routes only the changed nets. The grid must feed the pin bands' side
+The misses stand in ``signoff/pending``. The control clock's chain needs
+fewer wire stages, since even in SLVT it is late, and the hold misses that
+remain need a repair after routing, on extracted parasitics, that routes
+only the changed nets. The grid must feed the pin bands' side
 strips without taking the streams' M5 tracks.
 
 .. image:: mem_slice_routed.png

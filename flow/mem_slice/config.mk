@@ -117,6 +117,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/common/connect_supplies.tcl
 # Final report and layout
 # ----------------------------------------------------------------------------
 
+# The clock buffers are balanced once more on the extracted layout, by
+# threshold alone, before the final files are written
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_clock_balance.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/common/final_timing.tcl
 
 # The partitions' layouts are merged from their own results. The kit ships

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -74,23 +75,6 @@ proc add_delay_stage {name master pins x y} {
   return [$inst findITerm A]
 }
 
-# Clock arrival at a pin at one corner, midway between early and late, in ps
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $corner} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
 
 # ----------------------------------------------------------------------------
 # Partition clock trunk
@@ -176,52 +160,8 @@ branch partition_clock $tile_pins $corner_net [list $strip_x $root_y]
 # hold most of the registers, so their mean is the target at each corner.
 set corners {slow fast}
 set ::tile_clock_pins [lmap pin $tile_pins {string cat [[$pin getInst] getName] /clk}]
-proc tile_target {corner} {
-  set sum 0.0
-  foreach pin $::tile_clock_pins {
-    set sum [expr {$sum + [clock_arrival $pin $corner]}]
-  }
-  return [expr {$sum / [llength $::tile_clock_pins] + [dict get $::partition_clock mem_tile $corner mean]}]
-}
 
-# Register clock pins below a tap or a tree buffer, through buffers and clock
-# gates; with gated, only those behind a clock gate (1) or not (0)
-proc tap_registers {inst {gated ""}} {
-  set found {}
-  set queue [list [list [[[[ord::get_db_block] findInst $inst] findITerm Y] getNet] 0]]
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net behind
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set gate [$load findITerm GCLK]
-      if {$gate ne "NULL"} {
-        lappend queue [list [$gate getNet] 1]
-      } elseif {[[$load getMaster] isSequential]} {
-        if {$gated eq "" || $gated == $behind} {
-          lappend found "[$load getName]/[[$iterm getMTerm] getName]"
-        }
-      } elseif {[$load findITerm Y] ne "NULL"} {
-        lappend queue [list [[$load findITerm Y] getNet] $behind]
-      }
-    }
-  }
-  return $found
-}
 
-proc group_mean {pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $corner]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 estimate_parasitics -placement
 foreach corner $corners {
@@ -405,18 +345,6 @@ proc strip_ends {x} {
   return [list [list $x $low] [list $x $high]]
 }
 
-# The top's registers stand 40 ps after the tiles' at the fast corner.
-# Against the tiles' mean, the 8,192 stream inputs, counted from the top's
-# mean, missed hold at the fast corner by up to 30 ps under the timer's 5%
-# variation on 500 ps of clock path on each side, while the stream outputs
-# kept 80 ps of hold and the inputs 90 ps of setup to spare. The chains gain
-# delay about 1.46 times as fast at the slow corner as at the fast one, the
-# tiles' registers 1.39 times, so asking 40 ps at both corners gave 70 ps and
-# 10 ps. The slow corner is therefore asked for 80 ps.
-set ::register_offset {slow 80 fast 40}
-proc tap_error {pins corner} {
-  return [expr {[tile_target $corner] + [dict get $::register_offset $corner] - [group_mean $pins $corner]}]
-}
 
 set lowest_leaf [[lindex $tile_pins 0] getNet]
 
@@ -428,10 +356,6 @@ lappend tap_chains [list clk_tap_south_delay [list [$tap findITerm A]] [strip_en
                       [list tap_error [tap_registers clk_tap_south]]]
 
 set ::sequencer_clock_pin [[$sequencer_pin getInst] getName]/clk
-proc sequencer_error {corner} {
-  return [expr {[tile_target $corner] - [clock_arrival $::sequencer_clock_pin $corner]
-                - [dict get $::partition_clock mem_seq $corner mean]}]
-}
 $sequencer_pin disconnect
 $sequencer_pin connect $lowest_leaf
 lappend tap_chains [list sequencer_clock_delay [list $sequencer_pin] [strip_ends [expr {$east_strip - 0.2}]] \
