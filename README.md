@@ -19,11 +19,14 @@ All three levels are routed to GDS and have run the full sign-off. The
 sequencer (mem_seq), rebuilt from its RTL, gives SIGNOFF PASS. The tile
 (mem_tile) gives SIGNOFF OPEN with four misses listed in `signoff/pending`
 (setup -26.5 ps, hold -12.3 ps, output slew, one clock pin's slew, one
-router spacing violation). The top (mem_slice) is a first pass built on
-views of the partitions' clock tree databases: it misses setup by 60.6 ps,
-hold by 90.4 ps, IR drop (12.7% and 15.9%) and core skew (248.2 ps). The
-utilization targets are not met: the tile is routing-limited (its 46%
-outline overflows global route by 48,991 tracks).
+router spacing violation). The top (mem_slice), built on the partitions'
+final views and signed off in full (run 21), passes every check but slack
+(setup -9.7 ps, hold -76.4 ps from clk to ctl_clk), IR drop (12.7% and
+16.0%) and DRC (two M6 bend markers). Its clock, balanced once more on the
+extracted layout (run 24), meets functional hold at SS and misses it by
+43.4 ps at FF. Core skew (own script, 158.7 ps) is not met. The utilization
+targets are not met: the tile is routing-limited (its 46% outline overflows
+global route by 48,991 tracks).
 
 ## Targets and measured results
 
@@ -33,23 +36,23 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -60.6 ps SS on the op port, hold -90.4 ps FF from the error counters to the AXI4-Lite read buffer (sign-off, open); flat -88.7 ps SS (own script) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
-| Control clock | 1.7778 ns, synchronous | routed top: ctl_clk registers 140 ps after the clk registers at SS, hold misses on the clk to ctl_clk reads (open) | deb5b8d run 20 |
-| Core skew | 100 ps | block 248.2 ps SS, 170.5 ps FF over 13,524 registers (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | deb5b8d run 20; 25031b4 run 18; 38f10a4 run 17 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -9.7 ps SS on op_valid, hold -76.4 ps SS (run 21, sign-off, open); top after the final clock balance -22.9 ps SS, hold met at SS, -43.4 ps FF (run 24, sign-off, open); flat -33.4 ps SS, hold -77.4 ps (run 21, own script) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 3398a4a run 24 |
+| Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (open) | 39f2ec5 run 21; 3398a4a run 24 |
+| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 25031b4 run 18; 38f10a4 run 17 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
 | Gather row at the bank | one cycle after the tap | one cycle (bench run latency) | 233c198 |
 | Bandwidth | 256 bytes per cycle | 256.0, strided and stream-addressed (bench run workload) | 233c198 |
-| SLVT share | at most 28% of cells | top 813 of 20,975 cells (3.9%), partitions 0%; 0.54% of the block (own script on the final layouts) | deb5b8d run 20; 25031b4 run 18; 38f10a4 run 17 |
+| SLVT share | at most 28% of cells | top 813 of 20,975 cells (3.9%), partitions 0%; 0.54% of the block (own script on the final layouts, run 20) | deb5b8d run 20; 25031b4 run 18; 38f10a4 run 17 |
 | Utilization | tile 46%, sequencer 54% | tile 30.12% routed; at its 46% outline global route overflows by 48,991 (routing-limited, open); sequencer 14.7% routed (open) | 25031b4 run 18, dd543e8 run 15, 38f10a4 run 17 |
 | Plain channels | at most 12 um | tile none (cells in every channel), top 8.09 um; sequencer fails with a 30.1 um empty strip | 25031b4 run 18, f58cfec, 38f10a4 run 17 |
-| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
-| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.7%, 15.9% (open) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
+| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
+| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.70%, 16.02% (open; wide M5 straps stopped detailed route, run 23) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
-| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 violations | 25031b4 run 18; deb5b8d run 20 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: misses in slack, IR drop and macros, and the timing audit (sdc, exceptions, constrained, clocks) did not finish within its time-out (see `signoff/pending`) | 38f10a4 run 17; 25031b4 run 18; deb5b8d run 20 |
+| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open) | 25031b4 run 18; 39f2ec5 run 21 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: misses in slack, IR drop and DRC, record not yet written (see `signoff/pending`) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 3398a4a run 24 |
 
 ## Documents
 
