@@ -66,5 +66,12 @@ nets that did not change, and this router plans every guided net again. The
 tile's next attempt repairs at global route with margins that cover the
 measured detours: 195 pins went from within 320 ps at 20% margin to up to
 651 ps, so slew needs about twice the estimate there, and the three stream
-outputs lost about 40 ps of setup. Setup was not judged by sign-off in this
-run, and DRC, LVS and the rest were not run on it.
+outputs lost about 40 ps of setup. A first try from the clock tree of run
+18, with margins of 50% on slew and capacitance and 40 ps on setup (20 ps
+on hold) given to the global-route hook, inserted 1,753 buffers in 1,029
+nets and resized 475 cells (+2.4% area) and met setup at its margin, but
+the incremental global route that follows had not ended after 55 minutes
+on 3 threads and was stopped, so it gave no routed result.
+
+Setup in run 22 was not judged by sign-off, and DRC, LVS and the rest were
+not run on it.
