@@ -88,10 +88,10 @@ spread over the strip, and keeps the lower halo.
 
 Every estimate before extraction missed the routed clock: global route
 put the trunk's branches within 17 ps, extraction 43 ps apart. A hook
-before the final report (``final_clock_balance.tcl``) now extracts the
-layout, reads the SPEF into both corners, and balances the clock by
-swapping buffers between LVT, RVT and SLVT, which share one layout, so no
-wire moves. The trunk is balanced from its root down, the earlier side's
+before the final report (``final_clock_balance.tcl``) now runs
+``clock_balance.tcl``, which extracts the layout, reads the SPEF into both
+corners, and balances the clock by swapping buffers between LVT, RVT and
+SLVT, which share one layout, so no wire moves. The trunk is balanced from its root down, the earlier side's
 own buffers made slower and then the later side's faster. Each tap's and
 the sequencer's chain is then brought to the clock tree's target. A swap is
 kept only while both corners ask for the same direction and the larger
@@ -115,13 +115,36 @@ late, most at FF. Tile 3's own leaf buffer was already RVT after the
 halves were balanced, so it stays 18 ps early. The flow's final report
 then gave the figures below, against run 21's.
 
-=====================  ===========  ===========
-Figure (flow report)   Run 21       Run 24
-=====================  ===========  ===========
-setup WNS, SS          -4.4 ps      -2.8 ps
-hold WNS, SS           -76.4 ps     +12.6 ps
-hold WNS, FF           -76.1 ps     -43.4 ps
-=====================  ===========  ===========
+The first final report of run 24 extracted the layout inside the stage
+itself, and sign-off's routing check then failed with thousands of markers
+(4,946 of Min_Area on M2, 2,706 of Corner_Spacing on M4, and more), with
+the note that no wire had a patch: ``extract_parasitics`` strips the
+router's patches from the wires of the database that the final files are
+written from. The swaps are now chosen in a separate session on the stage's
+input and only applied in the final report (commit 1a74d79). The final
+report was made again that way, and its sign-off had not finished when this
+record was written, so run 24's figures below are from the first report:
+its timing rests on the same netlist and routes, without the patches.
+
+=========================  ===========  ===========
+Figure                     Run 21       Run 24
+=========================  ===========  ===========
+setup WNS, SS (flow)       -4.4 ps      -2.8 ps
+hold WNS, SS (flow)        -76.4 ps     +12.6 ps
+hold WNS, FF (flow)        -76.1 ps     -43.4 ps
+setup, func, SS            -9.7 ps      -22.9 ps
+hold, func, SS             -76.4 ps     met
+hold, func, TT             -73.9 ps     -15.6 ps
+hold, func, FF             -76.1 ps     -43.4 ps
+hold, shift, SS            -86.0 ps     -74.1 ps
+hold, shift, FF            -76.1 ps     -68.2 ps
+core skew, SS (own)        158.7 ps     113.7 ps
+=========================  ===========  ===========
+
+The rows without "flow" are sign-off's and the own skew script's. Setup on
+``op_valid`` lost 13 ps. Its budget counts from the registers' mean, which
+the slower branches to tiles 2 and 3 moved later, but the path was not
+compared stage by stage.
 
 
 4 Open

@@ -132,7 +132,9 @@ Notes on the runs:
     router's count). The grid was not kept.
 24. The routed top of run 21 with its clock buffers swapped between
     thresholds on the extracted layout, then signed off. Functional hold is
-    met at SS. DRC had not finished when this table was written.
+    met at SS. That final report had lost the router's patches, so DRC and
+    the routing check were not judged on it, and the report made again
+    without that fault had not been signed off when this table was written.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -18,15 +18,15 @@ in grey) and one tile as routed (119.988 x 158.76 um, macros in grey).
 All three levels are routed to GDS and have run the full sign-off. The
 sequencer (mem_seq), rebuilt from its RTL, gives SIGNOFF PASS. The tile
 (mem_tile) gives SIGNOFF OPEN with four misses listed in `signoff/pending`
-(setup -26.5 ps, hold -12.3 ps, output slew, one clock pin's slew, one
-router spacing violation). The top (mem_slice), built on the partitions'
-final views and signed off in full (run 21), passes every check but slack
-(setup -9.7 ps, hold -76.4 ps from clk to ctl_clk), IR drop (12.7% and
-16.0%) and DRC (two M6 bend markers). Its clock, balanced once more on the
-extracted layout (run 24), meets functional hold at SS and misses it by
-43.4 ps at FF. Core skew (own script, 158.7 ps) is not met. The utilization
-targets are not met: the tile is routing-limited (its 46% outline overflows
-global route by 48,991 tracks).
+(setup -26.5 ps, hold -12.3 ps, output slew, one clock pin's slew, one router
+spacing violation). The top (mem_slice), built on the partitions' final views
+and signed off in full (run 21), passes every check but slack (setup -9.7 ps,
+hold -76.4 ps from clk to ctl_clk), IR drop (12.7% and 16.0%) DRC (two M6 bend
+markers) and record (no figures recorded yet). Its clock, balanced once more
+on the extracted layout (run 24), meets functional hold at SS and misses it by
+43.4 ps at FF. Core skew (own script, 113.7 ps after the balance) is not met.
+The utilization targets are not met: the tile is routing-limited (its 46%
+outline overflows global route by 48,991 tracks).
 
 ## Targets and measured results
 
@@ -38,7 +38,7 @@ typical-only SRAM views and is an estimate.
 |---|---|---|---|
 | Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -9.7 ps SS on op_valid, hold -76.4 ps SS (run 21, sign-off, open); top after the final clock balance -22.9 ps SS, hold met at SS, -43.4 ps FF (run 24, sign-off, open); flat -33.4 ps SS, hold -77.4 ps (run 21, own script) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 3398a4a run 24 |
 | Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (open) | 39f2ec5 run 21; 3398a4a run 24 |
-| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 25031b4 run 18; 38f10a4 run 17 |
+| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (run 21), 113.7 ps SS after the final clock balance (run 24) (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 3398a4a run 24; 25031b4 run 18; 38f10a4 run 17 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
