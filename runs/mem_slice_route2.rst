@@ -122,9 +122,11 @@ the note that no wire had a patch: ``extract_parasitics`` strips the
 router's patches from the wires of the database that the final files are
 written from. The swaps are now chosen in a separate session on the stage's
 input and only applied in the final report (commit 1a74d79). The final
-report was made again that way, and its sign-off had not finished when this
-record was written, so run 24's figures below are from the first report:
-its timing rests on the same netlist and routes, without the patches.
+report was made again that way, and its sign-off (``signoff run
+signoff/mem_slice.toml -D top=build/mem_slice_bal``, 12 threads) passes the
+routing check with no marker, and gives the same slack as the first report
+to the tenth of a picosecond. IR drop, the timing audit, LVS and DRC had
+not finished on it when this record was written.
 
 =========================  ===========  ===========
 Figure                     Run 21       Run 24

@@ -36,9 +36,9 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -9.7 ps SS on op_valid, hold -76.4 ps SS (run 21, sign-off, open); top after the final clock balance -22.9 ps SS, hold met at SS, -43.4 ps FF (run 24, sign-off, open); flat -33.4 ps SS, hold -77.4 ps (run 21, own script) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 3398a4a run 24 |
-| Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (open) | 39f2ec5 run 21; 3398a4a run 24 |
-| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (run 21), 113.7 ps SS after the final clock balance (run 24) (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 3398a4a run 24; 25031b4 run 18; 38f10a4 run 17 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -9.7 ps SS on op_valid, hold -76.4 ps SS (run 21, sign-off, open); top after the final clock balance -22.9 ps SS, hold met at SS, -43.4 ps FF (run 24, sign-off, open); flat -33.4 ps SS, hold -77.4 ps (run 21, own script) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 1a74d79 run 24 |
+| Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (open) | 39f2ec5 run 21; 1a74d79 run 24 |
+| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (run 21), 113.7 ps SS after the final clock balance (run 24) (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 1a74d79 run 24; 25031b4 run 18; 38f10a4 run 17 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
@@ -52,7 +52,7 @@ typical-only SRAM views and is an estimate.
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
 | Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open) | 25031b4 run 18; 39f2ec5 run 21 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: misses in slack, IR drop and DRC, record not yet written (see `signoff/pending`) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 3398a4a run 24 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: misses in slack, IR drop and DRC, record not yet written (see `signoff/pending`) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 1a74d79 run 24 |
 
 ## Documents
 
