@@ -125,8 +125,10 @@ input and only applied in the final report (commit 1a74d79). The final
 report was made again that way, and its sign-off (``signoff run
 signoff/mem_slice.toml -D top=build/mem_slice_bal``, 12 threads) passes the
 routing check with no marker, and gives the same slack as the first report
-to the tenth of a picosecond. IR drop, the timing audit, LVS and DRC had
-not finished on it when this record was written.
+to the tenth of a picosecond. The whole run took 65 minutes and ended
+SIGNOFF OPEN: 25 checks pass, and slack, IR drop (12.70% and 16.02%, as in
+run 21), DRC (the same two M6.AUX.3 markers), levels and record stay open,
+each listed in ``signoff/pending``.
 
 =========================  ===========  ===========
 Figure                     Run 21       Run 24

@@ -40,7 +40,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Ar
 21    mem_slice  final        -9.7      -9.7       -76.1   0           2      n/a         39f2ec5    mem_slice_route2.rst
 22    mem_tile   det. route   -48.2     n/a        +6.6    0           1      n/a         39f2ec5    mem_tile_route3.rst
 23    mem_slice  det. route   n/a       n/a        n/a     0           9,486  n/a         39f2ec5    mem_slice_route2.rst
-24    mem_slice  final        -22.9     -22.9      -43.4   0           n/a    n/a         1a74d79    mem_slice_route2.rst
+24    mem_slice  final        -22.9     -22.9      -43.4   0           2      n/a         1a74d79    mem_slice_route2.rst
 ====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
 
 Notes on the runs:
@@ -134,7 +134,7 @@ Notes on the runs:
     thresholds on the extracted layout, then signed off. Functional hold is
     met at SS. The first final report had lost the router's patches. Made
     again without that fault, it passes the routing check with the same
-    slack. DRC had not finished when this table was written.
+    slack, and sign-off ends OPEN with every miss listed.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
