@@ -7,16 +7,20 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_LOG     := $(SIGNOFF_HOME)/summary.log
 SIGNOFF_LEVELS  := mem_seq mem_tile mem_slice
 
+SIGNOFF_PARTITION_THREADS ?= 4
+
 # The partitions build side by side, each in a make of its own without
 # parallel jobs, because the ORFS makefile is not safe under -j. The top then
-# builds on views of their final databases.
+# builds on views of their final databases while the partitions are signed
+# off, and the top's verdicts follow.
 .PHONY: signoff signoff-partitions signoff-top signoff-verdicts
+.PHONY: signoff-partition-verdicts signoff-top-verdicts signoff-top-scripts
 signoff:
 	mkdir -p $(SIGNOFF_HOME)
 	rm -f $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory signoff-partitions
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory -k signoff-verdicts
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-partition-verdicts
+	$(MAKE) --no-print-directory -k -j3 signoff-top-verdicts
 
 signoff-partitions:
 	$(MAKE) --no-print-directory -j1 mem_seq-final FLOW_THREADS=4 > $(SIGNOFF_HOME)/mem_seq_build.log 2>&1 & \
@@ -42,8 +46,17 @@ signoff-top:
 signoff_line = ( $(2) ) > $(SIGNOFF_HOME)/$(1).log 2>&1; status=$$?; \
 	echo "$(1): $$(tail -1 $(SIGNOFF_HOME)/$(1).log) (exit $$status)" | tee -a $(SIGNOFF_LOG); exit $$status
 
-signoff-verdicts: $(addprefix signoff-verdict-,$(SIGNOFF_LEVELS)) \
-	signoff-verdict-checks signoff-verdict-flat-timing signoff-verdict-skew
+signoff-verdicts: signoff-partition-verdicts signoff-top-verdicts
+
+signoff-partition-verdicts:
+	$(MAKE) --no-print-directory -k signoff-verdict-mem_seq signoff-verdict-mem_tile \
+	  SIGNOFF_THREADS=$(SIGNOFF_PARTITION_THREADS)
+
+signoff-top-verdicts: signoff-verdict-mem_slice signoff-verdict-checks signoff-top-scripts
+
+# Both scripts read the same flat parasitics, so they run one after the other.
+signoff-top-scripts:
+	$(MAKE) --no-print-directory -k signoff-verdict-flat-timing signoff-verdict-skew
 
 signoff-verdict-%:
 	@$(call signoff_line,$*,signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/$*)
