@@ -181,6 +181,13 @@ inputs' hold at FF needs. On the extracted layout, the trunk's branch buffers
 and the chain stages are balanced once more by swapping each between LVT,
 RVT and SLVT, which leaves every wire in place.
 
+The sequencer's ``op_valid`` input runs its longest input path, and the
+repair on the routed top (section 9.5) puts one buffer in front of the
+sequencer's ``clk`` pin when that input misses setup at SS. The smallest
+buffer that meets setup is taken, as long as the op port's hold at FF keeps
+its margin. The sequencer's outputs reach the spine registers with more than
+100 ps of setup slack, which pays for the later clock.
+
 4 Architecture
 ==============
 
@@ -822,6 +829,15 @@ runs ``signoff run --early`` on every level, on the tile's globally placed
 database and on the synthesized netlists of the sequencer and the top.
 ``make PARTITION-signoff`` takes a partition to its final layout and runs the
 command on it.
+
+After routing, ``make LEVEL-repair`` repairs timing on the final database
+in a flow variant of its own (``repair``). It reads the extracted
+parasitics, repairs hold and setup once with the shift constraints and once
+with the functional ones, each in a session of its own, and in the tile also
+slew and the clock pins over the clock slew limit. Only the nets whose pins
+changed are routed again: every other net keeps its wires, and its guides
+are dropped, so that the detailed router leaves it alone. The final report
+and GDS are then made again.
 
 The design is signed off when one rebuild of every level from a clean
 checkout to GDS, the ECOs included, gives SIGNOFF PASS at all levels and the

@@ -22,11 +22,58 @@ session = $(call orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(4) \
 
 results = $(1)/results/asap7/$(2)/base
 
+# Flow variant that holds each level's final layout. The tile and the top
+# are repaired after routing (repair_steps below), the sequencer needs no
+# repair.
+final_variant_mem_tile  := repair
+final_variant_mem_seq   := base
+final_variant_mem_slice := repair
+final_results = build/$(1)/results/asap7/$(1)/$(final_variant_$(1))
+
 # Make follows the RTL, the SDC and the stage databases, but not the hook
 # scripts. FROM=STAGE (synth, floorplan, place, cts, route or finish) clears
 # that stage, so that it and every later one run again.
 FROM ?=
 restart = $(if $(FROM),$(call orfs,$(1),build/$(1),$(FLOW_THREADS)) clean_$(FROM))
+
+# ----------------------------------------------------------------------------
+# Repair on a routed database
+# ----------------------------------------------------------------------------
+
+# A flow variant of its own: timing repair on the final database with its
+# extracted parasitics, once in shift and once in functional mode, each in a
+# session of its own, then the changed nets routed and the final report and
+# GDS made again.
+# $(call repair_steps,ORFS,BUILD,DESIGN,FUNC_SDC,SHIFT_SDC,FUNC_VARIABLES)
+REPAIR_HOLD_MARGIN  ?= 10
+REPAIR_SETUP_MARGIN ?= 20
+repair_logs = $(2)/logs/asap7/$(3)/repair $(2)/reports/asap7/$(3)/repair
+repair_lists = ECO_NETS=$(abspath $(1))/results/asap7/$(2)/repair/7_nets.txt \
+	ECO_CELLS=$(abspath $(1))/results/asap7/$(2)/repair/7_cells.txt
+define repair_steps
+	rm -rf $(2)/results/asap7/$(3)/repair $(call repair_logs,$(1),$(2),$(3))
+	mkdir -p $(2)/results/asap7/$(3)/repair
+	cp $(2)/results/asap7/$(3)/base/6_final.odb $(2)/results/asap7/$(3)/repair/7_0_routed.odb
+	cp $(2)/results/asap7/$(3)/base/6_final.spef $(2)/results/asap7/$(3)/repair/7_0_routed.spef
+	cp $(2)/results/asap7/$(3)/base/6_final.sdc $(2)/results/asap7/$(3)/repair/6_1_fill.sdc
+	cp $(4) $(2)/results/asap7/$(3)/repair/7_func.sdc
+	cp $(5) $(2)/results/asap7/$(3)/repair/7_shift.sdc
+	touch $(2)/results/asap7/$(3)/repair/7_nets.txt $(2)/results/asap7/$(3)/repair/7_cells.txt
+	$(1) FLOW_VARIANT=repair run $(call repair_lists,$(2),$(3)) \
+	  ECO_SPEF=$(abspath $(2))/results/asap7/$(3)/repair/7_0_routed.spef \
+	  ECO_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_shift \
+	  ECO_MODE=shift ECO_INPUT=7_0_routed.odb ECO_SDC=7_shift.sdc ECO_OUTPUT=7_1_shift.odb
+	$(1) FLOW_VARIANT=repair run $(call repair_lists,$(2),$(3)) \
+	  ECO_SPEF=$(abspath $(2))/results/asap7/$(3)/repair/7_0_routed.spef \
+	  ECO_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_func \
+	  ECO_MODE=func ECO_INPUT=7_1_shift.odb ECO_SDC=7_func.sdc ECO_OUTPUT=7_2_func.odb $(6)
+	$(1) FLOW_VARIANT=repair run $(call repair_lists,$(2),$(3)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_3_route \
+	  ECO_INPUT=7_2_func.odb ECO_SDC=7_func.sdc ECO_OUTPUT=6_1_fill.odb
+	$(1) FLOW_VARIANT=repair do-6_report do-gds
+endef
 
 .PHONY: partitions
 partitions: mem_tile-grt mem_seq-place
@@ -73,10 +120,15 @@ $(1)-route:
 # Fill, extraction, final netlist and GDS
 $(1)-final:
 	$$(call restart,$(1))
+	rm -rf build/$(1)/results/asap7/$(1)/repair
 	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) finish
 	cp $(call results,build/$(1),$(1))/6_final.odb build/$(1)/final.odb
 
-$(1)-signoff: $(1)-final
+# Slew is repaired too, with a margin for the detours of detailed routing
+$(1)-repair:
+	$$(call repair_steps,$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)),build/$(1),$(1),constraints/$(1)_func.sdc,constraints/$(1)_shift.sdc,ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=75)
+
+$(1)-signoff: $(1)-final $(if $(filter repair,$(final_variant_$(1))),$(1)-repair)
 	signoff run signoff/$(1).toml -j $$(FLOW_THREADS) --out build/signoff/$(1)
 
 $(1)-check:

@@ -31,9 +31,13 @@ ABSTRACT_VIEWS  := slow:WC fast:BC typ:TC
 
 abstract_home    = $(or $(ABSTRACT_HOME_$(1)),$(CURDIR)/build/$(1))
 abstract_config  = $(or $(ABSTRACT_CONFIG_$(1)),$(CURDIR)/flow/$(1)/config.mk)
-abstract_results = $(call abstract_home,$(1))/results/asap7/$(1)/base
-abstract_latest  = $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(call abstract_results,$(1))/$(stage).odb)))
+abstract_base    = $(call abstract_home,$(1))/results/asap7/$(1)/base
+abstract_latest  = $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(call abstract_base,$(1))/$(stage).odb)))
 abstract_stage   = $(or $(ABSTRACT_SOURCE),$(basename $(notdir $(call abstract_latest,$(1)))))
+
+# The final layout comes from the partition's final variant
+abstract_variant = $(if $(filter 6_final,$(call abstract_stage,$(1))),$(final_variant_$(1)),base)
+abstract_results = $(call abstract_home,$(1))/results/asap7/$(1)/$(call abstract_variant,$(1))
 
 define abstract_rules
 .PHONY: abstract-$(1)
@@ -44,6 +48,7 @@ abstract-$(1):
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
 	    DESIGN_CONFIG=$$(call abstract_config,$(1)) \
 	    WORK_HOME=$$(call abstract_home,$(1)) \
+	    FLOW_VARIANT=$$(call abstract_variant,$(1)) \
 	    NUM_CORES=$(TOP_CORES) CORNERS= CORNER=$$$${view#*:} \
 	    ABSTRACT_CORNER=$$$${view%:*} \
 	    ABSTRACT_STAGE=$$(call abstract_stage,$(1)) \
@@ -110,15 +115,26 @@ mem_slice-route: $(TOP_VIEWS)
 # Fill, extraction, final netlist and the GDS with the partitions merged
 mem_slice-final: $(TOP_VIEWS)
 	$(top_restart)
+	rm -rf $(TOP_HOME)/results/asap7/mem_slice/repair
 	$(TOP_ORFS) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_HOME)/final.odb
+
+# ----------------------------------------------------------------------------
+# Repair on the routed top
+# ----------------------------------------------------------------------------
+
+# The clock was balanced in the base variant's final report, so that hook
+# stays out of the repair variant's.
+.PHONY: mem_slice-repair
+mem_slice-repair:
+	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/mem_slice/eco_clock.tcl)
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.
 mem_slice-picture:
 	$(call check_session,mem_slice,flow/common/picture.tcl,$(or $(DATABASE),$(TOP_RESULTS)/6_final.odb),PICTURE=$(CURDIR)/runs/mem_slice_routed.png PICTURE_SCALE=1)
 
-mem_slice-signoff: mem_slice-final
+mem_slice-signoff: mem_slice-final mem_slice-repair
 	signoff run signoff/mem_slice.toml -j $(TOP_CORES) --out build/signoff/mem_slice
 
 mem_slice-clean:

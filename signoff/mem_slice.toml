@@ -17,13 +17,13 @@ related_clocks = [["clk", "ctl_clk"]]
 # run elsewhere names with -D
 [vars]
 top       = "build/mem_slice"
-tile      = "build/mem_tile/results/asap7/mem_tile/base"
+tile      = "build/mem_tile/results/asap7/mem_tile/repair"
 sequencer = "build/mem_seq/results/asap7/mem_seq/base"
 
 [files]
 synth = "$top/results/asap7/mem_slice/base/1_2_yosys.v"
-odb   = "$top/results/asap7/mem_slice/base/6_final.odb"
-gds   = "$top/results/asap7/mem_slice/base/6_final.gds"
+odb   = "$top/results/asap7/mem_slice/repair/6_final.odb"
+gds   = "$top/results/asap7/mem_slice/repair/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -9,7 +9,7 @@ PARTITIONS    ?= mem_tile mem_seq
 
 # Databases of a level. DATABASE=FILE overrides either. The latest one is the
 # final layout once it exists, else the placed one.
-final_database  = build/$(1)/results/asap7/$(1)/base/6_final.odb
+final_database  = $(call final_results,$(1))/6_final.odb
 placed_database = $(or $(wildcard build/$(1)/placed.odb),build/$(1)/results/asap7/$(1)/base/3_place.odb)
 latest_database = $(or $(DATABASE),$(wildcard $(call final_database,$(1))),$(call placed_database,$(1)))
 
@@ -66,7 +66,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call level_checks,$(level))))
 # the level checked. Otherwise the final layout is taken, or the latest stage
 # before it.
 SCAN_STAGES   := 3_place 4_cts 5_route 6_final
-stage_databases = $(foreach stage,$(SCAN_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb)
+stage_databases = $(foreach stage,$(SCAN_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb) \
+	$(wildcard $(call final_database,$(1)))
 scan_database   = $(or $(DATABASE_$(1)),$(lastword $(wildcard $(call stage_databases,$(1)))))
 
 # The top follows its chains through the partitions, each traced on its own

@@ -9,7 +9,7 @@ FLAT_CORNERS ?= SS FF
 
 # Final netlist and parasitics of every level. Any of them can point at
 # other files, for example FLAT_TILE_SPEF=FILE.
-flat_final = build/$(1)/results/asap7/$(1)/base/6_final.$(2)
+flat_final = $(call final_results,$(1))/6_final.$(2)
 
 FLAT_TOP_NETLIST  ?= $(call flat_final,mem_slice,v)
 FLAT_TILE_NETLIST ?= $(call flat_final,mem_tile,v)

@@ -1,0 +1,128 @@
+# ============================================================================
+# eco_route.tcl: route the nets that the timing repair changed
+# ============================================================================
+
+# The detailed router plans every net that has a guide, with the old wires
+# of the others in its way. Guides are therefore kept only on the nets that
+# eco_repair.tcl listed, whose wires are removed, and every other net keeps
+# its wires as they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) $::env(ECO_SDC)
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] pre_global_route.tcl]
+
+set block [ord::get_db_block]
+
+proc read_list {name} {
+  set entries {}
+  set file [open $name]
+  foreach entry [split [read $file] "\n"] {
+    if {$entry ne ""} {
+      dict set entries $entry 1
+    }
+  }
+  close $file
+  return $entries
+}
+set listed [read_list $::env(ECO_NETS)]
+set cells  [read_list $::env(ECO_CELLS)]
+
+# ----------------------------------------------------------------------------
+# Wires over the new and moved cells
+# ----------------------------------------------------------------------------
+
+# A kept wire on M1 or M2 across a new or moved cell can block its pins, and
+# the router cannot move a net that has no guide. Such nets are routed again
+# too. The cells are binned by row height for the search.
+set bin 270
+set bins {}
+dict for {name found} $cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
+    dict lappend bins $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+proc crosses_cells {wire} {
+  global path_iterator path path_shape bins bin
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+        if {![dict exists $bins $row]} {
+          continue
+        }
+        foreach box [dict get $bins $row] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set blocking 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $listed [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[crosses_cells [$net getWire]]} {
+    dict set listed [$net getName] 1
+    incr blocking
+  }
+}
+puts "eco route: [dict size $cells] cells new or moved, $blocking more nets cross them on M1 or M2"
+
+# The listed nets lose their wires first. The global router then plans only
+# the nets without wires, and the others' old guides are dropped.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $listed [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco route: $rerouted nets to route, [expr {[dict size $listed] - $rerouted}] listed nets no longer exist"
+global_route -congestion_iterations 30 -allow_congestion -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $listed [$net getName]]} {
+    $net clearGuides
+  }
+}
+
+# Violations that twenty rounds leave stay for sign-off to show
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
