@@ -835,9 +835,12 @@ in a flow variant of its own (``repair``). It reads the extracted
 parasitics, repairs hold and setup once with the shift constraints and once
 with the functional ones, each in a session of its own, and in the tile also
 slew and the clock pins over the clock slew limit. Only the nets whose pins
-changed are routed again: every other net keeps its wires, and its guides
-are dropped, so that the detailed router leaves it alone. The final report
-and GDS are then made again.
+changed, and the nets whose M1 or M2 wires cross a new or moved cell, are
+routed again. Every other net keeps its wires, and its guide is dropped, so
+that the detailed router leaves it alone. The final report and GDS are then
+made again. The top's final layout is its repair variant. The tile's repair
+does not route in its stream pin bands, so the tile's final layout stays
+its base variant.
 
 The design is signed off when one rebuild of every level from a clean
 checkout to GDS, the ECOs included, gives SIGNOFF PASS at all levels and the

@@ -22,10 +22,10 @@ session = $(call orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(4) \
 
 results = $(1)/results/asap7/$(2)/base
 
-# Flow variant that holds each level's final layout. The tile and the top
-# are repaired after routing (repair_steps below), the sequencer needs no
-# repair.
-final_variant_mem_tile  := repair
+# Flow variant that holds each level's final layout. The top is repaired
+# after routing (repair_steps below). The sequencer needs no repair, and the
+# tile's repair does not route in its pin bands yet.
+final_variant_mem_tile  := base
 final_variant_mem_seq   := base
 final_variant_mem_slice := repair
 final_results = build/$(1)/results/asap7/$(1)/$(final_variant_$(1))

@@ -33,7 +33,8 @@ signoff-partitions:
 
 signoff-top:
 	$(MAKE) --no-print-directory -j1 mem_slice-abstracts ABSTRACT_SOURCE=6_final TOP_CORES=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory -j1 mem_slice-final TOP_CORES=$(SIGNOFF_THREADS) \
+	{ $(MAKE) --no-print-directory -j1 mem_slice-final TOP_CORES=$(SIGNOFF_THREADS) && \
+	  $(MAKE) --no-print-directory -j1 mem_slice-repair TOP_CORES=$(SIGNOFF_THREADS); } \
 	  > $(SIGNOFF_HOME)/mem_slice_build.log 2>&1; \
 	status=$$?; echo "build mem_slice exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
 
