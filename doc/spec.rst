@@ -865,17 +865,23 @@ and branches) runs in CI. The reference model's test and the four-state run
 pass. CI runs the early sign-off on every level, and it passes on all three.
 
 Every level is routed to GDS and has had its full sign-off in both modes at
-the slow, typical and fast corners. The sequencer, rebuilt from its RTL,
-passes ("First make signoff on the partitions"). The tile passes the bench
+the slow, typical and fast corners, and ``make signoff`` has run once from
+a clean checkout (run 25). The sequencer passes. The tile passes the bench
 on its final netlist, equivalence, crossings, DRC, LVS, IR drop (1.29%) and
 port skew (35.0 ps), and misses setup by 26.5 ps on three stream outputs,
 hold by 12.3 ps on 24 scan inputs, the slew limit on 195 pins, the clock
-slew limit on one register and one router spacing rule. The top is a first
-pass on views of the partitions' clock tree databases ("mem_slice first
-clock tree and route"). It routes with no violation and passes the bench,
-equivalence and routing, and misses setup by 60.6 ps, hold by 90.4 ps, IR
-drop (12.7% and 15.9%) and core skew (248.2 ps). These stand open in the
-sign-off's pending list.
+slew limit on one register and one router spacing rule. A clean rebuild
+gives both partitions to the last figure again.
+
+The top, built on the partitions' final views and balanced on its extracted
+clock (run 24), passes every check but slack, IR drop (12.7% and 16.0%),
+DRC (two M6 bend markers) and record. Its repair on the routed layout
+(section 9.5, run 28) meets functional setup and hold at every corner in
+sign-off and misses shift hold at FF by 0.6 ps, but left one rerouted net
+without a wire, which the repair stage now routes again and checks. The
+tile's repair meets its timing and slew targets before routing, but its
+routing does not converge in the stream pin bands, so the tile keeps its
+base layout. These misses stand open in the sign-off's pending list.
 
 The utilization targets of section 6.5 are not met. The tile measures 30.12%
 routed and is routing-limited (section 6.6). The sequencer measures 14.7%
@@ -883,8 +889,7 @@ and also fails the plain-channel check with an empty strip of about 30 um
 north of its queue.
 
 The own checks of section 9.4 stand as follows. The scan shift check follows
-all 16 chains through the partitions' netlists and passes on the placed top.
-The flat timing and skew checks are written and fail on their bad inputs,
-but have not run on a routed top. ``make signoff`` is written and has not
-been run from a clean checkout. Both ECO revisions and their testbench runs
-are not written yet.
+all 16 chains through the partitions' netlists and passes. Flat timing has run
+on the routed tops of runs 21, 25 and 28, and core skew also on run 24.
+Both fail, with core skew at 115.7 ps at SS and flat hold at -36.1 ps at FF
+on run 28. Both ECO revisions and their testbench runs are not written yet.

@@ -13,35 +13,41 @@ ideal and hold is only indicative. Area is standard-cell area without the
 macros. Timing of paths into and out of the SRAMs rests on the kit's
 typical-only SRAM views and is an estimate.
 
-====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
-Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC    Area (um2)  Commit     Record
+====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
+Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     Area (um2)  Commit     Record
                  reached                           (ps)
-====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
-1     mem_tile   placement    +30.3     0          -4.2    n/a         n/a    2,812       937272d    first placement
-2     mem_seq    placement    +199.5    0          -9.1    n/a         n/a    889         9f38d10    first placement
-3     mem_tile   placement    +100.8    0          n/a     n/a         n/a    n/a         937272d    eco1_reserve.rst
-4     mem_tile   placement    +103.2    0          -3.2    n/a         n/a    2,809       28cce34    eco1_reserve.rst
-5     mem_tile   global rt.   n/a       n/a        n/a     52,161      n/a    2,809       1ec46a7    mem_tile_grt1.rst
-6     mem_tile   global rt.   n/a       n/a        n/a     46,311      n/a    n/a         1ec46a7    mem_tile_grt1.rst
-7     mem_seq    placement    +131      0          n/a     n/a         n/a    889         1ec46a7    first placement
-8     mem_slice  placement    -0.01     -0.01      n/a     n/a         n/a    n/a         2750488    top placement
-9     mem_seq    final        +15.8     0          +6.4    0           0      1,040       2b22b90    mem_seq_first_pass.rst
-10    mem_tile   placement    +39.0     0          -6.4    n/a         n/a    2,850       f58cfec    mem_tile_grt2.rst
-11    mem_tile   global rt.   n/a       n/a        n/a     0           n/a    2,850       f58cfec    mem_tile_grt2.rst
-12    mem_slice  placement    0         0          n/a     n/a         n/a    n/a         f58cfec    top placement
-13    mem_tile   clock tree   -26.7     -153.6     -56.6   n/a         n/a    n/a         f58cfec    tile clock tree
-14    mem_tile   final        -29.2     -1,703     -1.5    0           1      3,454       eb1bd59    mem_tile_route1.rst
-15    mem_tile   global rt.   n/a       n/a        n/a     48,991      n/a    n/a         dd543e8    mem_tile_target.rst
-16    mem_tile   final        -32.9     -1,062     +0.25   0           1      3,449       b50b375    mem_tile_route2.rst
-17    mem_seq    final        +33.6     0          +5.0    0           0      1,040       38f10a4    make_signoff1.rst
-18    mem_tile   final        -26.5     -60.8      -12.3   0           1      3,445       25031b4    make_signoff1.rst
-19    mem_slice  clock tree   n/a       n/a        n/a     n/a         n/a    n/a         38f10a4    mem_slice_route1.rst
-20    mem_slice  final        -60.6     -4,215     -90.4   0           0      n/a         deb5b8d    mem_slice_route1.rst
-21    mem_slice  final        -9.7      -9.7       -76.1   0           2      n/a         39f2ec5    mem_slice_route2.rst
-22    mem_tile   det. route   -48.2     n/a        +6.6    0           1      n/a         39f2ec5    mem_tile_route3.rst
-23    mem_slice  det. route   n/a       n/a        n/a     0           9,486  n/a         39f2ec5    mem_slice_route2.rst
-24    mem_slice  final        -22.9     -22.9      -43.4   0           2      n/a         1a74d79    mem_slice_route2.rst
-====  =========  ===========  ========  =========  ======  ==========  =====  ==========  =========  =====================
+====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
+1     mem_tile   placement    +30.3     0          -4.2    n/a         n/a     2,812       937272d    first placement
+2     mem_seq    placement    +199.5    0          -9.1    n/a         n/a     889         9f38d10    first placement
+3     mem_tile   placement    +100.8    0          n/a     n/a         n/a     n/a         937272d    eco1_reserve.rst
+4     mem_tile   placement    +103.2    0          -3.2    n/a         n/a     2,809       28cce34    eco1_reserve.rst
+5     mem_tile   global rt.   n/a       n/a        n/a     52,161      n/a     2,809       1ec46a7    mem_tile_grt1.rst
+6     mem_tile   global rt.   n/a       n/a        n/a     46,311      n/a     n/a         1ec46a7    mem_tile_grt1.rst
+7     mem_seq    placement    +131      0          n/a     n/a         n/a     889         1ec46a7    first placement
+8     mem_slice  placement    -0.01     -0.01      n/a     n/a         n/a     n/a         2750488    top placement
+9     mem_seq    final        +15.8     0          +6.4    0           0       1,040       2b22b90    mem_seq_first_pass.rst
+10    mem_tile   placement    +39.0     0          -6.4    n/a         n/a     2,850       f58cfec    mem_tile_grt2.rst
+11    mem_tile   global rt.   n/a       n/a        n/a     0           n/a     2,850       f58cfec    mem_tile_grt2.rst
+12    mem_slice  placement    0         0          n/a     n/a         n/a     n/a         f58cfec    top placement
+13    mem_tile   clock tree   -26.7     -153.6     -56.6   n/a         n/a     n/a         f58cfec    tile clock tree
+14    mem_tile   final        -29.2     -1,703     -1.5    0           1       3,454       eb1bd59    mem_tile_route1.rst
+15    mem_tile   global rt.   n/a       n/a        n/a     48,991      n/a     n/a         dd543e8    mem_tile_target.rst
+16    mem_tile   final        -32.9     -1,062     +0.25   0           1       3,449       b50b375    mem_tile_route2.rst
+17    mem_seq    final        +33.6     0          +5.0    0           0       1,040       38f10a4    make_signoff1.rst
+18    mem_tile   final        -26.5     -60.8      -12.3   0           1       3,445       25031b4    make_signoff1.rst
+19    mem_slice  clock tree   n/a       n/a        n/a     n/a         n/a     n/a         38f10a4    mem_slice_route1.rst
+20    mem_slice  final        -60.6     -4,215     -90.4   0           0       n/a         deb5b8d    mem_slice_route1.rst
+21    mem_slice  final        -9.7      -9.7       -76.1   0           2       n/a         39f2ec5    mem_slice_route2.rst
+22    mem_tile   det. route   -48.2     n/a        +6.6    0           1       n/a         39f2ec5    mem_tile_route3.rst
+23    mem_slice  det. route   n/a       n/a        n/a     0           9,486   n/a         39f2ec5    mem_slice_route2.rst
+24    mem_slice  final        -22.9     -22.9      -43.4   0           2       n/a         1a74d79    mem_slice_route2.rst
+25    mem_seq    final        +33.6     0          +5.0    0           0       1,040       74da473    make_signoff2.rst
+25    mem_tile   final        -26.5     -60.8      -12.3   0           1       3,445       74da473    make_signoff2.rst
+25    mem_slice  final        -22.9     -22.9      -43.4   0           n/a     n/a         74da473    make_signoff2.rst
+26    mem_slice  repair       -55.0     -157.4     +9.6    0           0       n/a         42b9945    route_repair.rst
+27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
+28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
+====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
 
@@ -135,6 +141,20 @@ Notes on the runs:
     met at SS. The first final report had lost the router's patches. Made
     again without that fault, it passes the routing check with the same
     slack, and sign-off ends OPEN with every miss listed.
+
+25. ``make signoff`` from a clean checkout of commit 74da473 (8 threads,
+    partitions side by side), with the own checks. The partitions came out
+    as runs 17 and 18 to the last figure.
+26. The routed top of run 24 repaired in its ``repair`` variant, with the
+    scripts of commit 42b9945 before the flow's cell list was applied and
+    the setup margin raised. Figures are the flow's final report.
+27. The routed tile of run 18 repaired in its ``repair`` variant. The
+    repair met its targets, and detailed routing was stopped at 80% of
+    its first pass. Overflow is global route's, DRC the router's count.
+28. The routed top of run 24 repaired as commit 42b9945 does it, then
+    signed off in part. Functional setup and hold are met at every corner
+    in sign-off, and hold is shift mode's at FF. One rerouted net was left
+    without a wire (routing, parasitics and LVS fail on it).
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -117,6 +117,35 @@ foreach net [$block getNets] {
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
+# Run 28 left one rerouted net without any wire, which only sign-off's LVS
+# found. Such nets are routed once more, alone, and the stage fails if any
+# is still without a wire.
+proc unrouted_nets {listed} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  dict for {name found} $listed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
+    }
+  }
+  return $unrouted
+}
+
+set unrouted [unrouted_nets $listed]
+if {[llength $unrouted]} {
+  puts "eco route: [llength $unrouted] nets without a wire, routed again: [lrange $unrouted 0 9]"
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_again_drc.rpt -droute_end_iter 20 -verbose 1
+  set unrouted [unrouted_nets $listed]
+}
+if {[llength $unrouted]} {
+  utl::error FLW 921 "eco route: [llength $unrouted] rerouted nets have no wire: [lrange $unrouted 0 9]"
+}
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

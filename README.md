@@ -15,18 +15,22 @@ The top as routed (130 x 749 um, the four tiles above the sequencer, partitions
 in grey) and one tile as routed (119.988 x 158.76 um, macros in grey).
 
 **Status: not signed off.** The RTL is frozen (specification, section 6.6).
-All three levels are routed to GDS and have run the full sign-off. The
-sequencer (mem_seq), rebuilt from its RTL, gives SIGNOFF PASS. The tile
-(mem_tile) gives SIGNOFF OPEN with four misses listed in `signoff/pending`
-(setup -26.5 ps, hold -12.3 ps, output slew, one clock pin's slew, one router
-spacing violation). The top (mem_slice), built on the partitions' final views
-and signed off in full (run 21), passes every check but slack (setup -9.7 ps,
-hold -76.4 ps from clk to ctl_clk), IR drop (12.7% and 16.0%) DRC (two M6 bend
-markers) and record (no figures recorded yet). Its clock, balanced once more
-on the extracted layout (run 24), meets functional hold at SS and misses it by
-43.4 ps at FF. Core skew (own script, 113.7 ps after the balance) is not met.
-The utilization targets are not met: the tile is routing-limited (its 46%
-outline overflows global route by 48,991 tracks).
+All three levels are routed to GDS and have run the full sign-off, and
+`make signoff` has run once from a clean checkout (run 25), which rebuilt
+both partitions exactly as before. The sequencer (mem_seq) gives SIGNOFF
+PASS. The tile (mem_tile) gives SIGNOFF OPEN with four misses listed in
+`signoff/pending` (setup -26.5 ps, hold -12.3 ps, output slew, one clock
+pin's slew, one router spacing violation). The top (mem_slice) is now
+repaired on its routed layout (`make mem_slice-repair`, run 28): hold
+buffers and a later sequencer clock, with only the changed nets routed
+again. Its sign-off then met setup and hold in functional mode at every
+corner and missed only shift hold at FF, by 0.6 ps. The same run left one
+rerouted net without a wire, which failed LVS and routing; it was routed
+again and the sign-off of that layout had not ended at landing. IR drop
+(12.7% and 16.0%), DRC (two M6 bend markers), core skew (own script, 115.7
+ps at SS) and the utilization targets are not met. The tile's repair met
+its targets before routing but did not route in its stream pin bands (run
+27).
 
 ## Targets and measured results
 
@@ -36,9 +40,9 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open); top -9.7 ps SS on op_valid, hold -76.4 ps SS (run 21, sign-off, open); top after the final clock balance -22.9 ps SS, hold met at SS, -43.4 ps FF (run 24, sign-off, open); flat -33.4 ps SS, hold -77.4 ps (run 21, own script) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 1a74d79 run 24 |
-| Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (open) | 39f2ec5 run 21; 1a74d79 run 24 |
-| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (run 21), 113.7 ps SS after the final clock balance (run 24) (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 1a74d79 run 24; 25031b4 run 18; 38f10a4 run 17 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off, runs 17 and 25); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open, runs 18 and 25); top after the final clock balance -22.9 ps SS, hold -43.4 ps FF (run 24, sign-off); top repaired on its routed layout: functional setup and hold met at SS, TT and FF, shift hold -0.6 ps at FF (run 28, sign-off, open); flat func SS setup -49.3 ps (op_ready), hold -37.0 ps (run 28, own script) | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
+| Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (run 24); met after the repair on the routed top with 287 hold buffers (run 28, sign-off) | 39f2ec5 run 21; 1a74d79 run 24; 42b9945 run 28 |
+| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (run 21), 113.7 ps SS after the final clock balance (runs 24 and 25), 115.7 ps SS and 87.1 ps FF after the repair (run 28) (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 1a74d79 run 24; 25031b4 run 18; 38f10a4 run 17 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
@@ -51,8 +55,8 @@ typical-only SRAM views and is an estimate.
 | Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.70%, 16.02% (open; wide M5 straps stopped detailed route, run 23) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
-| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open) | 25031b4 run 18; 39f2ec5 run 21 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: SIGNOFF OPEN, misses in slack, IR drop and DRC, record not yet written, all listed in `signoff/pending` | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21; 1a74d79 run 24 |
+| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open); repaired top 0 router violations, one rerouted net left without a wire (run 28, open) | 25031b4 run 18; 39f2ec5 run 21; 42b9945 run 28 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: SIGNOFF OPEN, misses in slack, IR drop and DRC, record not yet written (run 24); repaired top: slack, parasitics, routing, LVS and IR drop open in the checks that had run (run 28); all listed in `signoff/pending`. `make signoff` from a clean checkout (run 25): mem_seq SIGNOFF PASS, mem_tile SIGNOFF OPEN, the top as run 24, its verdict still running at landing | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
 
 ## Documents
 
@@ -88,12 +92,13 @@ Other entry points:
 | `make mem_tile-final`, `make mem_seq-final` | partition to its final layout and GDS |
 | `make PARTITION-signoff` | partition to GDS, then `signoff run` on it |
 | `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS (`FROM=cts` and the like start again at a stage) |
+| `make mem_slice-repair` | timing repair on the routed top, the changed nets routed again, final report and GDS (flow variant `repair`); `make mem_tile-repair` does the same for the tile |
 | `make mem_slice-picture` | the top's layout picture in `runs/` |
 | `make mem_tile-target-grt` | tile at its 46% outline through global route |
 | `make eco1-reserve` | ECO 1 timing reserve on the base and patched tile |
 | `make checks` | the project's own checks (VT share, channels, utilization, scan shift through every chain, four-state run) |
 | `make check-flat-timing check-skew` | flat timing of the whole slice and core skew, from the final netlists and parasitics |
-| `make signoff` | every level from its RTL to GDS, `signoff run` on each, then the own checks |
+| `make signoff` | every level from its RTL to GDS, the top's repair, `signoff run` on each, then the own checks |
 
 `build/` holds every result and is never committed. Make it a link to a
 cache folder to keep results between checkouts.
