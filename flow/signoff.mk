@@ -57,7 +57,7 @@ signoff-top-verdicts: signoff-verdict-mem_slice signoff-verdict-checks signoff-t
 
 # Both scripts read the same flat parasitics, so they run one after the other.
 signoff-top-scripts:
-	$(MAKE) --no-print-directory -k signoff-verdict-flat-timing signoff-verdict-skew
+	$(MAKE) --no-print-directory -j1 -k signoff-verdict-flat-timing signoff-verdict-skew
 
 signoff-verdict-%:
 	@$(call signoff_line,$*,signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/$*)
