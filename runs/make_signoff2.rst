@@ -67,11 +67,17 @@ among them. Flat timing and skew on it::
 
     flat timing: func  SS  setup WNS    -19.3 ps TNS      -56.0 ps  hold WNS      6.0 ps TNS        0.0 ps
     flat timing: func  FF  setup WNS    146.8 ps TNS        0.0 ps  hold WNS    -43.7 ps TNS   -50321.8 ps
+    flat timing: shift SS  setup WNS   6159.5 ps TNS        0.0 ps  hold WNS   -130.0 ps TNS     -394.7 ps
     skew: clk     SS  registers  13524  insertion min  670.0 mean  711.9 max  783.7 ps  skew  113.7 ps
+
+The skew script ran beside flat timing, not after it: the sub-make took
+job slots from ``make -j3``. Both read the same parasitics, which make
+built once, so the figures stand, and the sub-make now runs with ``-j1``
+(commit d5961e0).
 
 3 Not run
 =========
 
 The top's timing audit, DRC, levels and record were still running at
-landing, and so was flat timing in shift mode. The top's repair was not
+landing, and so was flat timing in shift mode at FF. The top's repair was not
 part of this run.
