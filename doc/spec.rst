@@ -877,7 +877,7 @@ The top, built on the partitions' final views and balanced on its extracted
 clock (run 24), passes every check but slack, IR drop (12.7% and 16.0%),
 DRC (two M6 bend markers) and record. Its repair on the routed layout
 (section 9.5, run 28) meets functional setup and hold at every corner in
-sign-off and misses shift hold at FF by 0.6 ps, but left one rerouted net
+sign-off and misses shift hold at FF by 0.6 ps. It left one rerouted net
 without a wire, which the repair stage now routes again and checks. The
 tile's repair meets its timing and slew targets before routing, but its
 routing does not converge in the stream pin bands, so the tile keeps its

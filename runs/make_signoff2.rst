@@ -29,7 +29,7 @@ mem_seq sign-off                4             23
 mem_tile sign-off               4             36
 partition views, 3 corners      8             10
 mem_slice, RTL to GDS           8             146
-mem_slice sign-off              8             running at landing
+mem_slice sign-off              8             96
 own checks, flat timing, skew   2 to 4        about 30
 ==============================  ============  ==========
 
@@ -42,13 +42,16 @@ run would take alone.
 2 Results
 =========
 
-The summary that the run had written at landing, one line for each verdict, is given below::
+The summary that the run wrote, one line for each verdict, is given below::
 
     build mem_seq exit 0, mem_tile exit 0
     mem_seq: SIGNOFF PASS mem_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults (exit 0)
     mem_tile: SIGNOFF OPEN mem_tile (not signed off): 24 passed; open: routing, slack, clocks, electrical; ... (exit 0)
     build mem_slice exit 0
     checks: make[2]: Target 'checks' not remade because of errors. (exit 2)
+    skew: make[3]: *** [tests/timing.mk:77: check-skew] Error 1 (exit 2)
+    flat-timing: make[3]: *** [tests/timing.mk:68: check-flat-timing] Error 1 (exit 2)
+    mem_slice: SIGNOFF OPEN mem_slice (not signed off): 25 passed; open: ir, drc, slack, levels, record; ... (exit 0)
 
 The own checks fail only on the sequencer's plain channel (30.10 um north
 of its queue, as before). Scan shift, the threshold voltage share, the
@@ -59,15 +62,18 @@ The sequencer and the tile came out as runs 17 and 18 to the last figure
 -12.3 ps, the same 195 slew pins and the same M4 spacing marker), so a
 clean checkout rebuilds them exactly at pinned thread counts.
 
-The top came out as run 24. Its sign-off, in the checks that had ended at
-landing, gives setup -22.9 ps at SS on ``op_valid`` and hold -43.4 ps at FF
-and -15.6 ps at TT from the error counters to the AXI4-Lite read buffer,
-IR drop 12.70% and 16.02%, and passes every other check that had ended, routing and parasitics
-among them. Flat timing and skew on it::
+The top came out as run 24. Its sign-off passes 25 checks, LVS, routing,
+parasitics and the timing audit (sdc, exceptions, constrained, clocks)
+among them. It gives setup -22.9 ps at SS on ``op_valid``, hold -43.4 ps at
+FF and -15.6 ps at TT from the error counters to the AXI4-Lite read buffer,
+IR drop 12.70% and 16.02%, and the same two M6.AUX.3 markers at (127.83,
+589.02) and (127.94, 589.02) um, and has no record row. Flat timing and
+skew on it::
 
     flat timing: func  SS  setup WNS    -19.3 ps TNS      -56.0 ps  hold WNS      6.0 ps TNS        0.0 ps
     flat timing: func  FF  setup WNS    146.8 ps TNS        0.0 ps  hold WNS    -43.7 ps TNS   -50321.8 ps
     flat timing: shift SS  setup WNS   6159.5 ps TNS        0.0 ps  hold WNS   -130.0 ps TNS     -394.7 ps
+    flat timing: shift FF  setup WNS   6441.0 ps TNS        0.0 ps  hold WNS    -94.8 ps TNS   -33842.5 ps
     skew: clk     SS  registers  13524  insertion min  670.0 mean  711.9 max  783.7 ps  skew  113.7 ps
 
 The skew script ran beside flat timing, not after it: the sub-make took
@@ -78,6 +84,5 @@ built once, so the figures stand, and the sub-make now runs with ``-j1``
 3 Not run
 =========
 
-The top's timing audit, DRC, levels and record were still running at
-landing, and so was flat timing in shift mode at FF. The top's repair was not
-part of this run.
+The whole run took 6 h 16 min on a shared machine. The top's repair was
+not part of it, and no level was recorded with ``--record``.

@@ -43,7 +43,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 24    mem_slice  final        -22.9     -22.9      -43.4   0           2       n/a         1a74d79    mem_slice_route2.rst
 25    mem_seq    final        +33.6     0          +5.0    0           0       1,040       74da473    make_signoff2.rst
 25    mem_tile   final        -26.5     -60.8      -12.3   0           1       3,445       74da473    make_signoff2.rst
-25    mem_slice  final        -22.9     -22.9      -43.4   0           n/a     n/a         74da473    make_signoff2.rst
+25    mem_slice  final        -22.9     -22.9      -43.4   0           2       n/a         74da473    make_signoff2.rst
 26    mem_slice  repair       -55.0     -157.4     +9.6    0           0       n/a         42b9945    route_repair.rst
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
@@ -152,9 +152,10 @@ Notes on the runs:
     repair met its targets, and detailed routing was stopped at 80% of
     its first pass. Overflow is global route's, DRC the router's count.
 28. The routed top of run 24 repaired as commit 42b9945 does it, then
-    signed off in part. Functional setup and hold are met at every corner
-    in sign-off, and hold is shift mode's at FF. One rerouted net was left
-    without a wire (routing, parasitics and LVS fail on it).
+    signed off. Functional setup and hold are met at every corner in
+    sign-off, and hold is shift mode's at FF. One rerouted net was left
+    without a wire and was routed again in a session of its own, after
+    which routing and parasitics pass.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -16,8 +16,9 @@ in grey) and one tile as routed (119.988 x 158.76 um, macros in grey).
 
 **Status: not signed off.** The RTL is frozen (specification, section 6.6).
 All three levels are routed to GDS and have run the full sign-off, and
-`make signoff` has run once from a clean checkout (run 25), which rebuilt
-both partitions exactly as before. The sequencer (mem_seq) gives SIGNOFF
+`make signoff` has run once from a clean checkout (run 25, 6 h 16 min):
+it rebuilt both partitions and the top exactly as before and ended with
+mem_seq SIGNOFF PASS, mem_tile and mem_slice SIGNOFF OPEN. The sequencer (mem_seq) gives SIGNOFF
 PASS. The tile (mem_tile) gives SIGNOFF OPEN with four misses listed in
 `signoff/pending` (setup -26.5 ps, hold -12.3 ps, output slew, one clock
 pin's slew, one router spacing violation). The top (mem_slice) is now
@@ -25,8 +26,8 @@ repaired on its routed layout (`make mem_slice-repair`, run 28): hold
 buffers and a later sequencer clock, with only the changed nets routed
 again. Its sign-off then met setup and hold in functional mode at every
 corner and missed only shift hold at FF, by 0.6 ps. The same run left one
-rerouted net without a wire, which failed LVS and routing; it was routed
-again and the sign-off of that layout had not ended at landing. IR drop
+rerouted net without a wire; routed again, the layout passes routing and
+parasitics with the same slack. IR drop
 (12.7% and 16.0%), DRC (two M6 bend markers), core skew (own script, 115.7
 ps at SS) and the utilization targets are not met. The tile's repair met
 its targets before routing but did not route in its stream pin bands (run
@@ -55,8 +56,8 @@ typical-only SRAM views and is an estimate.
 | Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.70%, 16.02% (open; wide M5 straps stopped detailed route, run 23) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
 | ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
-| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open); repaired top 0 router violations, one rerouted net left without a wire (run 28, open) | 25031b4 run 18; 39f2ec5 run 21; 42b9945 run 28 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: SIGNOFF OPEN, misses in slack, IR drop and DRC, record not yet written (run 24); repaired top: slack, parasitics, routing, LVS and IR drop open in the checks that had run (run 28); all listed in `signoff/pending`. `make signoff` from a clean checkout (run 25): mem_seq SIGNOFF PASS, mem_tile SIGNOFF OPEN, the top as run 24, its verdict still running at landing | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
+| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open, runs 21, 24 and 25); repaired top 0 router violations, one rerouted net left without a wire and routed again (run 28) | 25031b4 run 18; 39f2ec5 run 21; 42b9945 run 28 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: SIGNOFF OPEN, misses in slack, IR drop and DRC, record not yet written (run 24); repaired top: slack (shift hold -0.6 ps) and IR drop open, routing and parasitics pass (run 28, its full verdict still running); all listed in `signoff/pending`. `make signoff` from a clean checkout (run 25): mem_seq SIGNOFF PASS, mem_tile SIGNOFF OPEN, mem_slice SIGNOFF OPEN (ir, drc, slack, levels, record), as runs 17, 18 and 24 | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
 
 ## Documents
 
