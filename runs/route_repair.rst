@@ -146,8 +146,8 @@ on that layout passes routing and parasitics, and its slack is the same::
 The routing row was then taken out of the pending list.
 
 The own scripts on run 28's layout gave core skew 115.7 ps at SS and 87.1
-ps at FF, and flat timing, before the net was routed again (afterwards skew
-and functional SS gave the same figures, and the parasitics check passes)::
+ps at FF, and flat timing, the same before and after the net was routed
+again (only the parasitics check passes after it)::
 
     flat timing: func  SS  setup WNS    -49.3 ps  hold WNS    -37.0 ps
     flat timing: func  FF  setup WNS    148.6 ps  hold WNS    -36.1 ps
@@ -162,9 +162,10 @@ meets sign-off's setup on ``op_valid`` costs the op port's hold at SS
 ``op_ready`` misses setup by 49.3 ps. The clock step in ``eco_clock.tcl``
 therefore trades a sign-off miss for a flat one, and stays listed as such.
 
-What was not run: any repair of the tile that moves the wires of its pin
-bands. The timing audit, DRC, LVS, levels and record of run 28's layout
-after the net was routed again were still running when this was written.
+On that layout LVS and the timing audit (sdc, exceptions, constrained,
+clocks) pass as well, and IR drop stays at 12.70% and 16.02%. DRC was still
+running when this was written. What was not run: any repair of the tile
+that moves the wires of its pin bands.
 
 3 Tile
 ======
