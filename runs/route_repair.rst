@@ -163,9 +163,11 @@ meets sign-off's setup on ``op_valid`` costs the op port's hold at SS
 therefore trades a sign-off miss for a flat one, and stays listed as such.
 
 On that layout LVS and the timing audit (sdc, exceptions, constrained,
-clocks) pass as well, and IR drop stays at 12.70% and 16.02%. DRC was still
-running when this was written. What was not run: any repair of the tile
-that moves the wires of its pin bands.
+clocks) pass as well. The run ended ``SIGNOFF FAIL mem_slice: 24 passed;
+failed: routing; open: ir, drc, slack, levels, record``: routing failed
+only on the stale pending row, DRC has the same two M6.AUX.3 markers, and
+IR drop stays at 12.70% and 16.02%. What was not run: any repair of the
+tile that moves the wires of its pin bands.
 
 3 Tile
 ======
