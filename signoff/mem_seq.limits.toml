@@ -16,6 +16,12 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
 
+# outline at the 54% utilization target, from the cell area measured at RTL
+# freeze: 280.9 um2 of macro and 1,067.3 um2 of cells, 68.0 x 34.29 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2332
+
 # core clock, 1.125 GHz
 [[timing.clock]]
 name           = "clk"
