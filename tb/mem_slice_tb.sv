@@ -162,6 +162,7 @@ module mem_slice_tb;
     int    errors = 0;
     int    max_cycles = 20000;
     int    expectations_checked = 0;
+    bit    model_judges = 1'b1;
     event  step_done;
 
     function automatic int now();
@@ -678,14 +679,14 @@ module mem_slice_tb;
         longint       key;
 
         // operation port, from the first cycle in reset
-        if (n >= 3 && dut_op_ready !== ref_op_ready)
+        if (model_judges && n >= 3 && dut_op_ready !== ref_op_ready)
             fail($sformatf("op_ready %b, model %b", dut_op_ready, ref_op_ready));
 
         // streams, every tile and stream in every cycle
         for (int t = 0; t < 4; t++) begin
             for (int s = 0; s < 8; s++) begin
                 got = dut_stream(t, s);
-                if (!(n <= model.loose_until && model.loose_mask[s])) begin
+                if (model_judges && !(n <= model.loose_until && model.loose_mask[s])) begin
                     want = ref_stream(t, s);
                     if (got !== want)
                         fail($sformatf("tile %0d stream %0d: %h, model %h", t, s, got, want));
@@ -704,7 +705,7 @@ module mem_slice_tb;
     endfunction
 
     function automatic void compare_control(int h);
-        if (h < 3)
+        if (h < 3 || !model_judges)
             return;
         if (dut_awready !== ref_awready)
             fail($sformatf("awready %b, model %b", dut_awready, ref_awready));
@@ -1525,6 +1526,59 @@ module mem_slice_tb;
         wait_init(release_cycle);
     endtask
 
+    // rst_n falls in X and test_mode rises in X+3, the first cycle in which
+    // the partitions' own reset copies are low. test_mode must hold them
+    // inactive, so every read issued from X-5 to X+2 is delivered, where a
+    // functional reset loses those after X-2. scan_en stays 0, as in the
+    // capture cycles of a scan test, so the registers keep their functional
+    // inputs. The model has no test mode, so the bench alone judges the
+    // streams from X+4 on, and the run ends in this state.
+    task automatic test_mode_round();
+        int           ids [16];
+        int           issue [16];
+        int           fall_cycle;
+        int           delivered;
+        logic [255:0] rows [4][8];
+
+        sync_now(issue[0]);
+        for (int k = 0; k < 8; k++)
+            ids[k] = push_op(op_write(k == 0 ? 10 : 1, 0, 80 + k, 0));
+        for (int k = 0; k < 8; k++)
+            ids[8 + k] = push_op(op_read(k == 0 ? 10 : 1, 0, 80 + k, (k + 1) % 8));
+        for (int k = 0; k < 8; k++) begin
+            resolve(ids[k], issue[k]);
+            for (int t = 0; t < 4; t++) begin
+                rows[t][k] = random256();
+                force_stream(issue[k], t, 0, rows[t][k]);
+            end
+        end
+        for (int k = 8; k < 16; k++)
+            resolve(ids[k], issue[k]);
+
+        fall_cycle = issue[8] + 5;
+        for (int k = 0; k < 8; k++) begin
+            require(issue[8 + k] == fall_cycle - 5 + k, "reads around test_mode entry not back to back");
+            for (int t = 0; t < 4; t++)
+                expect_stream(issue[8 + k] + 6, t, (k + 1) % 8, rows[t][k]);
+        end
+
+        // read k leaves on stream (k + 1) mod 8 in X+1+k, the rest pass through
+        for (int c = fall_cycle + 4; c <= fall_cycle + 16; c++) begin
+            delivered = (c - fall_cycle <= 8) ? (c - fall_cycle) % 8 : -1;
+            for (int t = 0; t < 4; t++)
+                for (int s = 0; s < 8; s++)
+                    if (s != delivered)
+                        expect_passthrough(c, t, s);
+        end
+
+        wait_cycle(fall_cycle);
+        rst_n = 1'b0;
+        wait_cycle(fall_cycle + 3);
+        test_mode = 1'b1;
+        model_judges = 1'b0;
+        wait_cycle(fall_cycle + 18);
+    endtask
+
     task automatic test_core_reset();
         int issue;
         // rst_n falls and rises in the second clk cycle of a control cycle,
@@ -1546,6 +1600,9 @@ module mem_slice_tb;
                 expect_stream(issue + 6, t, r % 8, '0);
         end
         wait_cycle(issue + 10);
+
+        // test_mode raised during a core reset, the last round
+        test_mode_round();
     endtask
 
     // ------------------------------------------------------------------------
