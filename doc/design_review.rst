@@ -308,3 +308,39 @@ frozen RTL does not have. C4 stands open with its figures (30.2% routed; at
 ties its side-strip straps in every channel and beside each tile's macro
 band, and its IR drop has not run. C2 and C7 stand open until the flat
 timing check runs on a routed top.
+
+5 Review of the implementation
+==============================
+
+Findings against the implementation carry the prefix L. Those answered here
+are given in the table below, in the same form as above.
+
+===  ========  ==================================  ==================================  ========================
+ID   Severity  Failing case                        Fix in the design                   Covered by
+===  ========  ==================================  ==================================  ========================
+L10  low       A control mutant that drops the     None, because the design is         core_reset run, last
+               test_mode term of a tile's local    correct and frozen. The bench       round: test_mode raised
+               reset (rst_n_q | test_mode)         raises test_mode in the first       in X+3 of a core reset,
+               passed every bench run, since no    cycle of the partitions' reset      reads issued from X-5
+               run raised test_mode.               copies, while reads are in flight.  to X+2 delivered in all
+                                                                                       four tiles.
+===  ========  ==================================  ==================================  ========================
+
+L10 is closed. The mutant was applied by hand to a copy of the RTL, once in
+the read pipeline of every tile and once in the whole local reset of every
+tile. Both copies fail the core_reset run, because the reads issued in X-1,
+X and X+1 never reach their streams, and both pass the eleven other runs. On
+the clean RTL all twelve runs pass. In the sign-off function checks at
+mem_slice the core_reset run now catches the mutant. The figures before and
+after the new round are given in the table below. The first row is from the
+full sign-off of run 28, whose RTL, bench and model are those of commit
+69c7104, and the second from the function checks at commit adc91a1.
+
+==========  =================  ==========================  ==================
+Commit      Mutants caught     Control mutants caught      Survivor
+==========  =================  ==========================  ==================
+69c7104     30 of 30 (100%)    19 of 20 (95%), 1 set       L10's mutant
+                               aside
+adc91a1     30 of 30 (100%)    20 of 20 (100%), 1 set      none
+                               aside
+==========  =================  ==========================  ==================

@@ -49,7 +49,10 @@ the rising edge that ends that cycle. During a core reset ``op_ready`` is low
 from cycle ``X+2``.
 
 In scan shift mode ``test_mode`` is 1, which holds every synchronized reset
-inactive, and ``scan_en`` is 1. In functional mode both are 0.
+inactive, and ``scan_en`` is 1. In functional mode both are 0. The resets are
+held inactive from the first cycle in which ``test_mode`` is 1, whatever the
+value of ``scan_en``, and this includes the copies of ``rst_n`` that the
+partitions register.
 
 2 Streams
 =========

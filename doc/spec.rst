@@ -731,14 +731,17 @@ sync        core reset released in both phases of ``ctl_clk``,            S1
             operations waiting before ``op_ready`` rises, each discarded
             and counted and none late, SYNC in A+5 and the schedule
             after it
-core_reset  core reset alone in mid-traffic at both ``ctl_clk`` phases,   R7, R10
-            with operations waiting on the op port and AXI4-Lite
+core_reset  core reset alone in mid-traffic at both ``ctl_clk`` phases,   R7, R10,
+            with operations waiting on the op port and AXI4-Lite          L10
             accesses around the reset, no operation accepted from the
             reset on, SLVERR on core registers and OKAY on SCRATCH, the
             first operation accepted in R+513, SCRATCH kept, and counts,
             ``irq`` and rows cleared, reads issued from X-5 to X+1
             around a 4-cycle and a 6-cycle reset in both banks,
-            delivered up to X-2 and lost after
+            delivered up to X-2 and lost after, and in the last round
+            ``test_mode`` raised in X+3 with ``scan_en`` at 0, which
+            holds the partitions out of reset, so that the reads issued
+            from X-5 to X+2 are all delivered in every tile
 ctl_reset   control reset alone in mid-traffic at both phases, a held     R7, R9
             write response discarded, valid held high through the
             reset, a write and a read taken in the first cycle out of
