@@ -334,7 +334,9 @@ the clean RTL all twelve runs pass. In the sign-off function checks at
 mem_slice the core_reset run now catches the mutant. The figures before and
 after the new round are given in the table below. The first row is from the
 full sign-off of run 28, whose RTL, bench and model are those of commit
-69c7104, and the second from the function checks at commit adc91a1.
+69c7104, and the second from the function checks at commit adc91a1. The
+new round also passes the sign-off gate-level check on the top's synthesized
+and final netlists of run 28.
 
 ==========  =================  ==========================  ==================
 Commit      Mutants caught     Control mutants caught      Survivor
