@@ -152,14 +152,18 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition)))
 # ----------------------------------------------------------------------------
 
 # The same floorplan scripts at the height that 46% utilization gives from
-# the routed tile's cell area (specification, section 6.5), taken through
-# global route with its overflow and pictures. The logic regions are then too
-# short for the stream slots, which stand partly beside the macro band.
+# the routed tile's cell area (specification, section 6.6), taken through
+# global route with its overflow and pictures. With the split slot plan the
+# logic regions are too short for the stream slots, which stand partly beside
+# the macro band. TARGET_TILE_SLOTS=graded runs the graded slot plan in a
+# folder of its own.
 TARGET_TILE_HEIGHT  ?= 124.74
 TARGET_TILE_DENSITY ?= 0.55
-TARGET_TILE_HOME    := build/mem_tile_target
+TARGET_TILE_SLOTS   ?= split
+TARGET_TILE_HOME    := build/mem_tile_target$(if $(filter-out split,$(TARGET_TILE_SLOTS)),_$(TARGET_TILE_SLOTS))
 TARGET_TILE_ORFS     = $(call orfs,mem_tile,$(TARGET_TILE_HOME),$(FLOW_THREADS)) \
-	TILE_HEIGHT=$(TARGET_TILE_HEIGHT) PLACE_DENSITY=$(TARGET_TILE_DENSITY)
+	TILE_HEIGHT=$(TARGET_TILE_HEIGHT) PLACE_DENSITY=$(TARGET_TILE_DENSITY) \
+	STREAM_SLOT_PLAN=$(TARGET_TILE_SLOTS)
 
 .PHONY: mem_tile-target-grt
 mem_tile-target-grt:

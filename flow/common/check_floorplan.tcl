@@ -241,8 +241,8 @@ verdict pin-sides [llength $problems] [expr {[llength $problems] ? [lrange $prob
 
 # Lane order: bit b of stream s on M4 (eastbound) and M6 (westbound) inside
 # slot b, streams in order from south to north, equal heights on both edges,
-# and no M6 pin within reach of an M6 strap. The slots come in equal groups,
-# one from each base in slot_bases.
+# and no M6 pin within reach of an M6 strap. The slots come in the groups of
+# slot_groups, each {base height count}, from south to north.
 if {$lane_order} {
     set straps {}
     foreach net [$block getNets] {
@@ -258,12 +258,21 @@ if {$lane_order} {
         }
     }
     set clearance [expr {round((0.072 + 0.016) * $dbu)}]
-    set group_size [expr {$slot_count / [llength $slot_bases]}]
+    set slots {}
+    foreach group $slot_groups {
+        lassign $group base height count
+        for {set index 0} {$index < $count} {incr index} {
+            lappend slots [list [expr {round(($base + $height * $index) * $dbu)}] [expr {round($height * $dbu)}]]
+        }
+    }
     set problems {}
-    for {set bit 0} {$bit < 256} {incr bit} {
-        set base [lindex $slot_bases [expr {$bit / $group_size}]]
-        set low  [expr {round(($base + $slot_height * ($bit % $group_size)) * $dbu)}]
-        set high [expr {$low + round($slot_height * $dbu)}]
+    if {[llength $slots] != $slot_count} {
+        lappend problems "[llength $slots] slots in the groups, $slot_count expected"
+        set slots [lrange [concat $slots [lrepeat $slot_count {0 0}]] 0 [expr {$slot_count - 1}]]
+    }
+    for {set bit 0} {$bit < $slot_count} {incr bit} {
+        lassign [lindex $slots $bit] low height
+        set high [expr {$low + $height}]
         foreach {in out layer} {st_e_in st_e_out M4 st_w_out st_w_in M6} {
             set previous -1
             for {set stream 0} {$stream < 4} {incr stream} {

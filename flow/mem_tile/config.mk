@@ -30,6 +30,10 @@ TILE_HEIGHT     ?= 158.760
 export DIE_AREA  = 0 0 119.988 $(TILE_HEIGHT)
 export CORE_AREA = 0.540 0.270 119.448 $(shell awk "BEGIN {printf \"%.3f\", $(TILE_HEIGHT) - 0.27}")
 
+# STREAM_SLOT_PLAN graded spaces the stream slots by the crossing tracks of
+# each part of the edge, for studies of shorter outlines (pins.tcl).
+export STREAM_SLOT_PLAN ?= split
+
 export FOOTPRINT_TCL       = flow/mem_tile/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/mem_tile/macros.tcl
 export PDN_TCL             = flow/mem_tile/pdn.tcl

@@ -16,26 +16,43 @@ set m6    [[ord::get_db_tech] findLayer M6]
 # The stream slots take every M6 track beside the two logic regions, so the
 # M6 straps there stop short of the west and east edges instead of weaving
 # between the pins. The top's M7 straps still meet them across the middle.
+# Slots beside the macro band (the graded slot plan) keep clear of the
+# straps themselves, which run through to the edges.
 set strap_pin_inset 6.0
+
+set band_low  [$die yMax]
+set band_high [$die yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_low  [expr {min($band_low, [[$inst getBBox] yMin])}]
+        set band_high [expr {max($band_high, [[$inst getBBox] yMax])}]
+    }
+}
 
 set spans [dict create]
 foreach bterm [$block getBTerms] {
-    if {![regexp {^st_[ew]_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction index]} {
+    if {![regexp {^st_[ew]_(in|out)\[[0-9]+\]$} [$bterm getName]]} {
         continue
     }
-    set half [expr {($index % 256) / 128}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {![dict exists $spans $half]} {
-                dict set spans $half [list [$box yMin] [$box yMax]]
+            if {[$box yMax] <= $band_low} {
+                set region south
+            } elseif {[$box yMin] >= $band_high} {
+                set region north
+            } else {
+                continue
             }
-            lassign [dict get $spans $half] low high
-            dict set spans $half [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+            if {![dict exists $spans $region]} {
+                dict set spans $region [list [$box yMin] [$box yMax]]
+            }
+            lassign [dict get $spans $region] low high
+            dict set spans $region [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
         }
     }
 }
 if {[dict size $spans] != 2} {
-    error "pdn: stream pins found in [dict size $spans] regions, 2 expected"
+    error "pdn: stream pins found in [dict size $spans] regions beside the logic, 2 expected"
 }
 
 # Straps are cut where they meet a blockage, so one M6 blockage stands over
@@ -43,7 +60,7 @@ if {[dict size $spans] != 2} {
 # removes them again.
 set clearance [expr {round($m6_pin_clearance * $dbu)}]
 set inset     [expr {round($strap_pin_inset * $dbu)}]
-dict for {half span} $spans {
+dict for {region span} $spans {
     lassign $span low high
     set low  [expr {$low - $clearance}]
     set high [expr {$high + $clearance}]

@@ -13,12 +13,16 @@ set pin_sides {
 }
 set slvt_ceiling 28.0
 
-# Bits 0 to 127 beside the south logic region and 128 to 255 beside the
-# north one, one slot of four M6 tracks each
+# Slot groups from south to north, each {base height count}. In the split
+# plan bits 0 to 127 sit beside the south logic region and 128 to 255 beside
+# the north one, one slot of four M6 tracks each. The graded plan is the
+# study at the 46% outline (TILE_HEIGHT 124.74).
 set lane_order  1
 set slot_count  256
-set slot_height 0.256
-set slot_bases  {2.032 123.952}
+set slot_groups {{2.032 0.256 128} {123.952 0.256 128}}
+if {[info exists ::env(STREAM_SLOT_PLAN)] && $::env(STREAM_SLOT_PLAN) eq "graded"} {
+    set slot_groups {{2.032 0.256 71} {22.256 0.704 114} {104.560 0.256 71}}
+}
 
 # Upright in every orientation that keeps the pins on a vertical edge
 set macro_orientations {R0 MY MX R180}
