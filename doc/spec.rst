@@ -509,19 +509,71 @@ The band is 83.6 um of macros and about 35 um of margins and channels.
 6.3 Crossing tracks
 -------------------
 
-No stream pin stands beside the macro band, so every stream bit crosses its
-tile in a logic region, where the horizontal layers give 27.8 (M2), 20.8 (M4)
-and 15.6 (M6) tracks per um, 48 per um after the platform's layer adjustment
-of 0.25. A slot of 0.256 um carries eight stream nets, 31.25 per um, or 65%
-of those tracks before the tap and ECC nets. Over the macro band only M5 and
-M6 are free, and only the control and check nets use them.
+Every stream bit has pins on both the west and the east edge, so each of the
+2,048 stream nets crosses every vertical line through the tile on a
+horizontal layer (M2, M4 or M6), whatever the pin plan. The horizontal
+capacity of a vertical cut through a data macro column therefore bounds the
+tile's height, and with it the tile's utilization.
+
+The capacity per um of tile height is given in the table below, as the
+global router counts it after blockages and the platform's layer adjustment
+of 0.25. The figures were measured on the global route of the routed tile
+(run 18). The router applies the adjustment to each gcell of 0.57 um and
+rounds down, so M2 keeps 11 of 15 tracks, M4 9 of 12 and M6 6 of 9. M2 also
+loses the tracks under the followpin rails, and M6 loses 14 of every 125
+tracks to the straps. Over the macros only M6 crosses. Pin access to the
+standard cells takes M2 tracks in the logic rows, which the router counts as
+demand.
+
+===========  ============  =====  ==========  =====
+Rows         M2            M4     M6          All
+===========  ============  =====  ==========  =====
+Logic rows   14.2 to 15.3  15.6   9.6 to 9.9  40.4
+Macro band   0.2           0.1    9.8         9.8
+===========  ============  =====  ==========  =====
+
+On the routed tile, 2,565 to 2,839 nets cross such a cut (cuts at x = 25.65
+and 59.85 um), with 2,621 to 2,899 track crossings. The stream nets are 2,048
+of them, and the rest are tap, ECC, control and clock nets. The present tile
+has 74.2 um of logic rows, so a cut offers 74.2 x 40.4 + 84 x 9.8 = 3,822
+tracks, of which 69% to 76% are used.
+
+A slot carries eight stream nets. Beside the logic rows a slot of 0.256 um,
+the least that holds four M6 pins, puts 31.25 nets on each um, 77% of the
+capacity there before any other net. Beside the macro band a slot needs
+8 / (0.8 x 9.8) = 1.02 um to stay at 80% of the M6 capacity.
+
+At the 46% outline (124.74 um, section 6.6) the logic rows are 40.2 um tall,
+and the figures of the table below follow.
+
+==========================================  ==================================
+Item                                        At 119.988 x 124.74 um
+==========================================  ==================================
+Capacity of a cut                           40.2 x 40.4 + 84 x 9.8 = 2,447
+                                            tracks
+Stream nets alone                           84% of the cut
+Demand of the routed tile                   107% to 118% of the cut
+Slots of 0.256 um beside the logic rows     142 (71 on each side)
+Slots of 1.02 um beside the band            82
+Slots that fit within 80%                   224 of 256
+Band pitch that holds all 256 slots         0.704 um, 116% of the band's M6
+==========================================  ==================================
+
+No pin plan can therefore route the tile at this outline without
+global-route overflow. Holding the cut at 80% needs 3,276 to 3,624 tracks,
+60.7 to 69.3 um of logic rows and a tile 145.3 to 153.9 um tall, which is
+35.0% to 31.8% utilization with the routed cell area of 3,560.3 um2. Even at
+100% of the cut (129.0 to 135.9 um) it is 43.1% to 39.2%. The crossing
+tracks thus bound the tile at about 35% with this macro band and these
+stream pins. The graded slot plan (section 6.4) was run at the 46% outline
+as a check of this bound, and is recorded in "mem_tile at its utilization
+target", section 4.
 
 The first floorplan had the band along the north edge and 0.5 um slots over
-128 um of the edges. 152 slots then stood beside the macros, needing 16
-crossings per um against about 11 usable M6 tracks per um, and the global
-route overflowed by 52,161 tracks ("mem_tile first global route"). The
-floorplan above routes globally with no overflow ("mem_tile split
-floorplan").
+128 um of the edges. 152 slots then stood beside the macros, and the global
+route overflowed by 52,161 tracks ("mem_tile first global route"). The split
+floorplan of section 6.2 routes globally with no overflow ("mem_tile global
+route, split floorplan").
 
 6.4 Stream pins
 ---------------
