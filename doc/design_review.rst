@@ -308,3 +308,58 @@ frozen RTL does not have. C4 stands open with its figures (30.2% routed; at
 ties its side-strip straps in every channel and beside each tile's macro
 band, and its IR drop has not run. C2 and C7 stand open until the flat
 timing check runs on a routed top.
+
+A later change of the tile's stream pins was reviewed in the same way, apart
+from its design and from the requirements, the specification, the tile's
+route records and a description of the change. The change is the graded slot
+plan at the 46% outline, with slots of 0.256 um beside the logic regions and
+114 slots of 0.704 um beside the macro band. The review was done by
+arithmetic, before the run's results. Its findings are given in the table
+below.
+
+===  ========  ==================================  ==================================  ========================
+ID   Severity  Failing case                        Fix in the design                   Covered by
+===  ========  ==================================  ==================================  ========================
+V1   high      At 119.988 x 124.74 um a vertical   The plan was run as a check of the  Run 30: 43,427 tracks of
+               cut through a data macro column     bound in section 6.3 of the         overflow, cuts at 105%
+               offers 2,447 derated tracks. The    specification, not as a candidate.  to 112%.
+               2,048 stream nets take 84% of       It is not adopted, and the 46%
+               them, and with the other crossings  target stays open with the cut
+               of the routed tile the cut is at    count as its cause.
+               107% to 118%, so the plan cannot
+               meet its own adoption rule.
+
+V2   medium    The pin-band rule fails in the      The route report gives the demand   Run 30: 78.0%, 38.3% and
+               dense groups by construction, with  on M2, M4 and M6 within 6 um of     79.9%.
+               31.25 stream nets per um against    each edge over each pin group,
+               40.4 tracks. The study run          against the router's derated
+               reported overflow by layer only,    capacity. The routed tile of run
+               so the pin-band use would not have  18 reads 74.1% and 76.4% by this
+               been measured.                      measure.
+
+V3   low       The top ties its side strips only   If the plan were adopted, one       None, the top was not
+               in pin-free stretches of at least   0.288 um strap of the tile strap's  built on the plan.
+               1.672 um. With graded slots 79.8    own net would stand at each tile
+               um of band pins get no M6 tie, and  strap height beside the band. This
+               the present pair does not fit at a  is not done, since the plan is not
+               tile strap height, where 0.336 um   adopted.
+               is free.
+
+V4   low       The lane-order check needs the      The targets give the graded         Floorplan check on run
+               variant's slot groups, which were   groups, and the check was run on    30: passes, and fails
+               given for the base tile only, and   the placed database of run 30. The  against the base groups.
+               the study target does not run the   study target still does not run
+               floorplan check.                    it, because the split plan at
+                                                   124.74 um has no groups of its
+                                                   own.
+===  ========  ==================================  ==================================  ========================
+
+The review found the pin arithmetic sound. The 256 slots keep the lane order
+with equal heights on both edges, the top repeats them by query, no band M6
+pin comes within 0.232 um of a strap centre, and 110 um of M6 adds about 13
+ps to a stream hop. What fails is the cut through the macro band, which no
+pin plan can change at this height. The plan is therefore kept as a study
+variant, and the base tile keeps its 158.76 um outline and split slots. With
+this, finding C4 is settled as a ceiling in writing (about 35%, section 6.3
+of the specification). C7 stays open, because the strip would come down to
+4.7 times its width only with the shorter tile.

@@ -599,6 +599,18 @@ edges, so that no pin lands on a strap. The top's stream pins stand at the
 heights of the tile pins that they feed, and top bit 1024t + 256s + b belongs
 to tile t.
 
+For studies of shorter outlines the pin script also has a graded slot plan
+(``STREAM_SLOT_PLAN=graded``), which keeps the lane order and the pin rule
+above. Slots of 0.256 um fill the edge beside each logic region up to the
+macro edge, and the remaining bits share the band's height at the widest even
+pitch that holds them. The M6 straps then run through the band to the edges,
+and the band's M6 pins take free tracks between them. A strap blocks 7 M6
+tracks, so a band slot needs at least 11. At 124.74 um the plan gives 71
+slots beside each logic region and 114 slots of 0.704 um beside the band. It
+does not route there (section 6.3) and is not adopted. If it were, the top's
+M6 ties beside the band would have to stand at the tile's own strap heights,
+because the band's pins leave no wider gap.
+
 6.5 Utilization, channels and layers
 ------------------------------------
 
@@ -637,17 +649,18 @@ um tall, 583.47 um in whole rows, and the block 130 x 583.47 um (75,851
 um2) against 130 x 749.25 um (97,403 um2) now. Each tile would be 14,967
 um2 and the sequencer 2,332 um2, against 19,049 um2 and 7,678 um2 now.
 
-The tile's outline at 46% does not keep the free band that the crossing
-needs. Its two logic regions would be about 18 um tall each, 36 um in all,
-against the 58 um that the review's track budget asks for (R15), and each
-half's 128 stream slots (32.8 um) would stand partly beside the macro band,
-as on the first floorplan, which overflowed by 52,161 tracks. The global
-route of the tile at this outline (``make mem_tile-target-grt``) is
-recorded in "mem_tile at its utilization target". The tile is therefore
-routing-limited, and it keeps its present outline with the target open. The
-sequencer at 54% would leave a strip of about 62 um beside it in the top,
-which only the south band's logic could fill. It keeps its present outline
-too, and its utilization and channel targets stay open.
+The tile's outline at 46% does not keep the logic rows that the crossing
+needs. Its two logic regions would be about 20 um tall each, 40.2 um in all,
+against the 60.7 to 69.3 um that section 6.3 derives for 80% of the cut's
+capacity, so no pin plan routes there. Three attempts were made: the first
+floorplan (52,161 tracks of overflow), the split floorplan at this outline
+(48,991) and the graded slot plan at this outline (43,427). They are
+recorded in "mem_tile first global route" and "mem_tile at its utilization
+target". The tile is therefore routing-limited at about 35%, and it keeps
+its present outline with the target open. The sequencer at 54% would leave
+a strip of about 62 um beside it in the top, which only the south band's
+logic could fill. It keeps its present outline too, and its utilization and
+channel targets stay open.
 
 7 Power
 =======
@@ -936,9 +949,9 @@ routing does not converge in the stream pin bands, so the tile keeps its
 base layout. These misses stand open in the sign-off's pending list.
 
 The utilization targets of section 6.5 are not met. The tile measures 30.12%
-routed and is routing-limited (section 6.6). The sequencer measures 14.7%
-and also fails the plain-channel check with an empty strip of about 30 um
-north of its queue.
+routed and is routing-limited at about 35% (sections 6.3 and 6.6). The
+sequencer measures 14.7% and also fails the plain-channel check with an
+empty strip of about 30 um north of its queue.
 
 The own checks of section 9.4 stand as follows. The scan shift check follows
 all 16 chains through the partitions' netlists and passes. Flat timing has run

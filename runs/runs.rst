@@ -47,6 +47,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 26    mem_slice  repair       -55.0     -157.4     +9.6    0           0       n/a         42b9945    route_repair.rst
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
+30    mem_tile   global rt.   n/a       n/a        n/a     43,427      n/a     2,826       3b63356    mem_tile_target.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -156,6 +157,13 @@ Notes on the runs:
     sign-off, and hold is shift mode's at FF. One rerouted net was left
     without a wire and was routed again in a session of its own, after
     which routing and parasitics pass.
+
+30. The tile at its 46% outline (119.988 x 124.74 um) with the graded stream
+    slot plan (``make mem_tile-target-grt TARGET_TILE_SLOTS=graded``),
+    through global route. Area is at placement, before the clock tree. It is
+    not adopted, because a vertical cut through the macro band has less
+    capacity than the stream nets and the other crossings need, whatever the
+    pin plan.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
