@@ -201,3 +201,43 @@ proc draw_congestion {path span pixels layers} {
     }
     canvas_write $path
 }
+
+# ----------------------------------------------------------------------------
+# IR drop picture
+# ----------------------------------------------------------------------------
+
+# Cells coloured by the worse of their two rails' drops, as a share of the
+# supply: blue under 0.5%, green to 1%, yellow to 1.5%, orange to 3% and
+# magenta over. Partitions are grey.
+proc draw_ir_drop {path scale drops supply} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set unit  [expr {double($scale) / [$block getDbUnitsPerMicron]}]
+    canvas_new [expr {int([$die dx] * $unit) + 1}] [expr {int([$die dy] * $unit) + 1}] ffffff
+
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            set colour 5a5a5a
+        } elseif {![dict exists $drops [$inst getName]]} {
+            continue
+        } else {
+            set share [expr {100.0 * [dict get $drops [$inst getName]] / $supply}]
+            if {$share > 3.0} {
+                set colour c2185b
+            } elseif {$share > 1.5} {
+                set colour f57c00
+            } elseif {$share > 1.0} {
+                set colour fbc02d
+            } elseif {$share > 0.5} {
+                set colour 7cb342
+            } else {
+                set colour 90caf9
+            }
+        }
+        canvas_box [expr {int([$box xMin] * $unit)}] [expr {int([$box yMin] * $unit)}] \
+            [expr {int([$box xMax] * $unit) - 1}] [expr {int([$box yMax] * $unit) - 1}] $colour
+    }
+    canvas_frame 0 0 [expr {$::canvas(width) - 1}] [expr {$::canvas(height) - 1}] 000000
+    canvas_write $path
+}

@@ -49,23 +49,27 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/mem_tile_fast.lib $
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The strip holds the south band (18 um), the sequencer and four tiles with a
-# channel of about 8 um below each, taken from the views and rounded up to
-# whole rows. The floorplan shares what the rounding adds among the channels.
+# The strip holds the sequencer 2.88 um above the south edge, with the south
+# band's logic beside it, and four tiles with a channel of about 8 um below
+# each, taken from the views and rounded up to whole rows. The floorplan
+# shares what the rounding adds among the channels.
 TOP_VIEW_LEFS := $(ABSTRACT_DIR)/mem_seq.lef $(ABSTRACT_DIR)/mem_tile.lef
 TOP_HEIGHT    := $(shell awk -v sequencer=$(word 1,$(TOP_VIEW_LEFS)) -v tile=$(word 2,$(TOP_VIEW_LEFS)) \
                    '$$1 == "SIZE" && !(FILENAME in size) {size[FILENAME] = $$4} \
-                    END {printf "%.2f", 0.27 * int((18 + size[sequencer] + 4 * (8 + size[tile])) / 0.27 + 0.999)}' \
+                    END {printf "%.2f", 0.27 * int((2.88 + size[sequencer] + 4 * (8 + size[tile])) / 0.27 + 0.999)}' \
                    $(TOP_VIEW_LEFS))
 
-# Rows start one row above the south edge, so that no rail lies on the die
-# edge, and stop 1 um short of the partitions, which leaves 4 um of rows in
-# each side strip
+# Rows start two rows above the south edge. The south pins stand on M5 at
+# the edge, and with rows from the first row up the lowest rail could not
+# reach the M5 straps above those pins. Rows stop 1 um short of the
+# partitions above and below, and 0.5 um beside them, which leaves 4.5 um of
+# rows in each side strip for the port buffers and the supply columns
+# (pdn.tcl).
 export DIE_AREA           = 0 0 130 $(TOP_HEIGHT)
-export CORE_AREA          = 0 0.27 130 $(TOP_HEIGHT)
-export MACRO_ROWS_HALO_X  = 1
+export CORE_AREA          = 0 0.54 130 $(TOP_HEIGHT)
+export MACRO_ROWS_HALO_X  = 0.5
 export MACRO_ROWS_HALO_Y  = 1
-export MACRO_PLACE_HALO   = 1 1
+export MACRO_PLACE_HALO   = 0.5 1
 export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export PDN_TCL            = $(TOP_FLOW)/pdn.tcl

@@ -11,18 +11,19 @@ set core  [$block getCoreArea]
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The south band is 18 um tall and the side strips 5 um wide. Partition
-# origins sit on multiples of 0.192 um, the common pitch of the M4 to M7
-# tracks, so every partition pin stays on a top-level track.
+# The sequencer stands at the west end of the south band, 2.88 um above the
+# south edge, with the band's logic east of it and the op port buffers below
+# it. The side strips are 5 um wide. Partition origins sit on multiples of
+# 0.192 um, the common pitch of the M4 to M7 tracks, so every partition pin
+# stays on a top-level track.
 set grid        [expr {round(0.192 * $dbu)}]
-set band        [expr {round(18 * $dbu)}]
+set band        [expr {round(2.88 * $dbu)}]
 set side        [expr {(round(5 * $dbu) / $grid) * $grid}]
 set sequencer   [$block findInst u_seq]
 set seq_height  [[$sequencer getMaster] getHeight]
 set tile_height [[[$block findInst u_tile0] getMaster] getHeight]
 
-# The four channels share the rows that the south band, sequencer and tiles
-# leave
+# The four channels share the rows that the sequencer and tiles leave
 set channel [expr {([$core yMax] - $band - $seq_height - 4 * $tile_height) / 4}]
 if {$channel < 6 * $dbu || $channel > 12 * $dbu} {
   utl::error FLW 901 "Channel of [expr {double($channel) / $dbu}] um is outside 6 to 12 um"

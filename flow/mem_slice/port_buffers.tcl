@@ -65,8 +65,8 @@ foreach inst [$block getInsts] {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Fixes an instance on the free site nearest to (x, y), within rows whose
-# segments lie between x_low and x_high
+# Fixes an instance on the free site nearest to (x, y), between x_low and
+# x_high, within 12 rows
 proc place_near {inst x y x_low x_high} {
   upvar rows rows site_width site_width row_height row_height
   set width [[$inst getMaster] getWidth]
@@ -80,11 +80,17 @@ proc place_near {inst x y x_low x_high} {
     set index 0
     foreach segment [dict get $rows $candidate] {
       lassign $segment orient low high taken
-      if {$low >= $x_low && $high <= $x_high} {
+      set window_low  [expr {max($low, $x_low)}]
+      set window_high [expr {min($high, $x_high)}]
+      if {$window_high - $window_low >= $width} {
         # Gaps between taken spans, then the site nearest x in each
-        set edge $low
-        foreach span [concat [lsort -integer -index 0 $taken] [list [list $high $high]]] {
+        set edge $window_low
+        foreach span [concat [lsort -integer -index 0 $taken] [list [list $window_high $window_high]]] {
           lassign $span from to
+          set from [expr {min($from, $window_high)}]
+          if {$to <= $edge && $from < $window_high} {
+            continue
+          }
           set first [expr {$low + (($edge - $low + $site_width - 1) / $site_width) * $site_width}]
           set last  [expr {$low + (($from - $width - $low) / $site_width) * $site_width}]
           if {$last >= $first} {
@@ -96,6 +102,9 @@ proc place_near {inst x y x_low x_high} {
             }
           }
           set edge [expr {max($edge, $to)}]
+          if {$edge >= $window_high} {
+            break
+          }
         }
       }
       incr index
@@ -119,8 +128,11 @@ proc place_near {inst x y x_low x_high} {
 # ----------------------------------------------------------------------------
 
 # Port buffers are fixed beside their pins for global placement. Stream
-# buffers fill the side strips at their pin's height, and the others the
-# south band above theirs.
+# buffers fill the outer 2.7 um of the side strips at their pin's height, 1,024
+# of them beside each 32.8 um pin band, about 8.4 to a row of 0.27 um. The
+# inner part of each strip holds the supply columns (pdn.tcl). The other
+# buffers go to the south band above their pins.
+set reach [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
 set inner_west [$die xMax]
 set inner_east 0
 foreach inst [$block getInsts] {
@@ -148,9 +160,9 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[$box xMin] == [$die xMin]} {
-    place_near $buffer [$die xMin] $y [$die xMin] $inner_west
+    place_near $buffer [$die xMin] $y [$die xMin] [expr {min($inner_west, [$die xMin] + $reach)}]
   } elseif {[$box xMax] == [$die xMax]} {
-    place_near $buffer [$die xMax] $y $inner_east [$die xMax]
+    place_near $buffer [$die xMax] $y [expr {max($inner_east, [$die xMax] - $reach)}] [$die xMax]
   } else {
     place_near $buffer [$box xMin] [$box yMin] [$die xMin] [$die xMax]
   }

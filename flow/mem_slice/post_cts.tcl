@@ -333,8 +333,8 @@ add_delay_chains $gate_chains
 # to the lowest tile, so that their clock shares the trunk with the tiles'.
 # The trunk's extracted delay then moves them with the tiles, and the
 # timer's path pessimism drops on the paths between them. Their chains run
-# in the east side strip beside the sequencer, which holds no other cells,
-# and the ctl_clk tap's chain from its own port in the west strip.
+# in the south band east of the sequencer, and the ctl_clk tap's chain from
+# its own port in the west strip.
 set sequencer_box [[$sequencer_pin getInst] getBBox]
 set chain_low     [expr {double([$sequencer_box yMin]) / $dbu + 1}]
 set chain_high    [expr {$chain_low + $::stage_wire}]

@@ -93,10 +93,10 @@ while {$added} {
   }
 }
 
-# South band
+# South band, beside and below the sequencer
 set region [odb::dbRegion_create $block south_band]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region 0 0 $width [[$sequencer getBBox] yMin]
+odb::dbBox_create $region 0 0 $width [[$sequencer getBBox] yMax]
 set group [odb::dbGroup_create $region south_band]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![dict exists $placed [$inst getName]]} {

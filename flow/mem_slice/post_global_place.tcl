@@ -11,19 +11,36 @@ set dbu   [$block getDbUnitsPerMicron]
 # Channel repeaters
 # ----------------------------------------------------------------------------
 
-# A net that crosses a partition gets one repeater in every band it reaches
-# or passes, so the spine, the error returns and the resets cross each tile
-# in one M7 hop from channel to channel. Left to the repair, their buffers
-# land over the tiles and are legalized into the side strips.
-set partitions [lmap inst [$block getInsts] {
+# A net that crosses a tile gets one repeater in every band it reaches or
+# passes, so the spine, the error returns and the resets cross each tile in
+# one M7 hop from channel to channel. Left to the repair, their buffers land
+# over the tiles and are legalized into the side strips. The bands lie
+# between the tiles. The lowest one holds the sequencer and the south band's
+# logic beside it, and its repeaters stand in its channel above the
+# sequencer.
+set tiles {}
+set others {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
-}]
+  if {[[$inst getMaster] getName] eq "mem_tile"} {
+    lappend tiles [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  } else {
+    lappend others [[$inst getBBox] yMax]
+  }
+}
 set bands  {}
+set lanes  {}
 set bottom [[$block getCoreArea] yMin]
-foreach span [lsort -integer -index 0 $partitions] {
+foreach span [lsort -integer -index 0 $tiles] {
   lassign $span low high
   lappend bands [list $bottom $low]
+  set lane_low $bottom
+  foreach top $others {
+    if {$top > $bottom && $top < $low} {
+      set lane_low [expr {max($lane_low, $top)}]
+    }
+  }
+  lappend lanes [list $lane_low $low]
   set bottom $high
 }
 
@@ -117,7 +134,7 @@ foreach crossing $crossings {
         if {[lindex $load 0] != $band} continue
         lindex $load 2
       }]
-      lassign [lindex $bands $band] low high
+      lassign [lindex $lanes $band] low high
       set name "channel_repeater_$repeaters"
       set repeater [odb::dbInst_create $block $repeater_master $name]
       set output [odb::dbNet_create $block "${name}_net"]

@@ -11,16 +11,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # Bands
 # ----------------------------------------------------------------------------
 
-# The south band and each channel hold a group of the top's registers. A
-# register in a side strip belongs to the band nearest to it.
+# The south band and each channel hold a group of the top's registers. The
+# south band runs up beside the sequencer. A register in a side strip belongs
+# to the band nearest to it.
 set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getMaster] getName]
 }]]
 set bands {}
 set bottom [[$block getCoreArea] yMin]
 foreach span $partitions {
-  lassign $span low high
+  lassign $span low high master
+  if {$master ne "mem_tile"} {
+    set low $high
+  }
   lappend bands [list $bottom $low]
   set bottom $high
 }
