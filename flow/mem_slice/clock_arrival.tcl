@@ -75,8 +75,12 @@ proc group_mean {pins corner} {
 # kept 80 ps of hold and the inputs 90 ps of setup to spare. The chains gain
 # delay about 1.46 times as fast at the slow corner as at the fast one, the
 # tiles' registers 1.39 times, so asking 40 ps at both corners gave 70 ps and
-# 10 ps. The slow corner is therefore asked for 80 ps.
-set ::register_offset {slow 80 fast 40}
+# 10 ps. Asked for 80 ps at the slow corner, the offset came out at 70 ps
+# there once extracted, and the core skew at 115.7 ps against 100 ps, with
+# the tiles' own spread of 64 ps. The offsets below keep the top's latest
+# register within the skew limit of the tiles' earliest at the slow corner,
+# and give the stream inputs 35 ps at the fast one.
+set ::register_offset {slow 50 fast 35}
 
 proc tap_error {pins corner} {
   return [expr {[tile_target $corner] + [dict get $::register_offset $corner] - [group_mean $pins $corner]}]
