@@ -687,6 +687,38 @@ All macros                        25          74.5
 A tile thus draws 18 mW of macro power in its north band alone, which sets the
 M5 strap density there.
 
+The top's own drop arises in three places, each sized in the table below.
+The side strips beside a tile's pin band hold 1,024 stream port buffers of
+about 0.74 uW each (sign-off's power run on the routed top, run 28), about
+1.1 mA for each net, drawn along the 32.8 um band. Every M4 and M6 track of
+the band carries a stream net, so no M6 strap can bring M7 down there, and
+the band is fed from its two ends through vertical M5. The buffers stand in
+the outer 2.7 um of each strip, about 8.4 to a row of 0.27 um, so that the
+inner part holds four M5 pairs with no buffer below them. A band fed at both
+ends over M5 of total width W drops I x L x R / (8 W), with R = 0.463 ohm per
+square, which for four straps of 0.12 um gives about 4 mV, or 0.6%. The
+north band of tile 3 has no channel above it, so an M6 pair in the 2 um
+above its last slot feeds it from that end. In the channels, the last rail
+below each partition lies 1 um from it, and the grid's halo around the
+partitions is 0.5 um, so that the M5 straps reach that rail. The partitions
+draw their current through V6 vias where the top's M7 pairs cross their M6
+straps. The sequencer, 68 um wide with four straps of each net, gets 13
+crossings of each net at an M7 pitch of 5.248 um, against 6 at 10.432 um.
+
+====================  ===========  ===================  ==================  ===========
+Place                 Current      Path                 Grid                Estimate
+====================  ===========  ===================  ==================  ===========
+Side strip, pin band  1.1 mA       32.8 um, both ends   4 M5 pairs          0.35-0.46%
+Channel               0.7 mA       rails to M5, 5.4 um  M5 at every rail    0.12-0.21%
+Sequencer             15 mA        V6 at M7 crossings   M7 at 5.248 um      0.58%
+====================  ===========  ===================  ==================  ===========
+
+The estimates are those of the placed top (flow/mem_slice/ir_estimate.tcl,
+run 32), with activities that give the port buffers their sign-off power
+and the partitions their sign-off power. Hold and repair buffers added
+after placement raise them, by about 2.5 times in the strips of the
+previous grid between its placed and its routed top.
+
 8 Late changes
 ==============
 

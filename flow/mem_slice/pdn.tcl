@@ -34,14 +34,19 @@ set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
 }]]
 set pair [expr {0.288 + 0.096 + 0.288}]
 
-# South band, below and beside the sequencer, at a pitch of 5.4 um from 1.5
-# um above the south edge to 1.5 um below the sequencer's north edge. The
-# sequencer and its halo cut these pairs back to the band's logic and the
-# west side strip.
+# Stripe offsets count from the core's south edge, and the heights below
+# from the die's
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+
+# South band, below and beside the sequencer, at a pitch of 5.4 um, from the
+# rows below the sequencer to 1.5 um below its north edge. The sequencer and
+# its halo cut these pairs back to the band's logic and the west side strip.
 set sequencer [lindex $partitions 0]
+set band_low  [expr {$core_y + 0.3}]
 set band_top  [expr {double([lindex $sequencer 1]) / $dbu - 1.5 - $pair}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-  -offset 1.5 -number_of_straps [expr {int(($band_top - 1.5) / 5.4) + 1}] -snap_to_grid
+  -offset [expr {$band_low - $core_y}] \
+  -number_of_straps [expr {int(($band_top - $band_low) / 5.4) + 1}] -snap_to_grid
 
 # Channels, one pair 1.5 um clear of each partition
 set bottom [lindex $sequencer 1]
@@ -49,7 +54,7 @@ foreach span [lrange $partitions 1 end] {
   lassign $span low high
   set gap [expr {double($low - $bottom) / $dbu}]
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$gap - 3 - $pair}] \
-    -offset [expr {double($bottom) / $dbu + 1.5}] -number_of_straps 2 -snap_to_grid
+    -offset [expr {double($bottom) / $dbu + 1.5 - $core_y}] -number_of_straps 2 -snap_to_grid
   set bottom $high
 }
 
@@ -87,10 +92,11 @@ foreach span $partitions {
       set first [expr {double($low + $from) / $dbu + 1}]
       set last  [expr {double($low + $to) / $dbu - 1 - $pair}]
       add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-        -offset $first -number_of_straps [expr {int(($last - $first) / 5.4) + 1}] -snap_to_grid
+        -offset [expr {$first - $core_y}] -number_of_straps [expr {int(($last - $first) / 5.4) + 1}] \
+        -snap_to_grid
     } elseif {$length >= $pair + 1.0} {
       add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-        -offset [expr {double($low + $from) / $dbu + ($length - $pair) / 2}] \
+        -offset [expr {double($low + $from) / $dbu + ($length - $pair) / 2 - $core_y}] \
         -number_of_straps 1 -snap_to_grid
     }
   }
