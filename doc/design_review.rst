@@ -301,10 +301,39 @@ placement and +202.7 ps at its global-route estimate. C5 is closed: the tile
 detail-routes with one router violation (run 16, "mem_tile second detailed
 route"). C3 stands open. Repair and delays on the tap gate's clock leaves
 brought the gate's leaves within 17 ps of the mean, but the select still
-misses by 32.9 ps after detailed routing, and the fix named in the table
-(one select tree for each half) needs the one-hot stream select that the
-frozen RTL does not have. C4 stands open with its figures (30.2% routed; at
+misses by 32.9 ps after detailed routing. The fix named in the table (one
+select tree for each half) needed a one-hot stream select, which the RTL
+gained after freeze as the fix of L3 (section 5). C3 is closed once the tile
+is rebuilt with it. C4 stands open with its figures (30.2% routed; at
 46% global route overflows by 48,991 tracks). C6 is fixed in part: the top
 ties its side-strip straps in every channel and beside each tile's macro
 band, and its IR drop has not run. C2 and C7 stand open until the flat
 timing check runs on a routed top.
+
+5 Findings on the frozen design
+===============================
+
+The findings below were raised against the frozen design, from the figures
+of its routed runs. Each one changes the frozen RTL without changing what is
+seen at the slice's ports, and each change is recorded with its reason in
+"mem_slice specification", section 10.
+
+===  ========  ==================================  ==================================  ========================
+ID   Severity  Failing case                        Fix in the design                   Covered by
+===  ========  ==================================  ==================================  ========================
+L3   medium    C3 stays open. The tap select       The source stream of a write is     Bench, coverage and
+               cmd_wr_stream fans out to 2,048     sent one-hot on the spine, and      mutants at mem_slice.
+               mux inputs across both logic        each channel register holds it      Equivalence of both
+               regions of the tile and misses      twice, so each half of the tile     partitions. make
+               setup by 10.6 ps at SS on the       takes its select from pins of its   eco1-reserve (run 29).
+               routed tile (run 18).               own (cmd_wr_stream_low,             Tile timing after its
+                                                   cmd_wr_stream_high).                rebuild.
+===  ========  ==================================  ==================================  ========================
+
+The fixes stand as follows. For L3 the bench, coverage (100% of 434 lines
+and 163 branches) and mutants (30 of 30, and 19 of 20 in control logic) pass
+at mem_slice on the changed RTL. The synthesized and placed netlists of
+both partitions are equivalent to each other and to the RTL, and the ECO 1
+reserve keeps 414.2 ps (run 29). The tile has not yet been rebuilt to a
+routed layout with the change, so its sign-off figure is still that of run
+18.

@@ -442,7 +442,9 @@ cmd_wr_row                 in    8      row, or base for a scatter
 cmd_wr_scatter             in    1      row from byte 0 of cmd_wr_addr
 cmd_wr_addr                in    8      address stream, one-hot, 0 unless
                                          a scatter
-cmd_wr_stream              in    3      source stream
+cmd_wr_stream_low          in    8      source stream, one-hot, for bits
+                                         0 to 127
+cmd_wr_stream_high         in    8      the same, for bits 128 to 255
 cmd_wr_zero                in    1      write zeros
 cmd_wr_inject              in    2      check test mode
 cmd_wr_inject_pos          in    6      check test position
@@ -465,7 +467,11 @@ scan_in, scan_out          in,   2      two scan chains
 op_valid, op_data          in    1, 64
 op_ready                   out   1      before the top's reset gating
 init_done                  in    1      no issue while low
-cmd_*                      out          as the mem_tile inputs, in cycle T
+cmd_*                      out          as the mem_tile inputs, in cycle T,
+                                        but for cmd_wr_stream
+cmd_wr_stream              out   8      source stream, one-hot; the spine
+                                        drives it to cmd_wr_stream_low and
+                                        cmd_wr_stream_high of every tile
 err_conflict               out   1      one cycle with a conflict
 err_late                   out   1      one late issue
 =========================  ====  =====  ======================================

@@ -211,6 +211,12 @@ one-hot on ``cmd_rd_addr`` or ``cmd_wr_addr``, which are zero unless the
 command is a gather or a scatter. The byte 0 select is therefore a single
 AND-OR level ahead of the row register, with no decoder.
 
+The source stream of a write also arrives one-hot, in two copies. Bits 0 to
+127 of the tap take their select from ``cmd_wr_stream_low`` and bits 128 to
+255 from ``cmd_wr_stream_high``, so each select pin drives the 128 mux inputs
+of one logic region (section 6.2) through a single gate, and no select net
+crosses the macro band.
+
 Cycle C0 is the cycle in which a command is on the ``cmd_`` pins of the tile,
 one cycle after the sequencer issues it. The pipeline is given in the table
 below.
@@ -341,6 +347,15 @@ the issue register, and the 8-bit field on the spine is zero for every other
 access. This widens the spine by ten bits. In return no decoder stands
 between the tile's port buffers and its row registers, which keeps the setup
 reserve that ECO 1 needs (section 8.2).
+
+The source stream of a write is decoded to one-hot before the issue register
+as well, and each channel register of the spine holds it twice, once for each
+half of the tile's data path. The channel register thus grows from 53 to 66
+bits, which adds 13 flops to each channel and 52 to the spine, and the issue
+register gains 5. The destination stream of a read stays a 3-bit code. The
+tile registers it at its pins in C0 and decodes it only in C3, into the
+one-hot overwrite registers, so it has no select tree behind its port
+buffers.
 
 4.4 Top
 -------
@@ -854,10 +869,23 @@ stays an estimate.
 10 Status
 =========
 
-The RTL is frozen. It has not changed since commit cf0a4b3, and from now on
-a change of function is made only as an ECO (section 8). NUM_AGEN is 12
-(section 4.3). The outlines stay as in section 6, for the reasons given in
-section 6.6.
+The RTL was frozen at commit cf0a4b3, and from then on a change of function
+is made only as an ECO (section 8). NUM_AGEN is 12 (section 4.3). The
+outlines stay as in section 6, for the reasons given in section 6.6.
+
+The frozen RTL has since been changed for the timing faults listed in the
+table below. Neither change alters a cycle at the slice's ports, so
+"mem_slice ports and registers" is unchanged above the partition port
+lists, and both ECO patches still apply.
+
+======================================  ======================================  ==========================
+Change                                  Reason                                  Checks
+======================================  ======================================  ==========================
+The source stream of a write is         The tap select fanned out to 2,048 mux  bench, coverage and
+one-hot on the spine, with one copy     inputs across both logic regions and    mutants, equivalence of
+for each half of the tile (sections     missed setup at SS by 10.6 ps on the    both partitions, ECO 1
+4.1 and 4.3)                            routed tile (run 18)                    reserve (run 29)
+======================================  ======================================  ==========================
 
 Every testbench run passes on the RTL in the sign-off function checks at
 mem_slice, and the coverage and mutant bars are met. Coverage (100% of lines

@@ -28,7 +28,7 @@ module mem_seq #(
     output wire [7:0]  cmd_wr_row,
     output wire        cmd_wr_scatter,
     output wire [7:0]  cmd_wr_addr,
-    output wire [2:0]  cmd_wr_stream,
+    output wire [7:0]  cmd_wr_stream,
     output wire        cmd_wr_zero,
     output wire [1:0]  cmd_wr_inject,
     output wire [5:0]  cmd_wr_inject_pos,

@@ -24,7 +24,8 @@ module mem_tile (
     input  wire [7:0]    cmd_wr_row,
     input  wire          cmd_wr_scatter,
     input  wire [7:0]    cmd_wr_addr,
-    input  wire [2:0]    cmd_wr_stream,
+    input  wire [7:0]    cmd_wr_stream_low,
+    input  wire [7:0]    cmd_wr_stream_high,
     input  wire          cmd_wr_zero,
     input  wire [1:0]    cmd_wr_inject,
     input  wire [5:0]    cmd_wr_inject_pos,
@@ -94,17 +95,18 @@ module mem_tile (
     wire         bank_b_write;
 
     tile_tap u_tap (
-        .clk               (clk),
-        .local_rst_n       (local_rst_n),
-        .scan_en           (scan_en),
-        .fabric            (fabric),
-        .cmd_wr_valid      (cmd_wr_valid),
-        .cmd_wr_stream     (cmd_wr_stream),
-        .cmd_wr_zero       (cmd_wr_zero),
-        .cmd_wr_inject     (cmd_wr_inject),
-        .cmd_wr_inject_pos (cmd_wr_inject_pos),
-        .write_data        (write_data),
-        .inject_mask       (inject_mask)
+        .clk                (clk),
+        .local_rst_n        (local_rst_n),
+        .scan_en            (scan_en),
+        .fabric             (fabric),
+        .cmd_wr_valid       (cmd_wr_valid),
+        .cmd_wr_stream_low  (cmd_wr_stream_low),
+        .cmd_wr_stream_high (cmd_wr_stream_high),
+        .cmd_wr_zero        (cmd_wr_zero),
+        .cmd_wr_inject      (cmd_wr_inject),
+        .cmd_wr_inject_pos  (cmd_wr_inject_pos),
+        .write_data         (write_data),
+        .inject_mask        (inject_mask)
     );
 
     tile_row u_row (

@@ -37,7 +37,7 @@ module seq_issue #(
     output reg  [7:0]            cmd_wr_row,
     output reg                   cmd_wr_scatter,
     output reg  [7:0]            cmd_wr_addr,
-    output reg  [2:0]            cmd_wr_stream,
+    output reg  [7:0]            cmd_wr_stream,
     output reg                   cmd_wr_zero,
     output reg  [1:0]            cmd_wr_inject,
     output reg  [5:0]            cmd_wr_inject_pos,
@@ -178,7 +178,9 @@ module seq_issue #(
 
     // Every cmd field is 0 while its valid is 0. The address stream goes out
     // one-hot, so that the tiles select byte 0 without a decoder on the C0
-    // path that the gather base adder will lengthen.
+    // path that the gather base adder will lengthen. The write's source
+    // stream goes out one-hot too, because in the tile it selects 2,048 mux
+    // inputs in the same cycle.
     always @(posedge clk) begin
         if (reset) begin
             cmd_rd_valid      <= 1'b0;
@@ -192,7 +194,7 @@ module seq_issue #(
             cmd_wr_row        <= 8'd0;
             cmd_wr_scatter    <= 1'b0;
             cmd_wr_addr       <= 8'd0;
-            cmd_wr_stream     <= 3'd0;
+            cmd_wr_stream     <= 8'd0;
             cmd_wr_zero       <= 1'b0;
             cmd_wr_inject     <= 2'd0;
             cmd_wr_inject_pos <= 6'd0;
@@ -210,7 +212,7 @@ module seq_issue #(
             cmd_wr_row        <= {8{write_go}} & write_row;
             cmd_wr_scatter    <= write_go & write_scatter;
             cmd_wr_addr       <= {8{write_go & write_scatter}} & (8'd1 << write_addr);
-            cmd_wr_stream     <= {3{write_go}} & write_stream;
+            cmd_wr_stream     <= {8{write_go}} & (8'd1 << write_stream);
             cmd_wr_zero       <= write_go & op_write & op_zero;
             cmd_wr_inject     <= {2{write_go & op_write}} & op_inject;
             cmd_wr_inject_pos <= {6{write_go & op_write}} & op_inject_pos;

@@ -8,7 +8,8 @@ module tile_tap (
     input  wire          scan_en,
     input  wire [2047:0] fabric,
     input  wire          cmd_wr_valid,
-    input  wire [2:0]    cmd_wr_stream,
+    input  wire [7:0]    cmd_wr_stream_low,
+    input  wire [7:0]    cmd_wr_stream_high,
     input  wire          cmd_wr_zero,
     input  wire [1:0]    cmd_wr_inject,
     input  wire [5:0]    cmd_wr_inject_pos,
@@ -20,17 +21,15 @@ module tile_tap (
     // Tap select
     // ------------------------------------------------------------------------
 
-    // Each select drives 256 mux inputs through a buffer tree, so the decode
-    // in front of it is kept to a single gate. Reset clears every select and
-    // loads zeros.
-    wire [7:0] tap_select;
+    // The source stream arrives one-hot, once for each half of the data
+    // path, so no select net spans both logic regions. Each select bit then
+    // drives 128 mux inputs through a single gate. Reset clears every select
+    // and loads zeros.
+    wire [7:0] select_low;
+    wire [7:0] select_high;
 
-    genvar index;
-    generate
-        for (index = 0; index < 8; index = index + 1) begin : g_select
-            assign tap_select[index] = local_rst_n & ~cmd_wr_zero & (cmd_wr_stream == index);
-        end
-    endgenerate
+    assign select_low  = {8{local_rst_n & ~cmd_wr_zero}} & cmd_wr_stream_low;
+    assign select_high = {8{local_rst_n & ~cmd_wr_zero}} & cmd_wr_stream_high;
 
     // ------------------------------------------------------------------------
     // Tap mux
@@ -38,14 +37,23 @@ module tile_tap (
 
     wire [255:0] tap_data;
 
-    assign tap_data = ({256{tap_select[0]}} & fabric[255:0])
-                    | ({256{tap_select[1]}} & fabric[511:256])
-                    | ({256{tap_select[2]}} & fabric[767:512])
-                    | ({256{tap_select[3]}} & fabric[1023:768])
-                    | ({256{tap_select[4]}} & fabric[1279:1024])
-                    | ({256{tap_select[5]}} & fabric[1535:1280])
-                    | ({256{tap_select[6]}} & fabric[1791:1536])
-                    | ({256{tap_select[7]}} & fabric[2047:1792]);
+    assign tap_data[127:0]   = ({128{select_low[0]}} & fabric[127:0])
+                             | ({128{select_low[1]}} & fabric[383:256])
+                             | ({128{select_low[2]}} & fabric[639:512])
+                             | ({128{select_low[3]}} & fabric[895:768])
+                             | ({128{select_low[4]}} & fabric[1151:1024])
+                             | ({128{select_low[5]}} & fabric[1407:1280])
+                             | ({128{select_low[6]}} & fabric[1663:1536])
+                             | ({128{select_low[7]}} & fabric[1919:1792]);
+
+    assign tap_data[255:128] = ({128{select_high[0]}} & fabric[255:128])
+                             | ({128{select_high[1]}} & fabric[511:384])
+                             | ({128{select_high[2]}} & fabric[767:640])
+                             | ({128{select_high[3]}} & fabric[1023:896])
+                             | ({128{select_high[4]}} & fabric[1279:1152])
+                             | ({128{select_high[5]}} & fabric[1535:1408])
+                             | ({128{select_high[6]}} & fabric[1791:1664])
+                             | ({128{select_high[7]}} & fabric[2047:1920]);
 
     // ------------------------------------------------------------------------
     // Inject mask
@@ -56,6 +64,8 @@ module tile_tap (
     wire        inject_first;
     wire        inject_second;
     wire [38:0] mask_next;
+
+    genvar index;
 
     assign inject_first  = local_rst_n & ((cmd_wr_inject == 2'd1) | (cmd_wr_inject == 2'd2));
     assign inject_second = local_rst_n & (cmd_wr_inject == 2'd2);

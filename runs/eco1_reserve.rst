@@ -146,3 +146,72 @@ The following were not checked by this run:
 - the ECO itself on the frozen routed database, with its limit of 1% of moved
   instances, and its equivalence to the patched RTL
 - the testbench and the reference model with the patch applied
+
+7 Third run, one-hot write stream
+=================================
+
+The source stream of a write now travels the spine one-hot, with one copy
+for each half of the tile (``cmd_wr_stream_low`` and
+``cmd_wr_stream_high``), to close the tap select finding of run 18. The
+change touches the tap and not the row logic, and the gather base patch
+applies to it unchanged. The check was run again as run 29 with ``make
+eco1-reserve ECO_THREADS=4 FLOW_THREADS=4``, which synthesized and placed
+the base tile and the patched copy on 4 threads. The slack at the slow
+corner is given in the table below, against the second run.
+
+==========================  ===========  ===========  ===========  ===========
+Startpoints                 Base,        Patched,     Base,        Patched,
+                            second run   second run   run 29       run 29
+                            (ps)         (ps)         (ps)         (ps)
+==========================  ===========  ===========  ===========  ===========
+Fabric registers, byte 0    585.2        353.5        533.7        337.8
+Address select ports        426.4        222.7        414.2        207.2
+``cmd_rd_row``              482.0        297.8        466.8        283.5
+``cmd_wr_row``              474.0        339.2        471.1        346.6
+Whole tile                  103.2        23.9         112.8        131.4
+==========================  ===========  ===========  ===========  ===========
+
+The reserve is met. The worst adder input keeps 414.2 ps in the base, on
+the address select (``cmd_rd_addr[3]``), and the patched tile meets setup
+on every path. The free area in the box around the row registers is 273.2
+um2 in the base, against 10.8 um2 of logic that the adders add (16.2 um2
+of row logic in the base, 27.0 um2 patched). The second run was made on
+the first floorplan, and run 29 on the split floorplan, so the two columns
+differ in placement as well as in the RTL.
+
+The worst path of the whole base tile is still the tap select, now with a
+fanout of 128 for each select pin and no decode behind the port buffer.
+The flow's timing of the placed tile, before and after the change, is
+given in the table below. The before figure is the placement that the
+final tile of runs 18 and 25 was built from, timed again with the same
+script and constraints.
+
+================================  ==========================  ==========================
+Figure                            Runs 18 and 25              Run 29
+================================  ==========================  ==========================
+Setup WNS at SS                   +40.6 ps                    +112.8 ps
+Worst path                        cmd_wr_stream[0] to         cmd_wr_stream_high[6] to
+                                  u_tap/write_data[187]       u_tap/write_data[204]
+Buffers between the port and      5, fanouts 33, 4, 6, 37     2, fanouts 40 and 30
+the tap mux                       and 23
+Standard cells                    25,675 (2,857.5 um2)        23,326 (2,689.9 um2)
+================================  ==========================  ==========================
+
+The lines of the new worst path are the following::
+
+    250.0  250.0 ^ input external delay
+    105.5  355.5 ^ cmd_wr_stream_high[6] (in)               22.1 fF, slew 176.7
+    140.3  495.7 ^ input74/Y (BUFx4_ASAP7_75t_R)            fanout 40
+    124.6  620.3 ^ u_tap/place6763/Y (BUFx3_ASAP7_75t_R)    fanout 30
+     48.7  669.0 ^ u_tap/_2257_/Y (AO22x1_ASAP7_75t_L)
+     ...
+            720.6   data arrival time
+            833.4   data required time
+            112.8   slack (MET)
+
+Its largest item is the wire from the south edge to the north logic region,
+which every ``cmd_wr_stream_high`` pin must cross.
+
+The following were not checked by run 29: the clock tree, routing and
+sign-off of the rebuilt tile, hold of the new paths at the fast corner, and
+the ECO itself.

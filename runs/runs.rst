@@ -47,6 +47,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 26    mem_slice  repair       -55.0     -157.4     +9.6    0           0       n/a         42b9945    route_repair.rst
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
+29    mem_tile   placement    +112.8    0          -6.1    n/a         n/a     2,690       L3         eco1_reserve.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -156,6 +157,12 @@ Notes on the runs:
     sign-off, and hold is shift mode's at FF. One rerouted net was left
     without a wire and was routed again in a session of its own, after
     which routing and parasitics pass.
+
+29. The tile with the write's source stream one-hot on the spine (finding
+    L3), synthesized and placed by ``make eco1-reserve`` with its patched
+    copy. The ECO 1 reserve is met with 414.2 ps, and the tap select
+    keeps +112.8 ps at placement against +40.6 ps on the placement of runs
+    18 and 25. Hold is indicative, with ideal clocks.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
