@@ -47,7 +47,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 26    mem_slice  repair       -55.0     -157.4     +9.6    0           0       n/a         42b9945    route_repair.rst
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
-29    mem_tile   placement    +112.8    0          -6.1    n/a         n/a     2,690       L3         eco1_reserve.rst
+29    mem_tile   placement    +112.8    0          -6.1    n/a         n/a     2,690       52a88d0    eco1_reserve.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
