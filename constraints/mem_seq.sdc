@@ -55,14 +55,14 @@ set outside [at_mean_arrival clk]
 
 # Operation port from the instruction control unit, through the top
 set operation_inputs [sequencer_ports {op_valid op_data*}]
-set_input_delay  {*}$outside -max 500 $operation_inputs
+set_input_delay  {*}$outside -max 570 $operation_inputs
 set_input_delay  {*}$outside -min 0   $operation_inputs
-set_output_delay {*}$outside -max 520 [sequencer_ports op_ready]
+set_output_delay {*}$outside -max 540 [sequencer_ports op_ready]
 set_output_delay {*}$outside -min 0   [sequencer_ports op_ready]
 
 # Commands to the spine register of each tile
 set command_outputs [sequencer_ports {cmd_rd_* cmd_wr_*}]
-set_output_delay {*}$outside -max 400 $command_outputs
+set_output_delay {*}$outside -max 630 $command_outputs
 set_output_delay {*}$outside -min 0   $command_outputs
 
 # Error pulses to the top's counters
@@ -71,9 +71,10 @@ set_output_delay {*}$outside -max 300 $error_outputs
 set_output_delay {*}$outside -min 0   $error_outputs
 
 # Initialization done and the synchronized core reset, from the top
-set control_inputs [sequencer_ports {init_done rst_n}]
-set_input_delay  {*}$outside -max 250 $control_inputs
-set_input_delay  {*}$outside -min 0   $control_inputs
+set_input_delay  {*}$outside -max 400 [sequencer_ports init_done]
+set_input_delay  {*}$outside -min 0   [sequencer_ports init_done]
+set_input_delay  {*}$outside -max 420 [sequencer_ports rst_n]
+set_input_delay  {*}$outside -min 0   [sequencer_ports rst_n]
 
 # Test pins at the functional clock. The flow leaves scan_en and test_mode
 # free so that chain and enable paths get hold repair, and the functional

@@ -328,6 +328,17 @@ L3   medium    C3 stays open. The tap select       The source stream of a write 
                setup by 10.6 ps at SS on the       takes its select from pins of its   eco1-reserve (run 29).
                routed tile (run 18).               own (cmd_wr_stream_low,             Tile timing after its
                                                    cmd_wr_stream_high).                rebuild.
+L6   medium    The op port meets sign-off only     op_valid and op_data end in         Bench, coverage and
+               with the sequencer's clock one      registers at the sequencer's pins,  mutants at mem_slice
+               buffer later, and flat timing of    and op_ready is formed after its    (schedule, core_reset
+               the repaired top then misses by     registers. The top's reset gate     and sync runs).
+               49.3 ps on op_ready, whose reset    takes the synchronizer output on    Equivalence of the
+               gate hangs on the core reset's      its own net. The sequencer's        sequencer. Flat timing
+               buffer tree, and by 37.0 ps of      budgets are measured again on the   and the top's sign-off
+               hold on op_data (run 28). The       flat slice (specification, section  after the rebuild.
+               sequencer's budgets on op_* and     5), and the later clock is taken
+               cmd_* do not add up with the top    out of the top's repair.
+               (C2).
 ===  ========  ==================================  ==================================  ========================
 
 The fixes stand as follows. For L3 the bench, coverage (100% of 434 lines
@@ -337,3 +348,10 @@ both partitions are equivalent to each other and to the RTL, and the ECO 1
 reserve keeps 414.2 ps (run 29). The tile has not yet been rebuilt to a
 routed layout with the change, so its sign-off figure is still that of run
 18.
+
+For L6 the same function checks pass on the changed RTL, with 100% of 435
+lines and 161 branches covered, and the sequencer's synthesized and placed
+netlists are equivalent to each other and to the RTL. The sequencer's early
+sign-off passes with its new budgets. The sequencer and the top have not
+been rebuilt with the change, so the flat timing check and the top's
+sign-off have not run on it, and L6 stays open until they pass.

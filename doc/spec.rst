@@ -129,8 +129,13 @@ once more. Their logic therefore enters and leaves reset one cycle after the
 synchronizer output in the top. To keep a port from accepting a transfer while
 the logic behind it is in reset, the top gates ``op_ready`` and all AXI4-Lite
 ready outputs with the synchronized reset of the domain, which leads the
-partition copies by that cycle. In shift mode ``test_mode`` holds all
-synchronized resets inactive.
+partition copies by that cycle. The gate of ``op_ready`` takes the
+synchronizer output on a net of its own, ahead of the ``test_mode`` hold and
+of the buffer tree that distributes the core reset. On the repaired top of
+run 28 that tree and its hold buffers brought the reset to the gate 325 ps
+after the synchronizer's clock edge ("Sequencer port budgets on the flat
+top"). In shift mode ``test_mode``
+holds all synchronized resets inactive, and ``op_ready`` has no function.
 
 The synchronizer latency, the minimum reset width and what each reset alone
 does to each output are given in "mem_slice ports and registers", sections 1
@@ -181,12 +186,9 @@ inputs' hold at FF needs. On the extracted layout, the trunk's branch buffers
 and the chain stages are balanced once more by swapping each between LVT,
 RVT and SLVT, which leaves every wire in place.
 
-The sequencer's ``op_valid`` input runs its longest input path, and the
-repair on the routed top (section 9.5) puts one buffer in front of the
-sequencer's ``clk`` pin when that input misses setup at SS. The smallest
-buffer that meets setup is taken, as long as the op port's hold at FF keeps
-its margin. The sequencer's outputs reach the spine registers with more than
-100 ps of setup slack, which pays for the later clock.
+The sequencer's ``clk`` pin takes no added delay. Its op port inputs end in
+registers at its pins (section 4.3), so the op port needs no offset between
+the sequencer's clock and the top's.
 
 4 Architecture
 ==============
@@ -310,6 +312,14 @@ an estimate for the reason given in section 4.1. A prefetch register ahead of
 issue holds the next operation, which lets operations with a delay of 1 issue
 on consecutive cycles.
 
+``op_valid`` and ``op_data`` go only into an input register at the
+sequencer's pins, and an operation is qualified one cycle later with the
+``op_ready`` it was offered with. ``op_ready`` is therefore formed after
+registers, by one gate: it is the register ``ready_idle`` (room for one more
+operation if none is taken at this edge), cleared when the input register
+holds an offered operation and the register ``last_slot`` shows that this
+operation fills the queue.
+
 Each operation issues the number of cycles given by its delay field after the
 previous one, and no earlier than five cycles after it was accepted. An
 operation whose earliest cycle comes after its scheduled one is late, issues
@@ -411,7 +421,7 @@ The top's port budgets apply at the slice pins. A partition port budget is the
 time that the other side of the boundary takes, counted from the mean clock
 arrival at the port registers of the partition. At 0.8889 ns with 27 ps of
 setup uncertainty, a path has 861.9 ps, and the budget leaves the remainder
-for the partition side. The budgets are derived in the table below.
+for the partition side. The budgets are given in the table below.
 
 =========  ====================  ======  ============================================  ======
 Level      Ports                 Budget  Outside the partition                         Inside
@@ -423,17 +433,46 @@ mem_tile   cmd_* in              250 ps  clock-to-output of the channel register
                                          wire and a buffer
 mem_tile   err_* out             250 ps  wire and setup of the channel register        612 ps
 mem_tile   rst_n in              250 ps  from the top's synchronizer register          612 ps
-mem_seq    op_valid, op_data in  500 ps  445 ps outside the slice and 55 ps through    362 ps
-                                         the top's port buffer and wire
-mem_seq    op_ready out          520 ps  445 ps and the top's reset AND gate and       342 ps
-                                         buffer
-mem_seq    cmd_* out             400 ps  about 450 um of repeated wire to the tile 3   462 ps
-                                         channel register, the initialization mux and
-                                         setup
-mem_seq    init_done in          250 ps  from a top register                           612 ps
-mem_seq    err_* out             300 ps  to the top's counters                         562 ps
-mem_seq    rst_n in              250 ps  from the top's synchronizer register          612 ps
+mem_seq    op_valid, op_data in  570 ps  measured 553 ps: 445 ps outside the slice,    292 ps
+                                         34 ps of port buffer and wire, 74 ps from
+                                         the top's own registers to the sequencer's
+mem_seq    op_ready out          540 ps  measured 534 ps: 445 ps outside the slice,    322 ps
+                                         107 ps of reset gate and port buffer, less
+                                         18 ps from the sequencer's registers to the
+                                         slice's reference
+mem_seq    cmd_* out             630 ps  measured 628 ps: hold buffers, the            232 ps
+                                         initialization OR and about 450 um of
+                                         repeated wire to the tile 3 channel
+                                         register, and its setup
+mem_seq    init_done in          400 ps  measured 355 ps from the initialization       462 ps
+                                         register in channel 0
+mem_seq    err_* out             300 ps  measured 242 ps to the top's counters         562 ps
+mem_seq    rst_n in              420 ps  measured 398 ps through the core reset's      442 ps
+                                         buffer tree and hold buffers
 =========  ====================  ======  ============================================  ======
+
+The sequencer's budgets are measured on the flat slice at SS, with the
+routed partitions of runs 17 and 18 and the tops of run 24 and of its repair
+(run 28), timed from the final netlists and joined parasitics as in the flat
+timing check. For each port the larger figure of the two tops is given. For
+an input it is the latest arrival at the sequencer's pin, less the mean clock
+arrival at the sequencer's registers. For an output it is the time left in
+the cycle after the sequencer's own path, found from the flat slack of the
+worst path through the pin. Clock arrivals are taken late, as the timer
+takes them, and the sequencer's mean is 744.5 ps in run 24. Run 28 holds
+the later sequencer clock of its repair (63 ps), which is taken out of its
+figures, since no such offset remains. The op inputs are judged by the top's
+sign-off from the mean of the top's own registers, which stand 74 ps after
+the sequencer's, and that view gives their largest figure. The two tops
+differ mainly in the hold buffers of run 28's repair, 104 ps on ``rst_n``
+and 36 ps on the worst ``cmd_`` path.
+
+The first budgets of the sequencer (500, 520, 400, 250 and 250 ps) were
+estimates from the plan, and the measured top missed them by up to 228 ps
+on ``cmd_*``. Each level then passed alone only because the sequencer uses
+little of its share, and flat timing missed on the op port. With the op
+inputs registered at the pins, the sequencer's own paths through these pins
+take about 130 to 180 ps, well inside every figure above.
 
 In functional mode the scan ports of both partitions also have 250 ps, and
 ``scan_en`` holds the chains. In shift mode every partition port has 3 ns, as
@@ -441,8 +480,8 @@ at the top.
 
 Sign-off times each level alone and does not check that the budgets of two
 levels add up to one cycle. The flat timing check of section 9.4 times the
-slice as one design from the routed netlists and parasitics of all levels, and
-it is the check of these budgets and of the spine. It is not written yet.
+slice as one design from the routed netlists and parasitics of all levels,
+and it is the check of these budgets and of the spine.
 
 6 Floorplan
 ===========
@@ -885,6 +924,12 @@ The source stream of a write is         The tap select fanned out to 2,048 mux  
 one-hot on the spine, with one copy     inputs across both logic regions and    mutants, equivalence of
 for each half of the tile (sections     missed setup at SS by 10.6 ps on the    both partitions, ECO 1
 4.1 and 4.3)                            routed tile (run 18)                    reserve (run 29)
+The op inputs end in registers at the   Flat timing of the repaired top missed  bench, coverage and
+sequencer's pins, op_ready is formed    by 49.3 ps on op_ready through the      mutants, equivalence of
+after its registers, and the top's      core reset's buffer tree, and by 37.0   the sequencer, the
+reset gate takes the synchronizer       ps of hold on op_data behind the later  sequencer's budgets
+output directly (sections 3.2 and       sequencer clock that the op_valid       measured again (section
+4.3)                                    input had needed (run 28)               5)
 ======================================  ======================================  ==========================
 
 Every testbench run passes on the RTL in the sign-off function checks at

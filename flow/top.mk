@@ -127,7 +127,7 @@ mem_slice-final: $(TOP_VIEWS)
 # stays out of the repair variant's.
 .PHONY: mem_slice-repair
 mem_slice-repair:
-	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/mem_slice/eco_clock.tcl)
+	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc)
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.

@@ -44,6 +44,7 @@ module mem_slice (
 
     wire core_reset_n;
     wire control_reset_n;
+    wire op_reset_n;
 
     top_reset u_reset (
         .clk             (clk),
@@ -52,7 +53,8 @@ module mem_slice (
         .ctl_rst_n       (ctl_rst_n),
         .test_mode       (test_mode),
         .core_reset_n    (core_reset_n),
-        .control_reset_n (control_reset_n)
+        .control_reset_n (control_reset_n),
+        .op_reset_n      (op_reset_n)
     );
 
     // ------------------------------------------------------------------------
@@ -111,7 +113,7 @@ module mem_slice (
 
     // The partitions release reset one cycle after the top, so the top's own
     // copy closes the port from the reset edge on.
-    assign op_ready = seq_op_ready & core_reset_n;
+    assign op_ready = seq_op_ready & op_reset_n;
 
     // ------------------------------------------------------------------------
     // Command spine

@@ -7,7 +7,7 @@ module seq_fetch (
     input  wire        reset,
     input  wire        scan_en,
     input  wire        op_valid,
-    output reg         op_ready,
+    output wire        op_ready,
     input  wire [63:0] op_data,
     input  wire        init_done,
     input  wire        take,
@@ -21,8 +21,9 @@ module seq_fetch (
     // Input register
     // ------------------------------------------------------------------------
 
-    // op_valid and op_data arrive late in the cycle, so they are captured
-    // raw and qualified one cycle later with the op_ready they were seen with.
+    // op_valid and op_data go into registers at the pins and nowhere else.
+    // An operation is qualified one cycle later with the op_ready it was
+    // seen with.
     reg        in_valid;
     reg        in_ready;
     reg [63:1] in_data;
@@ -106,29 +107,29 @@ module seq_fetch (
     // ------------------------------------------------------------------------
 
     // queued counts accepted operations past the input register that have
-    // not issued. op_valid only selects between two precomputed results.
+    // not issued. op_ready is formed after the registers, so that op_valid
+    // has no path beyond the input register. ready_idle is the next op_ready
+    // when no operation is taken at this edge, and last_slot is set when
+    // taking one fills the queue.
     reg  [7:0] queued;
+    reg        ready_idle;
+    reg        last_slot;
     wire [7:0] queued_next;
-    wire       room_now;
-    wire       room_after;
-    wire       room_if_valid;
-    wire       ready_next;
 
-    assign queued_next   = queued + {7'd0, accepted} - {7'd0, take};
-    assign room_now      = ~queued_next[7];
-    assign room_after    = room_now & (queued_next != 8'd127);
-    assign room_if_valid = op_ready ? room_after : room_now;
-    assign ready_next    = init_done & (op_valid ? room_if_valid : room_now);
+    assign queued_next = queued + {7'd0, accepted} - {7'd0, take};
+    assign op_ready    = ready_idle & ~(in_valid & last_slot);
 
     always @(posedge clk) begin
         if (reset) begin
-            queued   <= 8'd0;
-            op_ready <= 1'b0;
-            in_ready <= 1'b0;
+            queued     <= 8'd0;
+            ready_idle <= 1'b0;
+            last_slot  <= 1'b0;
+            in_ready   <= 1'b0;
         end else begin
-            queued   <= queued_next;
-            op_ready <= ready_next;
-            in_ready <= op_ready;
+            queued     <= queued_next;
+            ready_idle <= init_done & ~queued_next[7];
+            last_slot  <= init_done & op_ready & (queued_next == 8'd127);
+            in_ready   <= op_ready;
         end
     end
 

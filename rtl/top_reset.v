@@ -9,7 +9,8 @@ module top_reset (
     input  wire ctl_rst_n,
     input  wire test_mode,
     output wire core_reset_n,
-    output wire control_reset_n
+    output wire control_reset_n,
+    output wire op_reset_n
 );
 
     wire core_sync;
@@ -30,5 +31,11 @@ module top_reset (
     // Held inactive in scan shift
     assign core_reset_n    = core_sync | test_mode;
     assign control_reset_n = control_sync | test_mode;
+
+    // The op port's reset gate takes the synchronizer output on a net of its
+    // own. Behind the test_mode hold it would share the buffer tree and hold
+    // buffers of the whole core reset, which made it the op port's longest
+    // path. op_ready has no function in scan shift.
+    assign op_reset_n = core_sync;
 
 endmodule

@@ -166,3 +166,7 @@ Notes on the runs:
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
+
+``seq_budgets.rst`` has no run of its own. It times the flat tops of runs 24
+and 28 again through every sequencer pin, which set the sequencer's port
+budgets of finding L6.

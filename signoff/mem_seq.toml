@@ -30,7 +30,7 @@ sdc  = ["constraints/mem_seq_shift.sdc"]
 [[timing.port]]
 name      = "op_ready"
 modes     = ["func"]
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.540]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -38,7 +38,7 @@ load_ff   = 5.0
 [[timing.port]]
 name     = "op_*"
 modes    = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.570]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
@@ -46,7 +46,7 @@ load_ff  = 5.0
 [[timing.port]]
 name      = "cmd_*"
 modes     = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.630]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -62,14 +62,14 @@ load_ff   = 5.0
 [[timing.port]]
 name     = "init_done"
 modes    = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.400]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.420]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
