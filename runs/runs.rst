@@ -48,6 +48,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
 29    mem_tile   placement    +112.8    0          -6.1    n/a         n/a     2,690       52a88d0    eco1_reserve.rst
+30    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -163,6 +164,11 @@ Notes on the runs:
     copy. The ECO 1 reserve is met with 414.2 ps, and the tap select
     keeps +112.8 ps at placement against +40.6 ps on the placement of runs
     18 and 25. Hold is indicative, with ideal clocks.
+30. The sequencer with its op inputs registered at the pins and its new
+    port budgets (finding L6), from synthesis through the clock tree and
+    its repair on 2 threads. Figures are the repair's own after the tree,
+    with placement parasitics. The rebuild of run 25 ended the same step at
+    +10.6 ps and +10.0 ps with the old RTL and budgets.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -93,10 +93,35 @@ their 250 ps, so the ECO 1 reserve, which counts on that budget, stands. The
 tile's ``rst_n`` arrives 676 ps after it (tile 3), against 250 ps, and stays
 as finding C2 left it.
 
-4 Not checked
+4 Sequencer with the new budgets
+================================
+
+The sequencer was synthesized, placed and taken through its clock tree with
+the changed RTL and the new budgets (run 30). At placement,
+with ideal clocks, the worst port paths at SS were the following.
+
+==========================  ==========
+Ports                       Slack (ps)
+==========================  ==========
+op_valid in                 +226.6
+op_data in                  +208.3
+op_ready out                +144.1
+init_done in                +229.4
+rst_n in                    +361.1
+cmd_* out                   -1.3
+err_* out                   +422.6
+==========================  ==========
+
+``cmd_wr_valid`` missed by 1.3 ps because its issue register also drives an
+internal load. The repair after the clock tree buffered it, and ended with
++15.0 ps of setup and +10.0 ps of hold, against +10.6 ps and +10.0 ps in the
+rebuild of run 25 with the old RTL and budgets. The ``op_ready`` path is now
+the input register, one OA21 and the output buffer (177.8 ps).
+
+5 Not checked
 =============
 
-The budgets and the RTL changes that go with them (finding L6) have not yet
-been timed on a rebuilt sequencer and top. The flat timing check and the
-top's sign-off must run again once both are rebuilt. Hold of the op port
-was not measured here.
+The sequencer has not been routed and signed off with the change, and the
+top has not been rebuilt on it. The flat timing check and the top's
+sign-off must run again once both are rebuilt. Hold of the op port was not
+measured here.
