@@ -48,7 +48,8 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
 29    mem_tile   placement    +112.8    0          -6.1    n/a         n/a     2,690       52a88d0    eco1_reserve.rst
-30    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
+30    mem_tile   global rt.   n/a       n/a        n/a     43,427      n/a     2,826       3b63356    mem_tile_target.rst
+31    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -164,7 +165,13 @@ Notes on the runs:
     copy. The ECO 1 reserve is met with 414.2 ps, and the tap select
     keeps +112.8 ps at placement against +40.6 ps on the placement of runs
     18 and 25. Hold is indicative, with ideal clocks.
-30. The sequencer with its op inputs registered at the pins and its new
+30. The tile at its 46% outline (119.988 x 124.74 um) with the graded stream
+    slot plan (``make mem_tile-target-grt TARGET_TILE_SLOTS=graded``),
+    through global route. Area is at placement, before the clock tree. It is
+    not adopted, because a vertical cut through the macro band has less
+    capacity than the stream nets and the other crossings need, whatever the
+    pin plan.
+31. The sequencer with its op inputs registered at the pins and its new
     port budgets (finding L6), from synthesis through the clock tree and
     its repair on 2 threads. Figures are the repair's own after the tree,
     with placement parasitics. The rebuild of run 25 ended the same step at

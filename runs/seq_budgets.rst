@@ -97,7 +97,7 @@ as finding C2 left it.
 ================================
 
 The sequencer was synthesized, placed and taken through its clock tree with
-the changed RTL and the new budgets (run 30). At placement,
+the changed RTL and the new budgets (run 31). At placement,
 with ideal clocks, the worst port paths at SS were the following.
 
 ==========================  ==========
@@ -124,4 +124,6 @@ the input register, one OA21 and the output buffer (177.8 ps).
 The sequencer has not been routed and signed off with the change, and the
 top has not been rebuilt on it. The flat timing check and the top's
 sign-off must run again once both are rebuilt. Hold of the op port was not
-measured here.
+measured here. Since run 28 the top's registers stand 50 ps after the tiles'
+at SS instead of 80 ps, which lowers the op inputs' figure by about 30 ps,
+and the budgets keep the figures measured here.
