@@ -441,7 +441,10 @@ routed layout with the change, so its sign-off figure is still that of run
 
 For L6 the same function checks pass on the changed RTL, with 100% of 435
 lines and 161 branches covered, and the sequencer's synthesized and placed
-netlists are equivalent to each other and to the RTL. The sequencer's early
+netlists are equivalent to each other and to the RTL. With the bench's
+test_mode round of L10 added, both changes together catch 30 of 30 mutants
+and 20 of 20 in control logic, the only survivor of the earlier draws being
+L10's mutant. The sequencer's early
 sign-off passes with its new budgets. The sequencer and the top have not
 been rebuilt with the change, so the flat timing check and the top's
 sign-off have not run on it, and L6 stays open until they pass.

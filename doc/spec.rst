@@ -1005,6 +1005,10 @@ mem_slice, and the coverage and mutant bars are met. Coverage (100% of lines
 and branches) runs in CI. The reference model's test and the four-state run
 pass. CI runs the early sign-off on every level, and it passes on all three.
 
+The layouts described below were built from the RTL as it was frozen,
+before the two changes in the table, and none has been rebuilt with them
+yet.
+
 Every level is routed to GDS and has had its full sign-off in both modes at
 the slow, typical and fast corners, and ``make signoff`` has run once from
 a clean checkout (run 25). The sequencer passes. The tile passes the bench

@@ -55,7 +55,7 @@ typical-only SRAM views and is an estimate.
 | Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
 | Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.70%, 16.02% (open; wide M5 straps stopped detailed route, run 23) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
-| ECO 1 reserve | 300 ps on both adder inputs | 426.4 ps base, 222.7 ps patched | 28cce34, [eco1_reserve](runs/eco1_reserve.rst) |
+| ECO 1 reserve | 300 ps on both adder inputs | 414.2 ps base, 207.2 ps patched, with the write stream one-hot (run 29) | 52a88d0 run 29, [eco1_reserve](runs/eco1_reserve.rst) |
 | Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open, runs 21, 24 and 25); repaired top 0 router violations, one rerouted net left without a wire and routed again (run 28) | 25031b4 run 18; 39f2ec5 run 21; 42b9945 run 28 |
 | Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: SIGNOFF OPEN, misses in slack, IR drop and DRC, record not yet written (run 24); repaired top: 24 checks pass, LVS, parasitics and the timing audit among them; open: slack (shift hold -0.6 ps), IR drop, DRC (the same two markers), levels, record (run 28); all listed in `signoff/pending`. `make signoff` from a clean checkout (run 25): mem_seq SIGNOFF PASS, mem_tile SIGNOFF OPEN, mem_slice SIGNOFF OPEN (ir, drc, slack, levels, record), as runs 17, 18 and 24 | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
 
