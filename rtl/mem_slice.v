@@ -44,6 +44,7 @@ module mem_slice (
 
     wire core_reset_n;
     wire control_reset_n;
+    wire op_reset_n;
 
     top_reset u_reset (
         .clk             (clk),
@@ -52,7 +53,8 @@ module mem_slice (
         .ctl_rst_n       (ctl_rst_n),
         .test_mode       (test_mode),
         .core_reset_n    (core_reset_n),
-        .control_reset_n (control_reset_n)
+        .control_reset_n (control_reset_n),
+        .op_reset_n      (op_reset_n)
     );
 
     // ------------------------------------------------------------------------
@@ -72,7 +74,7 @@ module mem_slice (
     wire [7:0] seq_wr_row;
     wire       seq_wr_scatter;
     wire [7:0] seq_wr_addr;
-    wire [2:0] seq_wr_stream;
+    wire [7:0] seq_wr_stream;
     wire       seq_wr_zero;
     wire [1:0] seq_wr_inject;
     wire [5:0] seq_wr_inject_pos;
@@ -111,7 +113,7 @@ module mem_slice (
 
     // The partitions release reset one cycle after the top, so the top's own
     // copy closes the port from the reset edge on.
-    assign op_ready = seq_op_ready & core_reset_n;
+    assign op_ready = seq_op_ready & op_reset_n;
 
     // ------------------------------------------------------------------------
     // Command spine
@@ -157,7 +159,8 @@ module mem_slice (
     wire [31:0] tile_wr_row;
     wire [3:0]  tile_wr_scatter;
     wire [31:0] tile_wr_addr;
-    wire [11:0] tile_wr_stream;
+    wire [31:0] tile_wr_stream_low;
+    wire [31:0] tile_wr_stream_high;
     wire [3:0]  tile_wr_zero;
     wire [7:0]  tile_wr_inject;
     wire [23:0] tile_wr_inject_pos;
@@ -198,7 +201,8 @@ module mem_slice (
         .cmd_wr_row          (tile_wr_row[7:0]),
         .cmd_wr_scatter      (tile_wr_scatter[0]),
         .cmd_wr_addr         (tile_wr_addr[7:0]),
-        .cmd_wr_stream       (tile_wr_stream[2:0]),
+        .cmd_wr_stream_low   (tile_wr_stream_low[7:0]),
+        .cmd_wr_stream_high  (tile_wr_stream_high[7:0]),
         .cmd_wr_zero         (tile_wr_zero[0]),
         .cmd_wr_inject       (tile_wr_inject[1:0]),
         .cmd_wr_inject_pos   (tile_wr_inject_pos[5:0]),
@@ -240,7 +244,8 @@ module mem_slice (
         .cmd_wr_row          (tile_wr_row[15:8]),
         .cmd_wr_scatter      (tile_wr_scatter[1]),
         .cmd_wr_addr         (tile_wr_addr[15:8]),
-        .cmd_wr_stream       (tile_wr_stream[5:3]),
+        .cmd_wr_stream_low   (tile_wr_stream_low[15:8]),
+        .cmd_wr_stream_high  (tile_wr_stream_high[15:8]),
         .cmd_wr_zero         (tile_wr_zero[1]),
         .cmd_wr_inject       (tile_wr_inject[3:2]),
         .cmd_wr_inject_pos   (tile_wr_inject_pos[11:6]),
@@ -282,7 +287,8 @@ module mem_slice (
         .cmd_wr_row          (tile_wr_row[23:16]),
         .cmd_wr_scatter      (tile_wr_scatter[2]),
         .cmd_wr_addr         (tile_wr_addr[23:16]),
-        .cmd_wr_stream       (tile_wr_stream[8:6]),
+        .cmd_wr_stream_low   (tile_wr_stream_low[23:16]),
+        .cmd_wr_stream_high  (tile_wr_stream_high[23:16]),
         .cmd_wr_zero         (tile_wr_zero[2]),
         .cmd_wr_inject       (tile_wr_inject[5:4]),
         .cmd_wr_inject_pos   (tile_wr_inject_pos[17:12]),
@@ -324,7 +330,8 @@ module mem_slice (
         .cmd_wr_row          (tile_wr_row[31:24]),
         .cmd_wr_scatter      (tile_wr_scatter[3]),
         .cmd_wr_addr         (tile_wr_addr[31:24]),
-        .cmd_wr_stream       (tile_wr_stream[11:9]),
+        .cmd_wr_stream_low   (tile_wr_stream_low[31:24]),
+        .cmd_wr_stream_high  (tile_wr_stream_high[31:24]),
         .cmd_wr_zero         (tile_wr_zero[3]),
         .cmd_wr_inject       (tile_wr_inject[7:6]),
         .cmd_wr_inject_pos   (tile_wr_inject_pos[23:18]),
@@ -343,131 +350,135 @@ module mem_slice (
     // ------------------------------------------------------------------------
 
     mem_tile u_tile0 (
-        .clk               (clk),
-        .rst_n             (core_reset_n),
-        .scan_en           (scan_en),
-        .test_mode         (test_mode),
-        .scan_in           (scan_in[2:0]),
-        .scan_out          (scan_out[2:0]),
-        .st_e_in           (st_e_in[1023:0]),
-        .st_e_out          (st_e_out[1023:0]),
-        .st_w_in           (st_w_in[1023:0]),
-        .st_w_out          (st_w_out[1023:0]),
-        .cmd_rd_valid      (tile_rd_valid[0]),
-        .cmd_rd_bank       (tile_rd_bank[0]),
-        .cmd_rd_row        (tile_rd_row[7:0]),
-        .cmd_rd_gather     (tile_rd_gather[0]),
-        .cmd_rd_addr       (tile_rd_addr[7:0]),
-        .cmd_rd_stream     (tile_rd_stream[2:0]),
-        .cmd_wr_valid      (tile_wr_valid[0]),
-        .cmd_wr_bank       (tile_wr_bank[0]),
-        .cmd_wr_row        (tile_wr_row[7:0]),
-        .cmd_wr_scatter    (tile_wr_scatter[0]),
-        .cmd_wr_addr       (tile_wr_addr[7:0]),
-        .cmd_wr_stream     (tile_wr_stream[2:0]),
-        .cmd_wr_zero       (tile_wr_zero[0]),
-        .cmd_wr_inject     (tile_wr_inject[1:0]),
-        .cmd_wr_inject_pos (tile_wr_inject_pos[5:0]),
-        .err_corr          (tile_err_corr[0]),
-        .err_uncorr        (tile_err_uncorr[0]),
-        .err_bank          (tile_err_bank[0]),
-        .err_row           (tile_err_row[7:0])
+        .clk                (clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[2:0]),
+        .scan_out           (scan_out[2:0]),
+        .st_e_in            (st_e_in[1023:0]),
+        .st_e_out           (st_e_out[1023:0]),
+        .st_w_in            (st_w_in[1023:0]),
+        .st_w_out           (st_w_out[1023:0]),
+        .cmd_rd_valid       (tile_rd_valid[0]),
+        .cmd_rd_bank        (tile_rd_bank[0]),
+        .cmd_rd_row         (tile_rd_row[7:0]),
+        .cmd_rd_gather      (tile_rd_gather[0]),
+        .cmd_rd_addr        (tile_rd_addr[7:0]),
+        .cmd_rd_stream      (tile_rd_stream[2:0]),
+        .cmd_wr_valid       (tile_wr_valid[0]),
+        .cmd_wr_bank        (tile_wr_bank[0]),
+        .cmd_wr_row         (tile_wr_row[7:0]),
+        .cmd_wr_scatter     (tile_wr_scatter[0]),
+        .cmd_wr_addr        (tile_wr_addr[7:0]),
+        .cmd_wr_stream_low  (tile_wr_stream_low[7:0]),
+        .cmd_wr_stream_high (tile_wr_stream_high[7:0]),
+        .cmd_wr_zero        (tile_wr_zero[0]),
+        .cmd_wr_inject      (tile_wr_inject[1:0]),
+        .cmd_wr_inject_pos  (tile_wr_inject_pos[5:0]),
+        .err_corr           (tile_err_corr[0]),
+        .err_uncorr         (tile_err_uncorr[0]),
+        .err_bank           (tile_err_bank[0]),
+        .err_row            (tile_err_row[7:0])
     );
 
     mem_tile u_tile1 (
-        .clk               (clk),
-        .rst_n             (core_reset_n),
-        .scan_en           (scan_en),
-        .test_mode         (test_mode),
-        .scan_in           (scan_in[5:3]),
-        .scan_out          (scan_out[5:3]),
-        .st_e_in           (st_e_in[2047:1024]),
-        .st_e_out          (st_e_out[2047:1024]),
-        .st_w_in           (st_w_in[2047:1024]),
-        .st_w_out          (st_w_out[2047:1024]),
-        .cmd_rd_valid      (tile_rd_valid[1]),
-        .cmd_rd_bank       (tile_rd_bank[1]),
-        .cmd_rd_row        (tile_rd_row[15:8]),
-        .cmd_rd_gather     (tile_rd_gather[1]),
-        .cmd_rd_addr       (tile_rd_addr[15:8]),
-        .cmd_rd_stream     (tile_rd_stream[5:3]),
-        .cmd_wr_valid      (tile_wr_valid[1]),
-        .cmd_wr_bank       (tile_wr_bank[1]),
-        .cmd_wr_row        (tile_wr_row[15:8]),
-        .cmd_wr_scatter    (tile_wr_scatter[1]),
-        .cmd_wr_addr       (tile_wr_addr[15:8]),
-        .cmd_wr_stream     (tile_wr_stream[5:3]),
-        .cmd_wr_zero       (tile_wr_zero[1]),
-        .cmd_wr_inject     (tile_wr_inject[3:2]),
-        .cmd_wr_inject_pos (tile_wr_inject_pos[11:6]),
-        .err_corr          (tile_err_corr[1]),
-        .err_uncorr        (tile_err_uncorr[1]),
-        .err_bank          (tile_err_bank[1]),
-        .err_row           (tile_err_row[15:8])
+        .clk                (clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[5:3]),
+        .scan_out           (scan_out[5:3]),
+        .st_e_in            (st_e_in[2047:1024]),
+        .st_e_out           (st_e_out[2047:1024]),
+        .st_w_in            (st_w_in[2047:1024]),
+        .st_w_out           (st_w_out[2047:1024]),
+        .cmd_rd_valid       (tile_rd_valid[1]),
+        .cmd_rd_bank        (tile_rd_bank[1]),
+        .cmd_rd_row         (tile_rd_row[15:8]),
+        .cmd_rd_gather      (tile_rd_gather[1]),
+        .cmd_rd_addr        (tile_rd_addr[15:8]),
+        .cmd_rd_stream      (tile_rd_stream[5:3]),
+        .cmd_wr_valid       (tile_wr_valid[1]),
+        .cmd_wr_bank        (tile_wr_bank[1]),
+        .cmd_wr_row         (tile_wr_row[15:8]),
+        .cmd_wr_scatter     (tile_wr_scatter[1]),
+        .cmd_wr_addr        (tile_wr_addr[15:8]),
+        .cmd_wr_stream_low  (tile_wr_stream_low[15:8]),
+        .cmd_wr_stream_high (tile_wr_stream_high[15:8]),
+        .cmd_wr_zero        (tile_wr_zero[1]),
+        .cmd_wr_inject      (tile_wr_inject[3:2]),
+        .cmd_wr_inject_pos  (tile_wr_inject_pos[11:6]),
+        .err_corr           (tile_err_corr[1]),
+        .err_uncorr         (tile_err_uncorr[1]),
+        .err_bank           (tile_err_bank[1]),
+        .err_row            (tile_err_row[15:8])
     );
 
     mem_tile u_tile2 (
-        .clk               (clk),
-        .rst_n             (core_reset_n),
-        .scan_en           (scan_en),
-        .test_mode         (test_mode),
-        .scan_in           (scan_in[8:6]),
-        .scan_out          (scan_out[8:6]),
-        .st_e_in           (st_e_in[3071:2048]),
-        .st_e_out          (st_e_out[3071:2048]),
-        .st_w_in           (st_w_in[3071:2048]),
-        .st_w_out          (st_w_out[3071:2048]),
-        .cmd_rd_valid      (tile_rd_valid[2]),
-        .cmd_rd_bank       (tile_rd_bank[2]),
-        .cmd_rd_row        (tile_rd_row[23:16]),
-        .cmd_rd_gather     (tile_rd_gather[2]),
-        .cmd_rd_addr       (tile_rd_addr[23:16]),
-        .cmd_rd_stream     (tile_rd_stream[8:6]),
-        .cmd_wr_valid      (tile_wr_valid[2]),
-        .cmd_wr_bank       (tile_wr_bank[2]),
-        .cmd_wr_row        (tile_wr_row[23:16]),
-        .cmd_wr_scatter    (tile_wr_scatter[2]),
-        .cmd_wr_addr       (tile_wr_addr[23:16]),
-        .cmd_wr_stream     (tile_wr_stream[8:6]),
-        .cmd_wr_zero       (tile_wr_zero[2]),
-        .cmd_wr_inject     (tile_wr_inject[5:4]),
-        .cmd_wr_inject_pos (tile_wr_inject_pos[17:12]),
-        .err_corr          (tile_err_corr[2]),
-        .err_uncorr        (tile_err_uncorr[2]),
-        .err_bank          (tile_err_bank[2]),
-        .err_row           (tile_err_row[23:16])
+        .clk                (clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[8:6]),
+        .scan_out           (scan_out[8:6]),
+        .st_e_in            (st_e_in[3071:2048]),
+        .st_e_out           (st_e_out[3071:2048]),
+        .st_w_in            (st_w_in[3071:2048]),
+        .st_w_out           (st_w_out[3071:2048]),
+        .cmd_rd_valid       (tile_rd_valid[2]),
+        .cmd_rd_bank        (tile_rd_bank[2]),
+        .cmd_rd_row         (tile_rd_row[23:16]),
+        .cmd_rd_gather      (tile_rd_gather[2]),
+        .cmd_rd_addr        (tile_rd_addr[23:16]),
+        .cmd_rd_stream      (tile_rd_stream[8:6]),
+        .cmd_wr_valid       (tile_wr_valid[2]),
+        .cmd_wr_bank        (tile_wr_bank[2]),
+        .cmd_wr_row         (tile_wr_row[23:16]),
+        .cmd_wr_scatter     (tile_wr_scatter[2]),
+        .cmd_wr_addr        (tile_wr_addr[23:16]),
+        .cmd_wr_stream_low  (tile_wr_stream_low[23:16]),
+        .cmd_wr_stream_high (tile_wr_stream_high[23:16]),
+        .cmd_wr_zero        (tile_wr_zero[2]),
+        .cmd_wr_inject      (tile_wr_inject[5:4]),
+        .cmd_wr_inject_pos  (tile_wr_inject_pos[17:12]),
+        .err_corr           (tile_err_corr[2]),
+        .err_uncorr         (tile_err_uncorr[2]),
+        .err_bank           (tile_err_bank[2]),
+        .err_row            (tile_err_row[23:16])
     );
 
     mem_tile u_tile3 (
-        .clk               (clk),
-        .rst_n             (core_reset_n),
-        .scan_en           (scan_en),
-        .test_mode         (test_mode),
-        .scan_in           (scan_in[11:9]),
-        .scan_out          (scan_out[11:9]),
-        .st_e_in           (st_e_in[4095:3072]),
-        .st_e_out          (st_e_out[4095:3072]),
-        .st_w_in           (st_w_in[4095:3072]),
-        .st_w_out          (st_w_out[4095:3072]),
-        .cmd_rd_valid      (tile_rd_valid[3]),
-        .cmd_rd_bank       (tile_rd_bank[3]),
-        .cmd_rd_row        (tile_rd_row[31:24]),
-        .cmd_rd_gather     (tile_rd_gather[3]),
-        .cmd_rd_addr       (tile_rd_addr[31:24]),
-        .cmd_rd_stream     (tile_rd_stream[11:9]),
-        .cmd_wr_valid      (tile_wr_valid[3]),
-        .cmd_wr_bank       (tile_wr_bank[3]),
-        .cmd_wr_row        (tile_wr_row[31:24]),
-        .cmd_wr_scatter    (tile_wr_scatter[3]),
-        .cmd_wr_addr       (tile_wr_addr[31:24]),
-        .cmd_wr_stream     (tile_wr_stream[11:9]),
-        .cmd_wr_zero       (tile_wr_zero[3]),
-        .cmd_wr_inject     (tile_wr_inject[7:6]),
-        .cmd_wr_inject_pos (tile_wr_inject_pos[23:18]),
-        .err_corr          (tile_err_corr[3]),
-        .err_uncorr        (tile_err_uncorr[3]),
-        .err_bank          (tile_err_bank[3]),
-        .err_row           (tile_err_row[31:24])
+        .clk                (clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .scan_in            (scan_in[11:9]),
+        .scan_out           (scan_out[11:9]),
+        .st_e_in            (st_e_in[4095:3072]),
+        .st_e_out           (st_e_out[4095:3072]),
+        .st_w_in            (st_w_in[4095:3072]),
+        .st_w_out           (st_w_out[4095:3072]),
+        .cmd_rd_valid       (tile_rd_valid[3]),
+        .cmd_rd_bank        (tile_rd_bank[3]),
+        .cmd_rd_row         (tile_rd_row[31:24]),
+        .cmd_rd_gather      (tile_rd_gather[3]),
+        .cmd_rd_addr        (tile_rd_addr[31:24]),
+        .cmd_rd_stream      (tile_rd_stream[11:9]),
+        .cmd_wr_valid       (tile_wr_valid[3]),
+        .cmd_wr_bank        (tile_wr_bank[3]),
+        .cmd_wr_row         (tile_wr_row[31:24]),
+        .cmd_wr_scatter     (tile_wr_scatter[3]),
+        .cmd_wr_addr        (tile_wr_addr[31:24]),
+        .cmd_wr_stream_low  (tile_wr_stream_low[31:24]),
+        .cmd_wr_stream_high (tile_wr_stream_high[31:24]),
+        .cmd_wr_zero        (tile_wr_zero[3]),
+        .cmd_wr_inject      (tile_wr_inject[7:6]),
+        .cmd_wr_inject_pos  (tile_wr_inject_pos[23:18]),
+        .err_corr           (tile_err_corr[3]),
+        .err_uncorr         (tile_err_uncorr[3]),
+        .err_bank           (tile_err_bank[3]),
+        .err_row            (tile_err_row[31:24])
     );
 
     // ------------------------------------------------------------------------
