@@ -39,3 +39,51 @@ eco1-reserve: eco1-place build/mem_tile/placed.odb
 	rm -f $(ECO1_HOME)/eco_reserve*
 	$(call session,mem_tile,$(ECO1_HOME),$(ECO_THREADS),scripts/eco_reserve.tcl,build/mem_tile/placed.odb,$(ECO1_BASE_RUN))
 	$(call session,mem_tile,$(ECO1_HOME),$(ECO_THREADS),scripts/eco_reserve.tcl,$(ECO1_HOME)/placed.odb,$(ECO1_PATCHED_RUN))
+
+# ----------------------------------------------------------------------------
+# Revisions: patched copies, bench and synthesis
+# ----------------------------------------------------------------------------
+
+# A revision is a copy of the base's RTL, bench, model and documents in
+# build/REVISION, with every patch in eco/REVISION applied in name order. The
+# base's own files are never patched, so make still rebuilds its database.
+ECO_SOURCES := rtl tb model doc
+
+# $(call revision_rules,REVISION,LEVEL)
+define revision_rules
+ECO_PATCHES_$(1) := $$(sort $$(wildcard eco/$(1)/*.patch))
+ECO_RTL_$(1)     := $$(addprefix build/$(1)/,$$(sort $$(wildcard rtl/*.v)))
+
+.PHONY: $(1)-copy $(1)-bench $(1)-synth
+$(1)-copy: build/$(1)/copy.done
+
+build/$(1)/copy.done: $$(wildcard $$(addsuffix /*,$(ECO_SOURCES))) $$(ECO_PATCHES_$(1))
+	rm -rf $$(addprefix build/$(1)/,$(ECO_SOURCES)) $$@
+	mkdir -p build/$(1)
+	cp -r $(ECO_SOURCES) build/$(1)/
+	for patch in $$(ECO_PATCHES_$(1)); do \
+	  echo "$(1): $$$$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d build/$(1) -i $(CURDIR)/$$$$patch || exit 1; \
+	done
+	touch $$@
+
+# The revision's testbench on its patched RTL
+$(1)-bench: $(1)-copy
+	signoff run signoff/$(2)_$(1).toml --only lock,design,bench -j $$(ECO_THREADS) \
+	  --out build/signoff/$(2)_$(1)_bench
+endef
+
+$(eval $(call revision_rules,gather_base,mem_tile))
+$(eval $(call revision_rules,uncorr_flag,mem_slice))
+
+# Equivalence compares each ECO's layout with its patched RTL synthesized
+# again in the base's settings. The top reads the base's partition views.
+gather_base-synth: gather_base-copy
+	$(call orfs,mem_tile,build/gather_base,$(ECO_THREADS)) VERILOG_FILES="$(ECO_RTL_gather_base)" synth
+
+ECO_TOP_RTL := $(filter %/mem_slice.v %/clock_gate.v %/sync_2ff.v $(addprefix %/,$(notdir $(wildcard rtl/top_*.v))),$(ECO_RTL_uncorr_flag))
+
+uncorr_flag-synth: uncorr_flag-copy
+	$(MAKE) --no-print-directory mem_slice-synth TOP_HOME=$(CURDIR)/build/uncorr_flag \
+	  TOP_ABSTRACTS=$(TOP_ABSTRACTS) TOP_CORES=$(ECO_THREADS) \
+	  TOP_RTL="$(addprefix $(CURDIR)/,$(ECO_TOP_RTL))"

@@ -1,0 +1,148 @@
+# ============================================================================
+# mem_slice_uncorr_flag.toml: sign-off of the ECO 2 revision of the top
+# ============================================================================
+
+include = "signoff/mem_slice.limits.toml"
+design  = "designs/mem_slice_uncorr_flag.json"
+
+# As for the base: the timing audit traces all 16,582 ports twice
+patience = 6
+
+# ctl_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "ctl_clk"]]
+
+# The revision's folder, the base top it starts from and the partitions'
+# final databases, which the ECO leaves as they are
+[vars]
+revision  = "build/uncorr_flag"
+base      = "build/mem_slice"
+tile      = "build/mem_tile/results/asap7/mem_tile/base"
+sequencer = "build/mem_seq/results/asap7/mem_seq/base"
+
+# The ECO script writes its layout as the flow variant eco of the revision.
+# The netlist for equivalence is the patched RTL synthesized again
+# (make uncorr_flag-synth).
+[files]
+synth = "$revision/results/asap7/mem_slice/base/1_2_yosys.v"
+odb   = "$revision/results/asap7/mem_slice/eco/6_final.odb"
+gds   = "$revision/results/asap7/mem_slice/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+# The nine new flops join existing clk and ctl_clk leaves, which adds them as
+# sinks of the clock tree, and nothing else of the tree may change.
+[frozen]
+start  = "$base/results/asap7/mem_slice/repair/6_final.odb"
+keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_errors.uncorrectable_flags[0]*", "u_errors.uncorrectable_flags[1]*",
+          "u_errors.uncorrectable_flags[2]*", "u_errors.uncorrectable_flags[3]*",
+          "u_regs.clear_select[6]*", "u_regs.clear_select[7]*",
+          "u_regs.clear_select[8]*", "u_regs.clear_select[9]*",
+          "u_regs.irq_mask*"]
+reason = "the flops of UERR_FLAGS, its clear select and IRQ_MASK are added by the ECO on existing clock leaves"
+
+# At most 1% of the top's instances move
+[[goal]]
+figure = "moved_percent"
+value  = "100.0 * cells_moved / placed_cells"
+max    = 1.0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mem_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mem_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# scan_en is 0 in functional mode, so the chains carry no function there. The
+# constraints give the scan ports a nominal delay of 100 ps, so that they
+# count as constrained, and cut their paths with a written reason.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Hardened partitions and macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "mem_tile"
+lef  = "$base/abstract/mem_tile.lef"
+gds  = "$tile/6_final.gds"
+lib  = { slow = "$base/abstract/mem_tile_slow.lib", typical = "$base/abstract/mem_tile_typ.lib", fast = "$base/abstract/mem_tile_fast.lib" }
+
+[[macro]]
+name = "mem_seq"
+lef  = "$base/abstract/mem_seq.lef"
+gds  = "$sequencer/6_final.gds"
+lib  = { slow = "$base/abstract/mem_seq_slow.lib", typical = "$base/abstract/mem_seq_typ.lib", fast = "$base/abstract/mem_seq_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "both reset ports are asynchronous and enter through two-stage synchronizers"
+
+# The partitions' views keep the arc from scan_in to their clock, which the
+# functional constraints cut at the top's scan ports
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_seq.scan_in", "u_tile*.scan_in"]
+modes  = ["func"]
+reason = "with scan_en at 0 every scan flop in the partitions takes its functional input, so scan data reaches no register in functional mode; shift mode times these paths"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only (mem_slice ports and registers, section 5.3), so bit 0 of each response is tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "address bits 1 and 0 are ignored, every register being a 32-bit word (mem_slice ports and registers, section 5.1)"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after placement"
