@@ -671,6 +671,52 @@ cycle. No error is then lost during a clear. The mask bit is in the control
 domain and holds ``irq`` low while it is set. The fields of both registers are
 given in that revision of "mem_slice ports and registers".
 
+8.4 Revision gather_base
+------------------------
+
+The revision changes ``tile_row`` only. The OR that follows the byte 0
+select in front of the read and write row registers becomes an 8-bit adder
+of byte 0 and the row field, so a READ or WRITE, whose byte 0 select is
+zero, keeps its row. The adders are placed in the free area beside the row
+registers (section 8.2). They add no flop, so the clock tree and the three
+scan chains of the tile stay as they are.
+
+``make gather_base-copy`` copies the RTL, testbench, model and documents to
+build/gather_base and applies every patch in eco/gather_base to the copy.
+``make gather_base-bench`` runs the revision's testbench on it through the
+sign-off configuration of the revision, and ``make gather_base-synth``
+synthesizes the patched tile again for the equivalence check. That
+configuration compares the ECO's layout with the base tile's final database,
+which keeps its ports, clock tree, pins, pin order and outline, and holds
+the instances moved to at most 1%.
+
+8.5 Revision uncorr_flag
+------------------------
+
+The revision changes the top's register files. ``top_errors`` gains the
+four flags, each set by its tile's uncorrectable pulse after the error
+return register and cleared by the existing clear toggle, and ``top_regs``
+gains four bits of the clear select, the mask bit and the read and write
+decode of 0x060 and 0x064. ``irq`` takes the mask at the input of its
+register. The four flags are placed in the south band on the ungated
+``clk`` leaf of the clear toggle's flops, and the five ``ctl_clk`` flops on
+the leaves of the clear select and of the interrupt register. Each new flop
+is stitched into the chain of its clock (14 or 15) next to a flop of the
+same leaf.
+
+The targets ``uncorr_flag-copy``, ``uncorr_flag-bench`` and
+``uncorr_flag-synth`` work as for gather_base, and the top is synthesized
+again on the base's partition views. The revision's sign-off configuration
+holds the same frozen items against the repaired top's final database. The
+nine new flops are its only new clock sinks, and they are listed in that
+table with the reason.
+
+On the base testbench, which is not changed, the patched RTL passes every
+run except axi and both random runs. The axi run writes ones to IRQ_MASK
+and expects zero back, and the random runs read UERR_FLAGS after
+uncorrectable errors. gather_base passes every run except the random ones,
+whose gathers carry a non-zero base.
+
 9 Verification
 ==============
 
@@ -892,4 +938,6 @@ The own checks of section 9.4 stand as follows. The scan shift check follows
 all 16 chains through the partitions' netlists and passes. Flat timing has run
 on the routed tops of runs 21, 25 and 28, and core skew also on run 24.
 Both fail, with core skew at 115.7 ps at SS and flat hold at -36.1 ps at FF
-on run 28. Both ECO revisions and their testbench runs are not written yet.
+on run 28. The RTL patches of both ECO revisions, the register fields of
+the second and their build targets are written (sections 8.4 and 8.5).
+Their ECO scripts and testbench runs are not written yet.
