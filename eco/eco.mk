@@ -54,7 +54,7 @@ define revision_rules
 ECO_PATCHES_$(1) := $$(sort $$(wildcard eco/$(1)/*.patch))
 ECO_RTL_$(1)     := $$(addprefix build/$(1)/,$$(sort $$(wildcard rtl/*.v)))
 
-.PHONY: $(1)-copy $(1)-bench $(1)-synth
+.PHONY: $(1)-copy $(1)-bench $(1)-synth $(1)-xprop
 $(1)-copy: build/$(1)/copy.done
 
 build/$(1)/copy.done: $$(wildcard $$(addsuffix /*,$(ECO_SOURCES))) $$(ECO_PATCHES_$(1))
@@ -71,6 +71,10 @@ build/$(1)/copy.done: $$(wildcard $$(addsuffix /*,$(ECO_SOURCES))) $$(ECO_PATCHE
 $(1)-bench: $(1)-copy
 	signoff run signoff/$(2)_$(1).toml --only lock,design,bench -j $$(ECO_THREADS) \
 	  --out build/signoff/$(2)_$(1)_bench
+
+# The four-state run on the patched RTL
+$(1)-xprop:
+	$$(MAKE) --no-print-directory check-xprop RTL_PATCH=eco/$(1)/rtl.patch CHECK_HOME=build/$(1)/checks
 endef
 
 $(eval $(call revision_rules,gather_base,mem_tile))
