@@ -64,8 +64,8 @@
       "+test=ctl_reset",
       "+test=axi",
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2",
+      "+test=gather_base"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

@@ -690,6 +690,10 @@ configuration compares the ECO's layout with the base tile's final database,
 which keeps its ports, clock tree, pins, pin order and outline, and holds
 the instances moved to at most 1%.
 
+The revision's bench patch adds the gather_base run (section 9.2). Its
+design description lists the runs of that bench, which stays at twelve runs
+because one random run carries the traffic of both seeds.
+
 8.5 Revision uncorr_flag
 ------------------------
 
@@ -714,8 +718,7 @@ table with the reason.
 On the base testbench, which is not changed, the patched RTL passes every
 run except axi and both random runs. The axi run writes ones to IRQ_MASK
 and expects zero back, and the random runs read UERR_FLAGS after
-uncorrectable errors. gather_base passes every run except the random ones,
-whose gathers carry a non-zero base.
+uncorrectable errors.
 
 9 Verification
 ==============
