@@ -44,12 +44,12 @@ eco1-reserve: eco1-place build/mem_tile/placed.odb
 # Revisions: patched copies, bench and synthesis
 # ----------------------------------------------------------------------------
 
-# A revision is a copy of the base's RTL, bench, model, documents and design
-# descriptions in build/REVISION, with every patch in eco/REVISION applied in
-# name order. The base's own files are never patched, so make still rebuilds
-# its database. The revision's sign-off reads its own design description in
-# designs/, which names the copy's files and the revision's bench runs.
-ECO_SOURCES := rtl tb model doc designs
+# A revision is a copy of the base's RTL, bench, model and documents in
+# build/REVISION, with every patch in eco/REVISION applied in name order. The
+# base's own files are never patched, so make still rebuilds its database.
+# The revision's sign-off reads its own design description in designs/,
+# which names the copy's files and the revision's bench runs.
+ECO_SOURCES := rtl tb model doc
 
 # $(call revision_rules,REVISION,LEVEL)
 define revision_rules
