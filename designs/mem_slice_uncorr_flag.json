@@ -76,8 +76,8 @@
       "+test=ctl_reset",
       "+test=axi",
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2",
+      "+test=uerr_flags"
     ],
     "timescale": "1ns/1ps"
   },

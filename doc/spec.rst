@@ -715,10 +715,10 @@ holds the same frozen items against the repaired top's final database. The
 nine new flops are its only new clock sinks, and they are listed in that
 table with the reason.
 
-On the base testbench, which is not changed, the patched RTL passes every
-run except axi and both random runs. The axi run writes ones to IRQ_MASK
-and expects zero back, and the random runs read UERR_FLAGS after
-uncorrectable errors.
+The base testbench passes on the patched RTL except in its axi and random
+runs, because the axi run writes ones to IRQ_MASK and expects zero back,
+and the random runs read UERR_FLAGS after uncorrectable errors. The
+revision's own testbench, with the uerr_flags run, passes every run.
 
 9 Verification
 ==============
