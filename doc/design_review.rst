@@ -179,8 +179,9 @@ R8   The reserve is met. make eco1-reserve leaves 426.4 ps in the base and
 R9   The ctl_reset run passes, and make check-xprop passes.
 R10  The core_reset run passes. The crossing check has not run.
 R11  The ECO 2 RTL patch keeps the flags on clk, with a set winning over a
-     clear in the same cycle. The revision's testbench run is not written
-     yet, so the finding is not covered.
+     clear in the same cycle. The uerr_flags run of the revision's
+     testbench passes on it (make uncorr_flag-bench). The ECO itself has
+     not run.
 R12  The floorplan check passes on the tile in CI (make mem_tile-gpl-check
      at commit a77c587), with the 4,096 stream pins in slot order, eastbound
      on M4 and westbound on M6, clear of the M6 straps, and pins, straps and

@@ -942,5 +942,6 @@ all 16 chains through the partitions' netlists and passes. Flat timing has run
 on the routed tops of runs 21, 25 and 28, and core skew also on run 24.
 Both fail, with core skew at 115.7 ps at SS and flat hold at -36.1 ps at FF
 on run 28. The RTL patches of both ECO revisions, the register fields of
-the second and their build targets are written (sections 8.4 and 8.5).
-Their ECO scripts and testbench runs are not written yet.
+the second, their testbench runs and their build targets are written
+(sections 8.4, 8.5 and 9.2), and each revision's testbench passes on its
+patched RTL. Their ECO scripts are not written yet.
