@@ -226,16 +226,3 @@
              default: ;
          endcase
          idle(10);
---- a/designs/mem_slice.json
-+++ b/designs/mem_slice.json
-@@ -76,8 +76,8 @@
-       "+test=ctl_reset",
-       "+test=axi",
-       "+test=workload",
--      "+test=random +seed=1",
--      "+test=random +seed=2"
-+      "+test=random +seed=1 +rounds=2",
-+      "+test=gather_base"
-     ],
-     "timescale": "1ns/1ps"
-   },
