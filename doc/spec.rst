@@ -755,10 +755,33 @@ random      random operations of every kind, with injected errors and     none
             generator numbers up to 13, and random register accesses
 ==========  ============================================================  ========
 
-The ECO revisions add a run each to their testbench. The gather_base run
-checks rows of byte 0 plus base with wrap-around. The uerr_flags run checks
-the flags and mask, an error in the clear cycle, and errors in both ``clk``
-cycles of a ``ctl_clk`` period (R11).
+Each ECO revision adds one run to its testbench, through the bench and model
+patches of the revision. Sign-off allows at most 12 runs, so in a revision
+both random seeds share one run (``+test=random +seed=1 +rounds=2``), whose
+second round of 1,800 steps is seeded with 2. The revision's own run takes the
+freed place, and the other ten runs stay as in the base. The revision runs
+are given in the table below.
+
+===========  =========================================================  ========
+Run          Checks                                                     Findings
+===========  =========================================================  ========
+gather_base  every row of both banks filled and read back, GATHER and   none
+             SCATTER in both banks with bases that wrap through 0xFF
+             (base 0x01 on byte 0 0xFF is row 0x00), a different row
+             in every tile, byte 0 taken exactly in the issue cycle,
+             read data exactly 6 cycles after issue, a gather of a row
+             one cycle after its scatter, patterns with stream rows
+             and a base, a gather and a scatter in one cycle, and an
+             address stream that carries read data
+uerr_flags   the flag of each tile alone, with its read data in both    R11
+             ``clk`` cycles of a ``ctl_clk`` cycle, clears that meet
+             errors one and two cycles before, in and after the clear
+             cycle, a read in the clear cycle, partial and empty
+             clears, the mask holding ``irq`` low under new errors and
+             releasing it, a core reset and a control reset each alone
+             in mid-traffic, and accesses in the first cycle after
+             each reset
+===========  =========================================================  ========
 
 9.3 Coverage, mutants and gate level
 ------------------------------------
