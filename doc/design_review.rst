@@ -403,6 +403,41 @@ L6   medium    The op port meets sign-off only     op_valid and op_data end in  
                cmd_* do not add up with the top    out of the top's repair.
                (C2).
 
+L1   high      The top's static IR drop is 12.70%  The side strips keep their port     ir_estimate.tcl on the
+               (VDD) and 16.02% (VSS) against      buffers in the outer 2.7 um and     placed top, drop map
+               1.5% (run 28): the side strips      four M5 pairs in the inner part.    before and after (run
+               beside the pin bands hang on one    The grid's halo around the          34). Sign-off IR drop
+               0.12 um M5 pair fed from the band   partitions is 0.5 um, so M5 meets   on the routed top.
+               ends, one band from one end only,   every channel rail. An M6 pair
+               and the last rail of each channel   ties the strip above the last slot
+               has no via to M5.                   of each tile, and M7 runs at 5.248
+                                                   um for the sequencer's vias.
+
+L4   medium    The tile's utilization misses 46%   The track arithmetic is in          Run 30 (43,427 tracks of
+               with two attempts recorded, and a   section 6.3 of the specification.   overflow) and review
+               third, a pin plan spaced by layer   The graded slot plan ran at the     V1 to V4.
+               capacity, had not run.              46% outline as a study variant and
+                                                   is not adopted, because every
+                                                   stream net crosses the macro band.
+
+L7   medium    Core skew is 115.7 ps at SS         The offset of the top's registers   Skew script on the
+               against 100 ps (run 28). The        is cut to 50 ps (SS) and 35 ps      routed top.
+               tiles spread 64 ps inside, and the  (FF), which keeps the top's latest
+               top's registers stand 70 ps after   register within the limit of the
+               the tiles' mean by design, to give  tiles' earliest.
+               the stream inputs hold at FF.
+
+L8   medium    make signoff took 6 h 16 min (run   Not fixed yet. On run 25's          Timing of the next
+               25) against 5 h, and the top's      figures the tile, the views, the    make signoff.
+               repair has not run inside it.       top and its sign-off take 6.3 h
+                                                   one after the other, and the top's
+                                                   repair adds about 1 h.
+
+L9   low       The constraints source a helper of  The hand-off views write each       make handoff.
+               the installed sign-off tool.        mode's SDC from the timer on the
+                                                   final database, with no file
+                                                   sourced.
+
 L10  low       A control mutant that drops the     None, because the design is         core_reset run, last
                test_mode term of a tile's local    correct and frozen. The bench       round: test_mode raised
                reset (rst_n_q | test_mode)         raises test_mode in the first       in X+3 of a core reset,
