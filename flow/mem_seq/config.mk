@@ -18,15 +18,21 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 120 x 64 um rounded to the placement grid: 2222 sites of 0.054 um by 237
-# rows of 0.27 um. The core stands ten sites inside the west and east edges and
-# one row inside the south and north edges, so that no rail end becomes a
-# supply pin.
-export DIE_AREA  = 0 0 119.988 63.990
-export CORE_AREA = 0.540 0.270 119.448 63.720
+# The outline at the 54% target, 68.0 x 34.29 um, in whole sites of 0.054 um
+# and rows of 0.27 um: 1259 sites by 127 rows, 67.986 x 34.290 um (2,331.2
+# um2). The core stands ten sites inside the west and east edges and one row
+# inside the south and north edges, so that no rail end becomes a supply pin.
+# Its 125 rows (33.75 um) just hold the queue macro, 33.6 um tall.
+export DIE_AREA  = 0 0 67.986 34.290
+export CORE_AREA = 0.540 0.270 67.446 34.020
 
 export FOOTPRINT_TCL       = flow/mem_seq/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/mem_seq/macros.tcl
+
+# The queue fills the core height, and the macro placer rejects a fixed macro
+# whose halo leaves the core, so its vertical halo is zero. The rows keep
+# their own 2 um halo (MACRO_ROWS_HALO_Y).
+export MACRO_PLACE_HALO    = 2 0
 export PDN_TCL             = flow/common/pdn.tcl
 
 # The queue draws 8.7 mW in sign-off's power run (Liberty's internal power
