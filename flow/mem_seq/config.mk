@@ -18,13 +18,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline at the 54% target, 68.0 x 34.29 um, in whole sites of 0.054 um
-# and rows of 0.27 um: 1259 sites by 127 rows, 67.986 x 34.290 um (2,331.2
-# um2). The core stands ten sites inside the west and east edges and one row
-# inside the south and north edges, so that no rail end becomes a supply pin.
-# Its 125 rows (33.75 um) just hold the queue macro, 33.6 um tall.
-export DIE_AREA  = 0 0 67.986 34.290
-export CORE_AREA = 0.540 0.270 67.446 34.020
+# The outline at the 54% target, sized from the routed cell area of 1,021.3
+# um2 that the first build at this height gave (taps, clock tree, hold and
+# port buffers included): core = 280.9 + 1,021.3 / 0.54 = 2,172.2 um2, 33.75
+# um tall, so 1192 sites wide. The die is 1212 sites of 0.054 um by 127 rows
+# of 0.27 um, 65.448 x 34.290 um (2,244.2 um2). The core stands ten sites
+# inside the west and east edges and one row inside the south and north
+# edges, so that no rail end becomes a supply pin. Its 125 rows (33.75 um)
+# just hold the queue macro, 33.6 um tall.
+export DIE_AREA  = 0 0 65.448 34.290
+export CORE_AREA = 0.540 0.270 64.908 34.020
 
 export FOOTPRINT_TCL       = flow/mem_seq/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/mem_seq/macros.tcl
