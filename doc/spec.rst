@@ -445,7 +445,7 @@ Region        Size (um)         y (um)    Contents
 South band    130 x 18          0         AXI4-Lite slave and registers, counters
                                           and reset synchronizers, beside the op,
                                           AXI4-Lite, irq, clock, reset and scan pins
-mem_seq       119.988 x 63.99   18.000    queue, address generators and issue logic
+mem_seq       65.448 x 34.29    18.000    queue, address generators and issue logic
 Channel 0     130 x 7.866       81.990    spine register, error return register,
                                           initialization, repeaters
 Tile 0        119.988 x 158.76  89.856    u_tile0
@@ -469,9 +469,13 @@ The side strips carry M7 straps tied down to M6 and M5 in every channel and
 beside each tile's macro band, where the tile has no stream pins, so that no
 pin band is fed from one end over more than about 38 um.
 
-The queue macro sits at the south-west corner of mem_seq, near the op pins.
-The generators fill the middle, and the issue logic sits at its north edge
-next to the spine.
+The sequencer is 65.448 x 34.29 um, its outline at the utilization target
+(section 6.6). Its queue macro sits at the south-west corner, flush with the
+core's west edge, and fills the core's height, so all of the logic lies east
+of it. The op port, clock, reset and scan pins lie on the south edge,
+starting just east of the macro, and the command, error and ``init_done`` pins
+on the north edge below the spine. The generators fill the middle, and the
+issue logic sits at the north edge next to the spine.
 
 6.2 Tile
 --------
@@ -566,24 +570,25 @@ to M6, and the top on M1 to M7, with the spine on M7.
 The RTL is frozen (section 10). The outline that each partition's
 utilization target gives is computed from its measured routed cell area as
 core = macros + cells / target, with the core as wide as the present one for
-the tile (the macro band needs 115.6 um) and as tall as the queue macro with
-its halo for the sequencer. The figures are given in the table below. The
-tile's cell area is that of its first routed database (run 14) and the
-sequencer's that of run 9.
+the tile (the macro band needs 115.6 um) and as tall as the 125 rows that
+hold the 33.6 um queue macro for the sequencer. The figures are given in the
+table below. The tile's cell area is that of its first routed database (run
+14) and the sequencer's that of run 9.
 
 =========  ==========  ===========  ========  ==================  ====================  ===================
 Level      Cells       Macros       Target    Core at target      Die at target (um)    Present die (um)
            (um2)       (um2)                  (um2)
 =========  ==========  ===========  ========  ==================  ====================  ===================
 mem_tile   3,560.3     7,022.4      46%       14,762.2            119.988 x 124.74      119.988 x 158.76
-mem_seq    1,067.3     280.9        54%       2,257.4             68.0 x 34.29          119.988 x 63.99
+mem_seq    1,067.3     280.9        54%       2,257.4             68.0 x 34.29          65.448 x 34.29
 =========  ==========  ===========  ========  ==================  ====================  ===================
 
-The present outlines measure 30.2% (tile, run 14) and 14.7% (sequencer).
+The present outlines measure 30.2% (tile, run 14) and 54.0% (sequencer, run
+29).
 With the target outlines the strip would be 18 + 34.29 + 4 x (8 + 124.74)
 um tall, 583.47 um in whole rows, and the block 130 x 583.47 um (75,851
 um2) against 130 x 749.25 um (97,403 um2) now. Each tile would be 14,967
-um2 and the sequencer 2,332 um2, against 19,049 um2 and 7,678 um2 now.
+um2, against 19,049 um2 now.
 
 The tile's outline at 46% does not keep the free band that the crossing
 needs. Its two logic regions would be about 18 um tall each, 36 um in all,
@@ -592,10 +597,16 @@ half's 128 stream slots (32.8 um) would stand partly beside the macro band,
 as on the first floorplan, which overflowed by 52,161 tracks. The global
 route of the tile at this outline (``make mem_tile-target-grt``) is
 recorded in "mem_tile at its utilization target". The tile is therefore
-routing-limited, and it keeps its present outline with the target open. The
-sequencer at 54% would leave a strip of about 62 um beside it in the top,
-which only the south band's logic could fill. It keeps its present outline
-too, and its utilization and channel targets stay open.
+routing-limited, and it keeps its present outline with the target open.
+
+The sequencer is built at its target. At the outline of the table, 67.986 x
+34.29 um in whole sites, its routed cell area came out at 1,021.3 um2, because
+the shorter wires needed fewer buffers, and that is 51.7% of the free core.
+Its core was therefore sized again from that area, 280.9 + 1,021.3 / 0.54 =
+2,172.2 um2, or 1192 sites. The die is 65.448 x 34.29 um (2,244.2 um2, 7,678
+um2 before), and the routed sequencer measures 54.0% ("mem_seq at its
+utilization target", run 29). Its widest plain channel is the 0.54 um strip
+west of the queue.
 
 7 Power
 =======
@@ -883,10 +894,10 @@ tile's repair meets its timing and slew targets before routing, but its
 routing does not converge in the stream pin bands, so the tile keeps its
 base layout. These misses stand open in the sign-off's pending list.
 
-The utilization targets of section 6.5 are not met. The tile measures 30.12%
-routed and is routing-limited (section 6.6). The sequencer measures 14.7%
-and also fails the plain-channel check with an empty strip of about 30 um
-north of its queue.
+The tile's utilization target of section 6.5 is not met. It measures 30.12%
+routed and is routing-limited (section 6.6). The sequencer, rebuilt at its
+target outline in run 29, measures 54.0% routed and passes the plain-channel
+check.
 
 The own checks of section 9.4 stand as follows. The scan shift check follows
 all 16 chains through the partitions' netlists and passes. Flat timing has run

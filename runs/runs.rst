@@ -47,6 +47,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 26    mem_slice  repair       -55.0     -157.4     +9.6    0           0       n/a         42b9945    route_repair.rst
 27    mem_tile   repair rt.   n/a       n/a        n/a     129         17,677  n/a         42b9945    route_repair.rst
 28    mem_slice  repair       met       0          -0.6    0           0       n/a         42b9945    route_repair.rst
+29    mem_seq    final        +17.8     0          +7.8    0           0       1,010       b4fad2a    mem_seq_outline.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -156,6 +157,12 @@ Notes on the runs:
     sign-off, and hold is shift mode's at FF. One rerouted net was left
     without a wire and was routed again in a session of its own, after
     which routing and parasitics pass.
+
+29. The sequencer rebuilt from its RTL at its utilization target, 65.448 x
+    34.29 um, and signed off. A first build at 67.986 x 34.29 um, the
+    outline computed from run 9's cell area, routed at 51.66% and set the
+    width of the second. Both passed sign-off once their figures were
+    recorded.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
