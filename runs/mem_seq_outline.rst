@@ -78,7 +78,11 @@ run failed ``record``, because the die and core areas and the wire length
 moved beyond 2% of the recorded figures. The first build's run also failed
 ``goals``, since the pending row of the die area goal had no miss left under
 it, and the row was removed. The second run of each, with ``--record``,
-ended in SIGNOFF PASS. The lines of the final outline's first
+ended in SIGNOFF PASS. A third run on the final outline, without
+``--record``, compared the committed figures and ended with::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mem_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults The lines of the final outline's first
 run were::
 
     FAIL  record       13 of 15 items passed, 0 s

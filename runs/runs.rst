@@ -162,7 +162,7 @@ Notes on the runs:
     34.29 um, and signed off. A first build at 67.986 x 34.29 um, the
     outline computed from run 9's cell area, routed at 51.66% and set the
     width of the second. Both passed sign-off once their figures were
-    recorded.
+    recorded, and a later run on the second compared them and passed.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
