@@ -42,9 +42,9 @@ Fill, report, GDS      1 min 2 s
 Sign-off, all checks   7 min 32 s
 =====================  ==========
 
-The layout is shown in ``mem_seq_layout.png``: the queue macro dark, scan
+The layout was drawn in ``mem_seq_layout.png`` (the queue macro dark, scan
 flops blue, clock gates red, port buffers orange and the M6 straps as
-lines.
+lines). The picture now shows the smaller outline of run 29.
 
 2 Sign-off results
 ==================
