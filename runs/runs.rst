@@ -50,6 +50,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 29    mem_tile   placement    +112.8    0          -6.1    n/a         n/a     2,690       52a88d0    eco1_reserve.rst
 30    mem_tile   global rt.   n/a       n/a        n/a     43,427      n/a     2,826       3b63356    mem_tile_target.rst
 31    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
+32    mem_seq    final        +17.8     0          +7.8    0           0       1,010       b4fad2a    mem_seq_outline.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -176,6 +177,11 @@ Notes on the runs:
     its repair on 2 threads. Figures are the repair's own after the tree,
     with placement parasitics. The rebuild of run 25 ended the same step at
     +10.6 ps and +10.0 ps with the old RTL and budgets.
+32. The sequencer rebuilt from its RTL at its utilization target, 65.448 x
+    34.29 um, and signed off. A first build at 67.986 x 34.29 um, the
+    outline computed from run 9's cell area, routed at 51.66% and set the
+    width of the second. Both passed sign-off once their figures were
+    recorded, and a later run on the second compared them and passed.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
