@@ -420,6 +420,14 @@ L4   medium    The tile's utilization misses 46%   The track arithmetic is in   
                                                    is not adopted, because every
                                                    stream net crosses the macro band.
 
+L5   medium    The sequencer keeps a 119.988 x     The sequencer is built at its       Run 32: 54.0%, widest
+               63.99 um outline at 14.7% with a    target, 65.448 x 34.29 um, with     plain channel 0.54 um,
+               30.1 um empty strip, against 54%    the queue in its south-west corner  SIGNOFF PASS. The top's
+               and 12 um, and its 54% outline was  and the issue logic at its north    strip is 704.43 um tall
+               set aside without a run.            edge. The top places it at the      (run 34).
+                                                   west end of the south band, beside
+                                                   the band's logic.
+
 L7   medium    Core skew is 115.7 ps at SS         The offset of the top's registers   Skew script on the
                against 100 ps (run 28). The        is cut to 50 ps (SS) and 35 ps      routed top.
                tiles spread 64 ps inside, and the  (FF), which keeps the top's latest

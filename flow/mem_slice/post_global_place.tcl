@@ -11,36 +11,25 @@ set dbu   [$block getDbUnitsPerMicron]
 # Channel repeaters
 # ----------------------------------------------------------------------------
 
-# A net that crosses a tile gets one repeater in every band it reaches or
-# passes, so the spine, the error returns and the resets cross each tile in
-# one M7 hop from channel to channel. Left to the repair, their buffers land
-# over the tiles and are legalized into the side strips. The bands lie
-# between the tiles. The lowest one holds the sequencer and the south band's
-# logic beside it, and its repeaters stand in its channel above the
-# sequencer.
-set tiles {}
-set others {}
-foreach inst [$block getInsts] {
+# A net that crosses a partition gets one repeater in every band it reaches
+# or passes, so the spine, the error returns and the resets cross each tile
+# in one M7 hop from channel to channel. Left to the repair, their buffers
+# land over the tiles and are legalized into the side strips. The south band
+# runs up beside the sequencer, and channel 0 above it is a band of its own,
+# so that a net from the south band to the tiles gets its first repeater
+# there and leaves the south band's loads behind.
+set partitions [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {[[$inst getMaster] getName] eq "mem_tile"} {
-    lappend tiles [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-  } else {
-    lappend others [[$inst getBBox] yMax]
-  }
-}
+  list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getMaster] getName]
+}]
 set bands  {}
-set lanes  {}
 set bottom [[$block getCoreArea] yMin]
-foreach span [lsort -integer -index 0 $tiles] {
-  lassign $span low high
-  lappend bands [list $bottom $low]
-  set lane_low $bottom
-  foreach top $others {
-    if {$top > $bottom && $top < $low} {
-      set lane_low [expr {max($lane_low, $top)}]
-    }
+foreach span [lsort -integer -index 0 $partitions] {
+  lassign $span low high master
+  if {$master ne "mem_tile"} {
+    set low $high
   }
-  lappend lanes [list $lane_low $low]
+  lappend bands [list $bottom $low]
   set bottom $high
 }
 
@@ -48,13 +37,11 @@ foreach span [lsort -integer -index 0 $tiles] {
 # pins deep beside a partition, such as the stream buffers in the side strips
 proc band_of {y} {
   upvar bands bands dbu dbu
-  set index 0
-  foreach band $bands {
-    lassign $band low high
+  for {set index [expr {[llength $bands] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $bands $index] low high
     if {$y > $low - 2 * $dbu && $y < $high + 2 * $dbu} {
       return $index
     }
-    incr index
   }
   return ""
 }
@@ -134,7 +121,7 @@ foreach crossing $crossings {
         if {[lindex $load 0] != $band} continue
         lindex $load 2
       }]
-      lassign [lindex $lanes $band] low high
+      lassign [lindex $bands $band] low high
       set name "channel_repeater_$repeaters"
       set repeater [odb::dbInst_create $block $repeater_master $name]
       set output [odb::dbNet_create $block "${name}_net"]
