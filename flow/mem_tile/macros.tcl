@@ -70,6 +70,11 @@ set east_x  [snap [expr {$check_x + $check_width + $gap}] $grid]
 # and the north half (bits 128 to 255) get equal logic regions.
 set band_y [snap [expr {($die_height - $data_height) / 2}] $grid]
 
+# Bank B's check macro has its lowest read pin 0.048 um above its edge, and
+# abutting bank A's check macro left its M4 escape too close to A's M4
+# blockage. A gap of ten M4 tracks between the two clears it.
+set check_gap [expr {10 * $grid}]
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -85,7 +90,7 @@ set placements [list \
     [dict get $macros a data_low]  $west_x                               $band_y R0   \
     [dict get $macros b data_low]  [expr {$west_x + $data_width}]        $band_y MY   \
     [dict get $macros a check]     $check_x                              $band_y R0   \
-    [dict get $macros b check]     $check_x [expr {$band_y + $check_height}]    MY   \
+    [dict get $macros b check]     $check_x [expr {$band_y + $check_height + $check_gap}] MY \
     [dict get $macros a data_high] $east_x                               $band_y MX   \
     [dict get $macros b data_high] [expr {$east_x + $data_width}]        $band_y R180 ]
 
