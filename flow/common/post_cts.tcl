@@ -79,6 +79,61 @@ dict for {macro pins} $macro_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Registers on inner nets of the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a register on an inner net of the tree, one that
+# also drives the next level's buffers. In the tile such a net spans about
+# 70 um across a pin band, and the register on it (u_fabric/fabric[634])
+# saw 128.6 ps of clock slew at TT against 60 ps. Each such register is moved
+# to the nearest leaf below that net, so that every register clock pin
+# hangs on a leaf.
+set moved_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            incr buffered
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffered || ![llength $registers]} {
+        continue
+    }
+    set leaves [leaf_buffers $net]
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts "cts: [[$iterm getInst] getName] moved from [$net getName] to the leaf [$nearest getName]"
+        incr moved_registers
+    }
+}
+puts "cts: $moved_registers registers moved from inner nets to leaves"
+
+# ----------------------------------------------------------------------------
 # Timing repair on the tree
 # ----------------------------------------------------------------------------
 

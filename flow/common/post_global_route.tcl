@@ -97,6 +97,11 @@ estimate_parasitics -global_routing
 if {$::env(SKIP_INCREMENTAL_REPAIR)} {
     repair_design_helper
 }
+# Hold was repaired at the clock tree with the margin of that stage. Here
+# only the drift from global to detailed route is kept in hand.
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_HOLD_MARGIN]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(GLOBAL_ROUTE_HOLD_MARGIN)
+}
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

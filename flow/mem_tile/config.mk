@@ -45,6 +45,28 @@ export POST_PDN_TCL        = flow/mem_tile/post_pdn.tcl
 export PLACE_DENSITY ?= 0.35
 export SCAN_CHAINS   = clk {0 1 2}
 
+# Fabric registers and port buffers beside the slots of their bits
+export PARTITION_PLACE_TCL = flow/mem_tile/streams.tcl
+
+# In run 18 the slew of nets placed longer than 80 um rose up to 4.5 times
+# from placement to the routed tile, and that of shorter nets 1.6 times (99th
+# percentile). Nets are split at 80 um and placement repair keeps half of the
+# slew and capacitance limits in hand (specification, section 6.7).
+export PRE_RESIZE_TCL        = flow/common/pre_resize.tcl
+export PLACE_MAX_WIRE_LENGTH = 80
+export PLACE_SLEW_MARGIN     = 50
+export PLACE_CAP_MARGIN      = 50
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Hold is repaired on the tree with the margin of its drift to the routed
+# tile, and at global route with that of the drift from there (specification,
+# section 6.7).
+export HOLD_SLACK_MARGIN        = 25
+export GLOBAL_ROUTE_HOLD_MARGIN = 15
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
