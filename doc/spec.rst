@@ -552,13 +552,16 @@ Column              Width (um)  Contents
 West margin         8.8         pins of data low, bank A
 Low pair            2 x 16.72   data low of banks A and B, back to back
 Channel 1           8.8         pins of data low B and check A
-Check               16.72       check A below check B, 2 x 42 um
+Check               16.72       check A below check B, 2 x 42 um, 0.48 um apart
 Channel 2           8.8         pins of check B and data high A
 High pair           2 x 16.72   data high of banks A and B, back to back
 East margin         8.8         pins of data high, bank B
 ==================  ==========  ============================================
 
-The band is 83.6 um of macros and about 35 um of margins and channels.
+The band is 83.6 um of macros and about 35 um of margins and channels. The
+two check macros stand ten M4 tracks apart, because the lowest read pin of
+bank B's check macro lies 0.048 um above its edge, and its M4 escape broke
+the spacing rule against bank A's blockage where the two abutted.
 
 6.3 Crossing tracks
 -------------------
@@ -650,6 +653,70 @@ routing-limited, and it keeps its present outline with the target open. The
 sequencer at 54% would leave a strip of about 62 um beside it in the top,
 which only the south band's logic could fill. It keeps its present outline
 too, and its utilization and channel targets stay open.
+
+6.7 Tile placement and repair margins
+-------------------------------------
+
+Every stream bit of the tile is placed in the row of its slot. The fabric
+register of each stream stands at the edge where the stream leaves, beside
+its output port buffer, with the inverter that drives the buffer and the
+overwrite mux in front of the register. Each input port buffer stands beside
+its own pin. The wire from a fabric register to the next tile is therefore a
+few um long, and the long wire of the hop lies on the input side, where its
+delay also serves the hold of the stream inputs. The flow finds these cells
+from the stream ports after global placement, before the scan chains are
+stitched (``flow/mem_tile/streams.tcl``).
+
+The repair margins are derived from the routed tile of run 18. Its 104 nets
+over the slew limit at SS were stream nets that already existed at
+placement, where their registers stood up to 94 um from their output pins.
+Their lengths and slews are compared between stages in the table below.
+
+======================================  ======  ===============  =====
+Ratio over the 104 nets                 Median  90th percentile  Worst
+======================================  ======  ===============  =====
+Global route length / placed length     2.53    3.21             3.77
+Routed length / placed length           1.91    2.70             3.45
+Routed length / global route length     0.79    0.91             0.94
+Routed slew / placement slew            2.54    3.64             4.48
+Routed slew / global route slew         0.96    1.09             1.20
+======================================  ======  ===============  =====
+
+The detour thus arises between placement and global route, in the pin
+bands, and detailed routing does not lengthen these nets further. Global
+route already showed 100 of them over the limit, after the repair that its
+hook makes before the incremental route. Over all 22,680 signal nets of run
+18, the slew of a net placed shorter than 80 um rose 1.63 times from
+placement to the routed tile at the 99th percentile, and that of a longer
+net 3.47 times. A BUFx2 reaches the 320 ps limit at about 150 um of routed
+wire, which the median detour gives at 79 um of placed length.
+
+Hold slack was compared in the same way for every register input. Of the
+inputs within 40 ps of their hold limit on the clock tree, 99% lost at most
+17.2 ps by the routed tile and the worst 26.3 ps. From global route the
+worst loss was 15.0 ps. The settings that follow from these figures are
+given in the table below.
+
+==========================  ======  ==============================================
+Setting                     Value   Basis
+==========================  ======  ==============================================
+Maximum wire length         80 um   150 um of routed wire for a BUFx2 at the
+                                    slew limit over the median detour of 1.91
+Placement slew and          50%     rise of 1.63 times for 99% of the nets under
+capacitance margins                 80 um
+Global route slew and       20%     rise of at most 1.20 times from global route
+capacitance margins
+Hold margin on the tree     25 ps   loss of 17.2 ps for 99% of the inputs, the
+                                    rest repaired at global route
+Hold margin at global       15 ps   loss of at most 15.0 ps
+route
+==========================  ======  ==============================================
+
+A register that the tree builder leaves on an inner net of the tree, one
+that also drives buffers of the next level, is moved to the nearest leaf
+below that net. In run 18 such a net spanned about 70 um across a pin band,
+and the register on it (``u_fabric/fabric[634]``) saw 128.6 ps of clock
+slew at TT against 60 ps.
 
 7 Power
 =======
