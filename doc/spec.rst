@@ -693,8 +693,8 @@ wire, which the median detour gives at 79 um of placed length.
 
 Hold slack was compared in the same way for every register input. Of the
 inputs within 40 ps of their hold limit on the clock tree, 99% lost at most
-17.2 ps by the routed tile and the worst 26.3 ps. From global route the
-worst loss was 15.0 ps. The settings that follow from these figures are
+22.3 ps by the routed tile and the worst 31.7 ps. From global route the
+worst loss was 14.6 ps. The settings that follow from these figures are
 given in the table below.
 
 ==========================  ======  ==============================================
@@ -706,9 +706,9 @@ Placement slew and          50%     rise of 1.63 times for 99% of the nets under
 capacitance margins                 80 um
 Global route slew and       20%     rise of at most 1.20 times from global route
 capacitance margins
-Hold margin on the tree     25 ps   loss of 17.2 ps for 99% of the inputs, the
+Hold margin on the tree     25 ps   loss of 22.3 ps for 99% of the inputs, the
                                     rest repaired at global route
-Hold margin at global       15 ps   loss of at most 15.0 ps
+Hold margin at global       15 ps   loss of at most 14.6 ps
 route
 ==========================  ======  ==============================================
 
