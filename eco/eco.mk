@@ -91,3 +91,49 @@ uncorr_flag-synth: uncorr_flag-copy
 	$(MAKE) --no-print-directory mem_slice-synth TOP_HOME=$(CURDIR)/build/uncorr_flag \
 	  TOP_ABSTRACTS=$(TOP_ABSTRACTS) TOP_CORES=$(ECO_THREADS) \
 	  TOP_RTL="$(addprefix $(CURDIR)/,$(ECO_TOP_RTL))"
+
+# ----------------------------------------------------------------------------
+# ECO scripts on the routed databases
+# ----------------------------------------------------------------------------
+
+# Each ECO runs as a flow variant named after its revision, in the folder of
+# the level that it changes. The cone of the changed register pins is taken
+# from the revision's synthesized netlist, the ECO script swaps it into a
+# copy of the routed database, eco_route.tcl routes the changed nets, and the
+# flow's final report and GDS follow.
+# $(call eco_steps,ORFS,BUILD,DESIGN,REVISION,START,SDC,PINS,SCRIPT_VARIABLES)
+ECO_SETUP_MARGIN ?= 20
+eco_results = $(1)/results/asap7/$(2)/$(3)
+eco_lists   = ECO_NETS=$(abspath $(call eco_results,$(1),$(2),$(3)))/7_nets.txt \
+	ECO_CELLS=$(abspath $(call eco_results,$(1),$(2),$(3)))/7_cells.txt
+define eco_steps
+	rm -rf $(call eco_results,$(2),$(3),$(4)) $(2)/logs/asap7/$(3)/$(4) $(2)/reports/asap7/$(3)/$(4)
+	mkdir -p $(call eco_results,$(2),$(3),$(4))
+	cp $(5)/6_final.odb $(call eco_results,$(2),$(3),$(4))/7_0_routed.odb
+	cp $(5)/6_final.spef $(call eco_results,$(2),$(3),$(4))/7_0_routed.spef
+	cp $(5)/6_1_fill.sdc $(call eco_results,$(2),$(3),$(4))/6_1_fill.sdc
+	cp $(6) $(call eco_results,$(2),$(3),$(4))/7_func.sdc
+	touch $(call eco_results,$(2),$(3),$(4))/7_nets.txt $(call eco_results,$(2),$(3),$(4))/7_cells.txt
+	$(1) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_cone.tcl RUN_LOG_NAME_STEM=7_0_cone \
+	  ECO_NETLIST=$(abspath build/$(4))/results/asap7/$(3)/base/1_2_yosys.v \
+	  ECO_PINS='$(7)' ECO_CONE=$(abspath $(call eco_results,$(2),$(3),$(4)))/7_cone.txt
+	$(1) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/eco/$(4)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	  $(call eco_lists,$(2),$(3),$(4)) ECO_PINS='$(7)' ECO_PREFIX=$(4)_ \
+	  ECO_CONE=$(abspath $(call eco_results,$(2),$(3),$(4)))/7_cone.txt \
+	  ECO_SPEF=$(abspath $(call eco_results,$(2),$(3),$(4)))/7_0_routed.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=7_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=7_1_eco.odb $(8)
+	$(1) FLOW_VARIANT=$(4) run $(call eco_lists,$(2),$(3),$(4)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route \
+	  ECO_INPUT=7_1_eco.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb
+	$(1) FLOW_VARIANT=$(4) do-6_report do-gds
+endef
+
+# ECO 1 replaces the cone of the row registers' D pins
+GATHER_BASE_PINS := {u_row.read_row* D} {u_row.write_row* D}
+
+.PHONY: gather_base-eco
+gather_base-eco: build/gather_base/results/asap7/mem_tile/base/1_2_yosys.v
+	$(call eco_steps,$(call orfs,mem_tile,build/mem_tile,$(ECO_THREADS)),build/mem_tile,mem_tile,gather_base,build/mem_tile/results/asap7/mem_tile/base,constraints/mem_tile_func.sdc,$(GATHER_BASE_PINS))
+
+build/gather_base/results/asap7/mem_tile/base/1_2_yosys.v:
+	$(MAKE) --no-print-directory gather_base-synth
