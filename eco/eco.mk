@@ -137,3 +137,17 @@ gather_base-eco: build/gather_base/results/asap7/mem_tile/base/1_2_yosys.v
 
 build/gather_base/results/asap7/mem_tile/base/1_2_yosys.v:
 	$(MAKE) --no-print-directory gather_base-synth
+
+# ECO 2 adds the flags, clear select bits and mask, and replaces the cones of
+# the registers that the new fields reach: the clear toggle and select, the
+# interrupt flag, and the AXI4-Lite read bits 0 to 3 and responses.
+UNCORR_FLAG_PINS := {u_errors.uncorrectable_flags* D} {u_regs.clear_select* D} {u_regs.clear_toggle* D} \
+	{u_regs.irq_flag* D} {u_regs.irq_mask* D} {u_axi.read_slave_error* D} {u_axi.write_slave_error* D} \
+	{u_axi.read_buffer?[0-3]??_* D}
+
+.PHONY: uncorr_flag-eco
+uncorr_flag-eco: build/uncorr_flag/results/asap7/mem_slice/base/1_2_yosys.v
+	$(call eco_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,uncorr_flag,$(TOP_HOME)/results/asap7/mem_slice/repair,constraints/mem_slice.sdc,$(UNCORR_FLAG_PINS))
+
+build/uncorr_flag/results/asap7/mem_slice/base/1_2_yosys.v:
+	$(MAKE) --no-print-directory uncorr_flag-synth

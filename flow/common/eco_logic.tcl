@@ -193,7 +193,8 @@ proc eco_carriers {signal} {
 # ----------------------------------------------------------------------------
 
 # One line a cell ({cell NAME MASTER {PIN NET ...}}), a signal
-# ({signal NET KIND NAME POLARITY}) or a cone pin ({pin INSTANCE PIN NET}).
+# ({signal NET KIND NAME POLARITY}) or a cone pin
+# ({pin INSTANCE PIN NET MASTER}).
 proc eco_write_cone {file_name pins} {
     lassign [eco_cone $pins] cells signals
     set file [open $file_name w]
@@ -210,7 +211,9 @@ proc eco_write_cone {file_name pins} {
         puts $file [list signal $net {*}$signal]
     }
     foreach iterm $pins {
-        puts $file [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        set inst [$iterm getInst]
+        puts $file [list pin [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] \
+                      [[$inst getMaster] getName]]
     }
     close $file
     puts "eco cone: [dict size $cells] cells, [dict size $signals] signals, [llength $pins] pins"
@@ -228,13 +231,15 @@ proc eco_read_cone {file_name} {
     return $cone
 }
 
-# Register pins matched by instance name patterns, each {PATTERN PIN}
+# Register pins matched by instance name patterns, each {PATTERN PIN}. The
+# database escapes the brackets of bus bits, and the patterns do not.
 proc eco_find_pins {patterns} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
         foreach entry $patterns {
             lassign $entry pattern pin
-            if {[string match $pattern [$inst getName]]} {
+            if {[string match $pattern $name]} {
                 lappend pins [$inst findITerm $pin]
             }
         }
@@ -340,8 +345,10 @@ proc eco_swap {cone pins prefix} {
         odb::dbInst_destroy $inst
     }
     foreach iterm $pins {
-        dict set emptied [[$iterm getNet] getName] [$iterm getNet]
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} {
+            dict set emptied [[$iterm getNet] getName] [$iterm getNet]
+            $iterm disconnect
+        }
     }
 
     # Patched cone
@@ -378,8 +385,24 @@ proc eco_swap {cone pins prefix} {
     while {[llength $queue]} {
         set queue [lassign $queue name]
         set net [$block findNet $name]
-        if {$net eq "NULL" || [llength [eco_loads $net]] || [llength [$net getBTerms]]} {
+        if {$net eq "NULL" || [llength [eco_loads $net]]} {
             continue
+        }
+
+        # An input port that nothing reads any more keeps its pin but no net,
+        # so that no router sees a net of one pin
+        set outputs 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                incr outputs
+            }
+        }
+        if {$outputs} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            puts "eco: input [$bterm getName] is no longer read"
+            $bterm disconnect
         }
         set driver [eco_driver $net]
         if {$driver ne "NULL"} {
@@ -407,7 +430,8 @@ proc eco_swap {cone pins prefix} {
 
 # Each new cell starts at the mean place of the cells on its nets, repeated
 # so that chains of new cells settle between their ends, and is then
-# legalized with every other cell locked.
+# legalized with every other cell locked. Nets of more than 30 pins, such as
+# clocks and scan enables, say little about where a cell belongs.
 proc eco_place {cells} {
     set block [ord::get_db_block]
     set new {}
@@ -421,7 +445,7 @@ proc eco_place {cells} {
             set count 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} {
+                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 30} {
                     continue
                 }
                 foreach other [$net getITerms] {
