@@ -103,6 +103,7 @@ uncorr_flag-synth: uncorr_flag-copy
 # flow's final report and GDS follow.
 # $(call eco_steps,ORFS,BUILD,DESIGN,REVISION,START,SDC,PINS,SCRIPT_VARIABLES)
 ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN  ?= 10
 eco_results = $(1)/results/asap7/$(2)/$(3)
 eco_lists   = ECO_NETS=$(abspath $(call eco_results,$(1),$(2),$(3)))/7_nets.txt \
 	ECO_CELLS=$(abspath $(call eco_results,$(1),$(2),$(3)))/7_cells.txt
@@ -121,7 +122,7 @@ define eco_steps
 	  $(call eco_lists,$(2),$(3),$(4)) ECO_PINS='$(7)' ECO_PREFIX=$(4)_ \
 	  ECO_CONE=$(abspath $(call eco_results,$(2),$(3),$(4)))/7_cone.txt \
 	  ECO_SPEF=$(abspath $(call eco_results,$(2),$(3),$(4)))/7_0_routed.spef \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=7_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=7_1_eco.odb $(8)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=7_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=7_1_eco.odb $(8)
 	$(1) FLOW_VARIANT=$(4) run $(call eco_lists,$(2),$(3),$(4)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route \
 	  ECO_INPUT=7_1_eco.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb

@@ -19,13 +19,13 @@ base      = "build/mem_slice"
 tile      = "build/mem_tile/results/asap7/mem_tile/base"
 sequencer = "build/mem_seq/results/asap7/mem_seq/base"
 
-# The ECO script writes its layout as the flow variant eco of the revision.
-# The netlist for equivalence is the patched RTL synthesized again
-# (make uncorr_flag-synth).
+# The ECO script writes its layout as the flow variant uncorr_flag of the
+# base top (make uncorr_flag-eco). The netlist for equivalence is the
+# patched RTL synthesized again (make uncorr_flag-synth).
 [files]
 synth = "$revision/results/asap7/mem_slice/base/1_2_yosys.v"
-odb   = "$revision/results/asap7/mem_slice/eco/6_final.odb"
-gds   = "$revision/results/asap7/mem_slice/eco/6_final.gds"
+odb   = "$base/results/asap7/mem_slice/uncorr_flag/6_final.odb"
+gds   = "$base/results/asap7/mem_slice/uncorr_flag/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base

@@ -10,13 +10,13 @@ design  = "designs/mem_tile_gather_base.json"
 revision = "build/gather_base"
 base     = "build/mem_tile/results/asap7/mem_tile/base"
 
-# The ECO script writes its layout as the flow variant eco of the revision.
-# The netlist for equivalence is the patched RTL synthesized again
-# (make gather_base-synth).
+# The ECO script writes its layout as the flow variant gather_base of the
+# base tile (make gather_base-eco). The netlist for equivalence is the
+# patched RTL synthesized again (make gather_base-synth).
 [files]
 synth = "$revision/results/asap7/mem_tile/base/1_2_yosys.v"
-odb   = "$revision/results/asap7/mem_tile/eco/6_final.odb"
-gds   = "$revision/results/asap7/mem_tile/eco/6_final.gds"
+odb   = "build/mem_tile/results/asap7/mem_tile/gather_base/6_final.odb"
+gds   = "build/mem_tile/results/asap7/mem_tile/gather_base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
@@ -132,6 +132,15 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_rd_gather", "cmd_wr_scatter"]
+reason = "the gather base adder needs no gather or scatter flag, since a READ or WRITE has zero in byte 0 (specification, section 8.4), and the pins stay because the tile's ports are frozen"
 
 # ----------------------------------------------------------------------------
 # Scan

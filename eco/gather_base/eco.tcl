@@ -56,26 +56,19 @@ eco_place $cells
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Sizing of the new cells
+# Repair of the new cells
 # ----------------------------------------------------------------------------
 
-# The new nets have no wires yet, so every net is estimated from placement
-# here. Only the new cells may change, and only in size, so that the frozen
-# placement keeps every buffer it had.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The new nets have no parasitics until they are routed, and every other net
+# keeps those of the routed base, so that both clock trees are timed as built.
 report_rows placed
 
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells [lmap inst $cells {$inst getName}]]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-unset_dont_touch [get_cells *]
+set cells [eco_repair $cells $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 eco_place $cells
 check_placement -verbose
-estimate_parasitics -placement
-report_rows sized
+report_rows repaired
 report_checks -path_delay max -to $sta_pins -fields {slew cap fanout}
+report_checks -path_delay min -to $sta_pins
 
 # ----------------------------------------------------------------------------
 # Nets to route again

@@ -103,7 +103,8 @@ foreach entry [dict get $cone pin] {
   }
 
   set flop [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block "[string map {\\ {}} $name]_QN"]
+  $flop setLocation {*}[$reference getLocation]
+  set output [odb::dbNet_create $block "$::env(ECO_PREFIX)flop_[llength $flops]"]
   [$flop findITerm QN]  connect $output
   [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
   [$flop findITerm SE]  connect [[$reference findITerm SE] getNet]
@@ -138,27 +139,20 @@ eco_place $cells
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Sizing of the new cells
+# Repair of the new cells
 # ----------------------------------------------------------------------------
 
-# The new nets have no wires yet, so every net is estimated from placement
-# here. Only the new cells may change, and only in size.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The new nets have no parasitics until they are routed, and every other net
+# keeps those of the routed base, so that both clock trees are timed as built.
 report_design placed
 
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells [lmap inst $cells {$inst getName}]]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-unset_dont_touch [get_cells *]
+set cells [eco_repair $cells $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 eco_place $cells
 check_placement -verbose
-estimate_parasitics -placement
-report_design sized
-report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $cells {$inst getName}]]] \
-  -fields {slew cap fanout}
-report_checks -path_delay min -through [get_pins -of_objects [get_cells [lmap inst $cells {$inst getName}]]]
+report_design repaired
+set new_pins [get_pins -of_objects [get_cells [lmap inst $cells {$inst getName}]]]
+report_checks -path_delay max -through $new_pins -fields {slew cap fanout}
+report_checks -path_delay min -through $new_pins
 
 # ----------------------------------------------------------------------------
 # Nets to route again

@@ -277,18 +277,25 @@ proc eco_locations {} {
 
 # The net of the database that carries a signal of the patched netlist. The
 # nets that fed the old cone come first, then any other buffered copy of the
-# same polarity, then an inverter on a copy of the other one.
-proc eco_signal_net {signal old_signals prefix} {
+# same polarity, then an inverter on a copy of the other one. Among equals,
+# the copy driven nearest to the cone's registers is taken.
+proc eco_signal_net {signal old_signals prefix target} {
     lassign $signal kind name polarity
-    set carriers [eco_carriers $signal]
+    lassign $target tx ty
     set same  {}
     set other {}
-    dict for {net found} $carriers {
+    dict for {net found} [eco_carriers $signal] {
         if {[llength [$net getBTerms]]} {
             continue
         }
         set rank [expr {[dict exists $old_signals [$net getName]] ? 0 : 1}]
-        set entry [list $rank [llength [eco_loads $net]] [$net getName] $net]
+        set distance 0
+        set driver [eco_driver $net]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        }
+        set entry [list $rank $distance [$net getName] $net]
         if {$found == $polarity} {
             lappend same $entry
         } else {
@@ -326,10 +333,18 @@ proc eco_swap {cone pins prefix} {
           [dict size $removed] of them feed nothing else"
 
     # Signals of the patched cone on nets of the database
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set target [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
     set nets {}
     foreach entry [dict get $cone signal] {
         lassign $entry name kind source polarity
-        dict set nets $name [eco_signal_net [list $kind $source $polarity] $old_signals $prefix]
+        dict set nets $name [eco_signal_net [list $kind $source $polarity] $old_signals $prefix $target]
     }
     set reused [llength [lmap net [dict values $nets] {expr {[dict exists $old_signals [$net getName]] ? 1 : [continue]}}]]
     puts "eco: [dict size $nets] signals, $reused on nets that fed the old cone, [llength $::eco_inverters] through a new inverter"
@@ -385,24 +400,18 @@ proc eco_swap {cone pins prefix} {
     while {[llength $queue]} {
         set queue [lassign $queue name]
         set net [$block findNet $name]
-        if {$net eq "NULL" || [llength [eco_loads $net]]} {
+        if {$net eq "NULL" || [$net isSpecial] || [llength [eco_loads $net]]} {
             continue
         }
 
-        # An input port that nothing reads any more keeps its pin but no net,
-        # so that no router sees a net of one pin
-        set outputs 0
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] ne "INPUT"} {
-                incr outputs
+        # An input port that nothing reads any more keeps its net and the
+        # wire from its pin. The router would stop on a net of one pin
+        # without a wire, and on a port without a net.
+        if {[llength [$net getBTerms]]} {
+            foreach bterm [$net getBTerms] {
+                puts "eco: port [$bterm getName] is no longer read"
             }
-        }
-        if {$outputs} {
             continue
-        }
-        foreach bterm [$net getBTerms] {
-            puts "eco: input [$bterm getName] is no longer read"
-            $bterm disconnect
         }
         set driver [eco_driver $net]
         if {$driver ne "NULL"} {
@@ -481,7 +490,8 @@ proc eco_place {cells} {
     }
 }
 
-# Nets whose pins changed, or that touch a new or moved cell
+# Nets whose pins changed, or that touch a new or moved cell, unless one pin
+# is all that they have left
 proc eco_changed_nets {before_nets before_places} {
     set moved {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -502,9 +512,56 @@ proc eco_changed_nets {before_nets before_places} {
                 set touched 1
             }
         }
-        if {$touched} {
+        if {$touched && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend changed $name
         }
     }
     return [list $changed [dict keys $moved]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# Only new cells may change, and only in size, for setup. Hold buffers may
+# go on the nets that new cells drive and on nothing else, because no size of
+# a gate gives the delay that a path between the two clock trees lacks.
+# Returns the new cells with the hold buffers added.
+proc eco_repair {cells setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set names [lmap inst $cells {$inst getName}]
+    set driven {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend driven [[$iterm getNet] getName]
+            }
+        }
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+
+    set_dont_touch [get_cells *]
+    unset_dont_touch [get_cells $names]
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+      -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+    unset_dont_touch [get_cells *]
+
+    # Hold repair needs the loads free, so it is held to the new nets instead
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $driven]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+    unset_dont_touch [get_nets *]
+
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    puts "eco repair: [llength $added] hold buffers"
+    return [concat $cells $added]
 }
