@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 source /opt/signoff/sdc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] .. .. flow common eco_logic.tcl]
 
 set block [ord::get_db_block]
