@@ -16,4 +16,5 @@ test: ci
 -include flow/signoff.mk
 -include tests/timing.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 -include tests/ci.mk
