@@ -1,0 +1,387 @@
+.. ===========================================================================
+.. integration.rst: mem_slice integration notes and hand-off views
+.. ===========================================================================
+
+==============================
+mem_slice integration notes
+==============================
+
+1 Design
+========
+
+mem_slice is one memory slice of the streaming accelerator, in ASAP7 at
+1.125 GHz. It holds 64 KB of SEC-DED protected SRAM in four bank tiles
+(mem_tile), a sequencer (mem_seq) that issues compiler-scheduled reads and
+writes, and a top level with the AXI4-Lite control port, the error counters
+and the power-on initialization. The chip places the slices side by side, so
+that the stream fabric passes through each slice from edge to edge.
+
+The function, registers and reset behavior are specified in "mem_slice ports
+and registers", and the architecture, clocking and floorplan in "mem_slice
+specification". This document gives what the chip integrator needs from
+them, the hand-off views and what stands open.
+
+2 Hand-off views
+================
+
+2.1 Views
+---------
+
+``make handoff`` writes the views of every level and of each revision into
+build/handoff, from the final routed database of each level. Nothing in that
+folder is committed. The views of one level are listed in the table below,
+with NAME standing for mem_tile, mem_seq or mem_slice.
+
+======================  ====================================================
+File                    Contents
+======================  ====================================================
+NAME.gds                layout, with the partitions merged into the top
+NAME.lef                abstract with pins, supply pins and obstructions
+NAME_ss.lib             timing model at SS (0.63 V, 100 C)
+NAME_tt.lib             timing model at TT
+NAME_ff.lib             timing model at FF
+NAME.v                  netlist of the final layout
+NAME_tt.spef            parasitics extracted from the final layout
+NAME_func.sdc           constraints of the functional mode
+NAME_shift.sdc          constraints of the scan shift mode
+======================  ====================================================
+
+The base views go to build/handoff/NAME, and those of a revision to
+build/handoff/REVISION/NAME for the level that its ECO changes.
+
+Each timing model is written by the timer (``write_timing_model``) in a
+session of its own, with only that corner's cell libraries loaded, on the
+final database with its parasitics and propagated clocks. The top reads the partitions' hand-off
+models of the same corner. The functional constraints are read without
+driving cells, which the model would otherwise count into every arc, and
+without case analysis, so that the scan arcs stay in the model for the
+shift mode at the next level.
+
+2.2 Constraints
+---------------
+
+The project's constraints source the sign-off tool's clock arrival helper,
+which turns each port budget into a delay against the register whose clock
+arrives nearest the mean. The hand-off SDC holds the result instead. Each
+mode's constraints are read on the final database with the three corners
+loaded together, so that the chosen reference register is nearest the mean
+at every corner, and are then written out by the timer (``write_sdc``). The
+file names the project's SDC that it comes from, in whose comments the
+reason for each exception stands.
+
+After writing, each SDC is checked in a fresh OpenSTA session on the
+hand-off netlist and the slow models. The check fails on a ``source`` line,
+on any warning while the SDC is read (a name that matches nothing among
+them), and on an error.
+
+2.3 Folders
+-----------
+
+The make variables in the table below point the target at other databases.
+
+==========================  ==================================================
+Variable                    Default
+==========================  ==================================================
+HANDOFF_BUILD               build, the folder of both partitions
+TOP_HOME                    build/mem_slice
+HANDOFF_RESULTS_NAME        the final flow variant of level NAME, or the
+                            revision's variant beside it
+HANDOFF_REVISIONS           gather_base:mem_tile uncorr_flag:mem_slice
+HANDOFF_HOME                build/handoff
+HANDOFF_THREADS             2
+==========================  ==================================================
+
+A revision whose routed database is missing fails its hand-off with a line
+in build/handoff/summary.log, and the other levels go on. ``make
+handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
+back alone.
+
+On the present layouts, the partitions of run 25 and the repaired top of run
+28, ``make handoff`` wrote every base view in 23 minutes on two threads, and
+all six SDC files read back clean. Both revisions failed their hand-off,
+because their routed databases did not exist yet. The run is recorded in
+"mem_slice hand-off views".
+
+2.4 Limits of the views
+-----------------------
+
+The platform has one extraction rule set, at nominal wire parasitics, and
+sign-off also reads it at every corner. Only this one SPEF is delivered,
+named for the typical corner. SPEF for minimum and maximum wire parasitics
+is not delivered, and the SS and FF models are characterized with the
+nominal parasitics.
+
+The kit's SRAM Liberty is typical only, so every arc through a macro in the
+SS and FF models is an estimate. The kit ships no layout for its fakeram and
+fakeregfile macros, and their cells are empty in every GDS.
+
+The top's GDS holds the partitions' base layouts. A top merged with the
+gather_base tile is not built, and that revision delivers the tile's views
+alone.
+
+3 Floorplan and pins
+====================
+
+The slice is a strip of 130 x 749.25 um ("mem_slice specification", section
+6.1). From south to north it holds the south band, the sequencer and the
+four tiles, each tile above a channel of about 8 um. The tile origins are at
+y = 89.856, 256.704, 423.552 and 590.400 um.
+
+3.1 Streams and abutment
+------------------------
+
+Streams 0 to 3 flow east and streams 4 to 7 flow west. Each of the four
+stream buses of the slice has 4,096 bits, and bit ``1024t + 256s + b``
+belongs to tile ``t``, stream ``s`` (or ``s + 4`` westbound) and bit
+position ``b`` ("mem_slice ports and registers", section 2). The pins of
+every bit position stand in a slot 0.256 um tall, at the same height on the
+west and the east edge, and in the layers given in the table below
+("mem_slice specification", section 6.4).
+
+======  ================================  ================================
+Edge    M4, pitch 0.048 um                M6, pitch 0.064 um
+======  ================================  ================================
+West    st_e_in, streams 0 to 3           st_w_out, streams 4 to 7
+East    st_e_out, streams 0 to 3          st_w_in, streams 4 to 7
+======  ================================  ================================
+
+Within tile ``t``, the slot of bit position ``b`` starts 2.032 + 0.256b um
+above the tile origin for ``b`` from 0 to 127, and 123.952 + 0.256(b - 128)
+um above it for ``b`` from 128 to 255. The exact pin centres are in the
+LEF. Two slices abut west to east with no gap and no rotation. The pin
+st_e_out[k] of one slice then meets st_e_in[k] of its east neighbour on M4,
+and st_w_out[k] of the east neighbour meets st_w_in[k] of the slice on M6.
+
+A stream passes a slice in exactly one cycle through the tile's fabric
+register, and each stream input and output has a port buffer in the side
+strip. The fabric registers have no reset.
+
+3.2 South edge
+--------------
+
+The clock, reset, scan, operation, AXI4-Lite and interrupt pins stand on
+M5 along the south edge, beside the south band. Their order is in the LEF.
+
+4 Clocks and modes
+==================
+
+The clocks and modes are given in the table below ("mem_slice
+specification", section 3.1).
+
+==========  ===========  ============  =====================================
+Clock       Func period  Shift period  Notes
+==========  ===========  ============  =====================================
+clk         0.8889 ns    10 ns         core clock of every level
+ctl_clk     1.7778 ns    10 ns         control clock, clk divided by two
+==========  ===========  ============  =====================================
+
+``ctl_clk`` is made outside the slice by dividing ``clk`` by two. Its rising
+edges must coincide with rising edges of ``clk`` at the slice's pins,
+because the transfers between the two domains are synchronous and timed by
+STA. The AXI4-Lite port and ``irq`` belong to ``ctl_clk``, and every other
+port to ``clk``. Both modes use 27 ps of setup and 8 ps of hold
+uncertainty. The functional mode has ``scan_en`` and ``test_mode`` at 0, and
+the shift mode both at 1.
+
+The abutting slices' stream hops assume a core clock skew of at most 100 ps
+across the slice. The repaired top measures 115.7 ps at SS (run 28), which
+stands open (section 11).
+
+5 Resets
+========
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
+are active low and may change at any time. Each enters a two-stage
+synchronizer, so a domain is in reset from the second rising edge of its
+clock after the fall and leaves it at the second rising edge after the rise
+("mem_slice ports and registers", section 1). A reset must be held low for
+at least four cycles of its clock. The wire to the first stage is bounded
+to one cycle of the domain's clock and has no hold check. In shift mode
+``test_mode`` holds both resets inactive.
+
+Each reset alone acts as given in the table below ("mem_slice ports and
+registers", section 6). The reset falls during cycle X, and R is the first
+cycle out of reset.
+
+=================  ==========================================  ==========================================
+Item               rst_n alone                                 ctl_rst_n alone
+=================  ==========================================  ==========================================
+Streams            pass as usual; reads issued up to X-2 are   pass as usual
+                   delivered, later ones are lost
+op_ready           low from X+2, high again in R+513, after    unchanged
+                   the zero initialization of all rows
+Operations         queue and patterns discarded, sequencer     unchanged
+                   unsynchronized
+AXI4-Lite          core registers answer SLVERR while the      readies low, a response in progress is
+                   core is in reset                            discarded
+irq                falls with the counts                       low during reset, then follows the counts
+Counters and logs  zero                                        keep counting
+SCRATCH            unchanged                                   zero
+=================  ==========================================  ==========================================
+
+No port accepts a transfer while the logic behind it is in reset. An
+operation offered in the first cycle in which ``op_ready`` is high, and an
+AXI4-Lite access in the first cycle after the control reset, are accepted.
+
+6 First issue after a core reset
+================================
+
+After a core reset the sequencer discards every operation other than SYNC
+at issue, and the first SYNC sets the schedule's time reference. Since each
+slice synchronizes ``rst_n`` by itself, slices can leave reset one cycle
+apart. The instruction control unit must therefore send SYNC to every slice
+in one scheduled cycle, with every slice's queue empty and ``op_ready`` high
+in every slice ("mem_slice ports and registers", section 3.3). Each slice
+then issues SYNC five cycles after it accepted it, in the same cycle as the
+others. Operations accepted before that SYNC are discarded and counted in
+the conflict counter.
+
+7 Port timing
+=============
+
+The budgets of the slice's ports are given in the table below. Each is the
+time taken outside the slice, counted from the mean clock arrival at the
+slice's port registers. The minimum delay is 0 at every port.
+
+=================================  ========  ========  =============================
+Ports                              Clock     Budget    Driver and load
+=================================  ========  ========  =============================
+st_e_in, st_w_in, st_e_out,        clk       320 ps    BUFx2_ASAP7_75t_R, 3 fF
+st_w_out (abutting slices)
+op_valid, op_data, op_ready        clk       445 ps    BUFx2_ASAP7_75t_R, 5 fF
+axi_*                              ctl_clk   890 ps    BUFx2_ASAP7_75t_R, 5 fF
+irq                                ctl_clk   800 ps    5 fF
+every port in shift mode           as above  3 ns      BUFx2_ASAP7_75t_R, 5 fF
+=================================  ========  ========  =============================
+
+In the functional mode the scan ports carry a nominal 100 ps and are cut
+from timing, since ``scan_en`` holds the chains. The budgets of the
+partitions' ports are derived from these in "mem_slice specification",
+section 5. The hand-off SDC gives each budget as a delay against one
+register's clock pin, which carries the clock arrival into the chip's
+timing.
+
+8 Power
+=======
+
+The supply pins of the slice are its M7 straps. VDD and VSS straps are
+0.544 um wide and run the full height of the strip, in pairs every 10.432
+um. The top joins them down to M6, M5 and the rails, and to the partitions'
+M6 straps with M6 to M7 vias ("mem_slice specification", section 7). The
+LEF also lists the supply shapes below M7, which lie under the block's
+obstructions. The slice has one supply and no power domain.
+
+The static IR-drop limit is 3% per rail from the slice's supply pins. The
+drops of the levels add, so it is shared as 1.5% in each partition and 1.5%
+in the top. The measured shares are given in the table below. The chip's
+grid above M7 adds its own drop, outside this budget.
+
+==========  ===============  ===============  ======  ===================
+Level       VDD              VSS              Limit   Run
+==========  ===============  ===============  ======  ===================
+mem_seq     1.01%            0.90%            1.5%    run 17 (sign-off)
+mem_tile    1.29%            1.08%            1.5%    run 18 (sign-off)
+mem_slice   12.70%           16.02%           1.5%    run 21 (sign-off),
+                                                      open
+==========  ===============  ===============  ======  ===================
+
+Sign-off's power figure for the repaired top (run 28), with the activity of
+the testbench's sustained workload, is 297.6 mW for the slice, of which
+281.8 mW is in the partitions and their macros. It rests on the
+typical-only SRAM views and is an estimate.
+
+9 Scan and test
+===============
+
+The slice has full scan with 16 chains, each on one clock, as given in the
+table below ("mem_slice specification", section 3.4). The scan flops are
+SDFHx1, which have only an inverted output, so a chain with an odd number of
+inversions returns its pattern inverted.
+
+========  ================  ========  ======  ============================
+Chains    Level             Clock     Flops   Inverting
+========  ================  ========  ======  ============================
+3t, 3t+1  tile t            clk       993     yes
+3t+2      tile t            clk       994     no
+12        mem_seq           clk       549     yes
+13        mem_seq           clk       550     no
+14        top               clk       480     no
+15        top               ctl_clk   127     yes
+========  ================  ========  ======  ============================
+
+The figures are from the project's scan shift check on the repaired top of
+run 28 with the partitions of run 25, which shifted a pattern through all
+16 chains and the partitions' own netlists. In shift mode ``scan_en`` and
+``test_mode`` are 1, both clocks run at 10 ns, and every synchronized reset
+is held inactive. The clock gates pass the clock while ``scan_en`` is 1. In
+the functional mode each ``scan_out`` has no function.
+
+10 Revisions
+============
+
+The base ships without the two late changes, and each is delivered as a
+revision of the base, made by an ECO on its routed database ("mem_slice
+specification", section 8). Neither revision changes a port at any level.
+What each changes at the registers is given in the table below.
+
+============  ==========  ===============================================
+Revision      Level       Change
+============  ==========  ===============================================
+gather_base   mem_tile    the row of a GATHER or SCATTER, and of a
+                          pattern with stream rows, is byte 0 of the
+                          address stream plus the row field, modulo 256,
+                          in the same cycle; READ and WRITE keep their
+                          row; no flop is added
+uncorr_flag   mem_slice   UERR_FLAGS (0x060, bits 3:0) holds a sticky
+                          uncorrectable-error flag per tile, cleared by
+                          writing 1 with byte strobe 0; IRQ_MASK (0x064,
+                          bit 0) holds ``irq`` low while set; nine flops
+                          are added, four on chain 14 and five on chain 15
+============  ==========  ===============================================
+
+In the base both addresses read zero and ignore writes. A core reset clears
+UERR_FLAGS and leaves IRQ_MASK, and a control reset clears IRQ_MASK and
+leaves the flags. The cycle of each set and clear is given in that
+revision of "mem_slice ports and registers", section 5.4, and the revisions'
+implementation in "mem_slice specification", sections 8.4 and 8.5.
+
+The frozen RTL has since been changed twice for timing, without changing a
+cycle or a port of the slice ("mem_slice specification", section 10). The
+change adds a one-hot copy of the write's source stream to the spine, which
+replaces the tile's cmd_wr_stream port by cmd_wr_stream_low and
+cmd_wr_stream_high and adds flops to the scan chains of the sequencer and
+the top. The present layouts, and the views made from them, predate both
+changes.
+
+11 Open items
+=============
+
+The design is not signed off. The misses that stand open are listed in the
+project's pending list of sign-off (signoff/pending), which is the source
+for the table below and is kept up to date there.
+
+======================  ======================================================
+Item                    Miss
+======================  ======================================================
+mem_tile slack          setup -26.5 ps at SS on stream outputs and the tap
+                        select, hold -12.3 ps at FF on scan inputs
+mem_tile electrical     195 pins over the 320 ps slew limit at SS
+mem_tile clocks         one clock pin at 128.6 ps of slew at TT against 60 ps
+mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
+                        utilization
+mem_tile routing        one M4 spacing violation between the check macros
+mem_seq goals           die area 7,678 um2 against 2,332 um2 at 54%
+                        utilization
+mem_slice slack         shift hold -0.6 ps at FF (run 28)
+mem_slice ir            VDD 12.70%, VSS 16.02% against 1.5%
+mem_slice drc           two M6.AUX.3 markers at the east end of channel 3
+mem_slice record        no figures recorded yet
+mem_seq channels        30.10 um empty strip against 12 um
+mem_seq utilization     14.7% against 54%
+mem_tile utilization    30.12% against 46%, routing-limited at about 35%
+core skew               115.7 ps at SS against 100 ps (run 28)
+flat timing             func setup -49.3 ps at SS (op_ready), hold -37.0 ps
+                        (run 28)
+make signoff            one clean run (run 25) ended with mem_seq SIGNOFF
+                        PASS, mem_tile and mem_slice SIGNOFF OPEN
+======================  ======================================================

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. handoff.rst: hand-off views of the present layouts
+.. ===========================================================================
+
+==========================
+mem_slice hand-off views
+==========================
+
+1 Run
+=====
+
+Every level's constraints source the sign-off tool's clock arrival helper
+(``at_mean_arrival``), so they could not be handed off as they stand. The
+hand-off SDC of each mode is therefore read on the final database and
+written out again by the timer, and each view is made by ``make handoff``
+("mem_slice integration notes", section 2).
+
+The run took the final databases of the partitions from run 25 and the
+repaired top of run 28, at commit 066fce8, on two threads::
+
+    make handoff HANDOFF_BUILD=BUILD TOP_HOME=BUILD/mem_slice_bal
+
+with BUILD the build folder that holds them. It took 23 minutes, 10 on
+the tile, 3 on the sequencer and 10 on the top, and ended with these lines in
+build/handoff/summary.log::
+
+    handoff mem_tile: PASS, views of BUILD/mem_tile/results/asap7/mem_tile/base in build/handoff/mem_tile
+    handoff mem_seq: PASS, views of BUILD/mem_seq/results/asap7/mem_seq/base in build/handoff/mem_seq
+    handoff mem_slice: PASS, views of BUILD/mem_slice_bal/results/asap7/mem_slice/repair in build/handoff/mem_slice
+    handoff gather_base: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_tile/results/asap7/mem_tile/gather_base
+    handoff uncorr_flag: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_slice_bal/results/asap7/mem_slice/uncorr_flag
+
+2 Results
+=========
+
+The read-back of each SDC in a fresh OpenSTA session on the hand-off netlist
+gave the lines below, with no warning and no ``source`` line::
+
+    handoff-check: PASS .../mem_tile/mem_tile_func.sdc (1 clocks, 2108 inputs, 2062 outputs)
+    handoff-check: PASS .../mem_tile/mem_tile_shift.sdc (1 clocks, 2108 inputs, 2062 outputs)
+    handoff-check: PASS .../mem_seq/mem_seq_func.sdc (1 clocks, 72 inputs, 58 outputs)
+    handoff-check: PASS .../mem_seq/mem_seq_shift.sdc (1 clocks, 72 inputs, 58 outputs)
+    handoff-check: PASS .../mem_slice/mem_slice_func.sdc (2 clocks, 8344 inputs, 8251 outputs)
+    handoff-check: PASS .../mem_slice/mem_slice_shift.sdc (2 clocks, 8344 inputs, 8251 outputs)
+
+The constraints before and after are compared in the table below.
+
+=============================  ==============================  ==============================
+Item                           Project SDC                     Hand-off SDC
+=============================  ==============================  ==============================
+Files sourced                  /opt/signoff/sdc.tcl, and the   none
+                               level's base SDC
+Port budget reference          computed when read              -reference_pin, one register
+                                                               per clock and mode
+Reference at the top (func)    n/a                             u_spine1.error[3] (clk),
+                                                               u_axi.read_buffer[18] (ctl_clk)
+Reads in OpenSTA alone         needs the helper                yes, no warning
+=============================  ==============================  ==============================
+
+The SS model of the tile equals the view that the top of run 28 was built
+on, line for line, apart from the library's name. The SS, TT and FF models
+differ as they should, for instance 305, 226 and 182 ps for the sequencer's
+clock to ``op_ready`` at the smallest load. Extraction left drivers without
+parasitics only where no wire is drawn: 87 in the sequencer, 62 in the
+tile (37 clock-tree dummy loads and 16 check-macro outputs that nothing
+reads) and 53 in the top, which were not listed.
+
+The scan shift check (``make check-scan-mem_slice``) ran on the same
+databases and passed, with the chain lengths given in "mem_slice integration
+notes", section 9.
+
+3 Bad inputs
+============
+
+The read-back was seen to fail on two bad inputs::
+
+    make handoff-check HANDOFF_CHECK_DESIGN=mem_tile HANDOFF_CHECK_SDC=constraints/mem_tile_func.sdc
+    handoff-check: constraints/mem_tile_func.sdc line 5 sources a file: source constraints/mem_tile.sdc
+    handoff-check: FAIL constraints/mem_tile_func.sdc
+
+    make handoff-check HANDOFF_CHECK_DESIGN=mem_seq HANDOFF_CHECK_SDC=tests/cases/handoff_unknown_port.sdc
+    Warning 366: handoff_unknown_port.sdc line 9, port 'op_strobe' not found.
+    handoff-check: tests/cases/handoff_unknown_port.sdc gives 1 warnings
+    handoff-check: FAIL tests/cases/handoff_unknown_port.sdc
+
+Both ended with exit status 2 from make.
+
+4 Open
+======
+
+Both revisions failed, since neither ECO had a routed database. The
+platform has one extraction rule set, so one SPEF was delivered and SPEF
+for the slow and fast wire corners is missing. The hand-off SDC files were
+not run through sign-off, the models were not compared with flat timing,
+and the LEF was not compared with the GDS, which are the flow's own copies
+that sign-off's DRC and LVS judged in runs 25 and 28. The layouts predate
+the RTL changes of "mem_slice specification", section 10.
