@@ -93,6 +93,8 @@ HANDOFF_THREADS             2
 
 A revision whose routed database is missing fails its hand-off with a line
 in build/handoff/summary.log, and the other levels go on. ``make
+handoff-NAME`` makes one level or revision, and the top and its revision
+need the partitions' views from an earlier run. ``make
 handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
 back alone.
 

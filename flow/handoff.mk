@@ -92,6 +92,7 @@ define handoff_steps
 	$(call handoff_check_step,$(1),$(2),$(3),$(4),shift)
 
 	cd $(4) && ls $(call HANDOFF_FILES,$(2)) > /dev/null
+	touch $(HANDOFF_HOME)/work/$(1)/views.done
 	echo "handoff $(1): PASS, views of $(3) in $(4)" | tee -a $(HANDOFF_HOME)/summary.log
 endef
 
@@ -110,12 +111,18 @@ handoff:
 handoff-mem_tile handoff-mem_seq:
 	$(call handoff_steps,$(@:handoff-%=%),$(@:handoff-%=%),$(HANDOFF_RESULTS_$(@:handoff-%=%)),$(HANDOFF_HOME)/$(@:handoff-%=%))
 
-handoff-mem_slice: handoff-mem_tile handoff-mem_seq
+# The top and its revision read the partitions' views. make handoff makes
+# those first, and a partition without views stops the top's hand-off.
+HANDOFF_BLOCKS := $(HANDOFF_HOME)/work/mem_tile/views.done $(HANDOFF_HOME)/work/mem_seq/views.done
+$(HANDOFF_BLOCKS):
+	@echo "handoff: no views of $(notdir $(patsubst %/,%,$(dir $@))), from make handoff-$(notdir $(patsubst %/,%,$(dir $@)))" | \
+	  tee -a $(HANDOFF_HOME)/summary.log; exit 1
+
+handoff-mem_slice: $(HANDOFF_BLOCKS)
 	$(call handoff_steps,mem_slice,mem_slice,$(HANDOFF_RESULTS_mem_slice),$(HANDOFF_HOME)/mem_slice)
 
-# A revision of the top reads the base partitions' views
 define handoff_revision_rules
-handoff-$(1): $(if $(filter mem_slice,$(2)),handoff-mem_tile handoff-mem_seq)
+handoff-$(1): $(if $(filter mem_slice,$(2)),$(HANDOFF_BLOCKS))
 	$$(call handoff_steps,$(1),$(2),$$(call revision_results,$(1)),$(HANDOFF_HOME)/$(1)/$(2))
 endef
 
