@@ -489,35 +489,40 @@ and it is the check of these budgets and of the spine.
 6.1 Strip
 ---------
 
-The slice is a strip 130 um wide and 749.25 um tall, 5.8 times taller than
+The slice is a strip 130 um wide and 704.43 um tall, 5.4 times taller than
 wide. Its regions are listed from south to north in the table below, with the
 lower edge of each.
 
 ============  ================  ========  ============================================
 Region        Size (um)         y (um)    Contents
 ============  ================  ========  ============================================
-South band    130 x 18          0         AXI4-Lite slave and registers, counters
-                                          and reset synchronizers, beside the op,
-                                          AXI4-Lite, irq, clock, reset and scan pins
-mem_seq       65.448 x 34.29    18.000    queue, address generators and issue logic
-Channel 0     130 x 7.866       81.990    spine register, error return register,
-                                          initialization, repeaters
-Tile 0        119.988 x 158.76  89.856    u_tile0
-Channel 1     130 x 8.088       248.616   as channel 0
-Tile 1        119.988 x 158.76  256.704   u_tile1
-Channel 2     130 x 8.088       415.464   as channel 0
-Tile 2        119.988 x 158.76  423.552   u_tile2
-Channel 3     130 x 8.088       582.312   as channel 0
-Tile 3        119.988 x 158.76  590.400   u_tile3
+South pins    130 x 2.88        0         op port buffers below the sequencer, pins
+                                          of the op, AXI4-Lite, irq, clock, reset
+                                          and scan ports on M4 and M5
+mem_seq       65.448 x 34.29    2.880     queue, address generators and issue logic
+South band    59 x 36.6         0.540     east of the sequencer: AXI4-Lite slave
+                                          and registers, counters, reset
+                                          synchronizers and initialization
+Channel 0     130 x 7.950       37.170    spine register, error return register,
+                                          repeaters
+Tile 0        119.988 x 158.76  45.120    u_tile0
+Channel 1     130 x 8.088       203.880   as channel 0
+Tile 1        119.988 x 158.76  211.968   u_tile1
+Channel 2     130 x 8.088       370.728   as channel 0
+Tile 2        119.988 x 158.76  378.816   u_tile2
+Channel 3     130 x 8.088       537.576   as channel 0
+Tile 3        119.988 x 158.76  545.664   u_tile3
 ============  ================  ========  ============================================
 
-The height is 18 + 63.99 + 4 x (8 + 158.76) um, rounded up to whole rows of
-0.27 um, which gives 749.25 um. The flow computes it from the partitions'
-views. Tile origins lie on a 0.192 um grid, so that tile pins stay on the
-top's tracks. The partitions sit 4.992 um inside the west and east edges, and
-the side strips beside the tiles hold the top's stream port buffers. Each
-strip takes 2,048 buffers per tile, which at 0.073 um2 for a BUFx2 fill about
-149 um2 of the 790 um2 beside a tile, placed next to the pin bands.
+The height is 2.88 + 34.29 + 4 x (8 + 158.76) um, rounded up to whole rows of
+0.27 um, which gives 704.43 um. The flow computes it from the partitions'
+views and shares the rounding among the channels. Partition origins lie on a
+0.192 um grid, so that partition pins stay on the top's tracks. The
+partitions sit 4.992 um inside the west edge, and the side strips beside the
+tiles hold the top's stream port buffers. Each strip takes 2,048 buffers per
+tile, which at 0.073 um2 for a BUFx2 fill about 149 um2 of the 790 um2 beside
+a tile. The buffers are kept to the outer 2.7 um of each strip, and the
+inner part carries the supply columns (section 7).
 
 The side strips carry M7 straps tied down to M6 and M5 in every channel and
 beside each tile's macro band, where the tile has no stream pins, so that no
@@ -733,15 +738,14 @@ west of the queue.
 6.7 Tile placement and repair margins
 -------------------------------------
 
-Every stream bit of the tile is placed in the row of its slot. The fabric
-register of each stream stands at the edge where the stream leaves, beside
-its output port buffer, with the inverter that drives the buffer and the
-overwrite mux in front of the register. Each input port buffer stands beside
-its own pin. The wire from a fabric register to the next tile is therefore a
-few um long, and the long wire of the hop lies on the input side, where its
-delay also serves the hold of the stream inputs. The flow finds these cells
-from the stream ports after global placement, before the scan chains are
-stitched (``flow/mem_tile/streams.tcl``).
+The fabric registers are placed by the timing-driven placer, inside the
+logic region of their half, with the tap and the overwrite muxes. A placement
+that put each fabric register at the edge where its stream leaves, beside its
+output port buffer, was tried in run 33. It made every input net cross the
+whole tile and every register output come back to the tap, and global route
+overflowed everywhere (about 120,000 tracks after five iterations, against
+about 100 with the placer's own placement, runs 34 and 35), so it was
+dropped.
 
 The repair margins are derived from the routed tile of run 18. Its 104 nets
 over the slew limit at SS were stream nets that already existed at
@@ -770,7 +774,7 @@ wire, which the median detour gives at 79 um of placed length.
 Hold slack was compared in the same way for every register input. Of the
 inputs within 40 ps of their hold limit on the clock tree, 99% lost at most
 22.3 ps by the routed tile and the worst 31.7 ps. From global route the
-worst loss was 14.6 ps. The settings that follow from these figures are
+worst loss was 14.6 ps. The settings and the basis of each are
 given in the table below.
 
 ==========================  ======  ==============================================
@@ -782,10 +786,11 @@ Placement slew and          50%     rise of 1.63 times for 99% of the nets under
 capacitance margins                 80 um
 Global route slew and       20%     rise of at most 1.20 times from global route
 capacitance margins
-Hold margin on the tree     25 ps   loss of 22.3 ps for 99% of the inputs, the
-                                    rest repaired at global route
-Hold margin at global       15 ps   loss of at most 14.6 ps
-route
+Hold margin on the tree     10 ps   the flow's margin, because 25 ps took
+                                    12,141 hold buffers and stopped at the cap
+                                    of 50% of the instances (run 36)
+Hold margin at global       5 ps    part of the loss of up to 14.6 ps, the rest
+route                               left to the repair on the routed tile
 ==========================  ======  ==============================================
 
 A register that the tree builder leaves on an inner net of the tree, one

@@ -51,6 +51,11 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 30    mem_tile   global rt.   n/a       n/a        n/a     43,427      n/a     2,826       3b63356    mem_tile_target.rst
 31    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
 32    mem_seq    final        +17.8     0          +7.8    0           0       1,010       b4fad2a    mem_seq_outline.rst
+33    mem_tile   global rt.   +13.1     0          n/a     ~120,000    n/a     n/a         eab4226    mem_tile_route4.rst
+34    mem_tile   global rt.   +13.4     0          n/a     70          n/a     n/a         eab4226    mem_tile_route4.rst
+35    mem_tile   global rt.   +17.6     0          n/a     39          n/a     n/a         eab4226    mem_tile_route4.rst
+36    mem_tile   clock tree   n/a       n/a        -11.7   n/a         n/a     n/a         eab4226    mem_tile_route4.rst
+37    mem_seq    final        +30.5     0          +7.6    0           0       1,003       eab4226    signoff.csv
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -182,6 +187,22 @@ Notes on the runs:
     outline computed from run 9's cell area, routed at 51.66% and set the
     width of the second. Both passed sign-off once their figures were
     recorded, and a later run on the second compared them and passed.
+
+33. The tile with the L3 and L6 RTL and the placement by query of the
+    specification, section 6.7 (fabric registers at the stream's exit edge,
+    placement repair split at 80 um, hold margins of 25 and 15 ps). Slack
+    is the tree's repair with placement parasitics. Global route was
+    stopped after eight of its 30 extra iterations, with about 120,000
+    tracks of overflow in every part of the tile.
+34. As run 33 without the placement by query, hold margins of 10 and 5 ps,
+    on 6 threads. Global route ended with 70 tracks of overflow (GRT-0116).
+35. As run 34 without the placement repair split at 80 um: 39 tracks of
+    overflow.
+36. Run 34's placement with the hold margin of 25 ps on the tree: 12,141
+    hold buffers, stopped at the cap of 50% of the instances (RSZ-0060),
+    with -11.7 ps of hold left on the fabric scan inputs.
+37. The sequencer rebuilt from the RTL of L3 and L6 on 4 threads, signed
+    off with ``--record``: SIGNOFF PASS, the figures of runs/signoff.csv.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

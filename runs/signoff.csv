@@ -1,17 +1,17 @@
 name,figure,value
 mem_seq,bench_bytes_per_cycle,256
-mem_seq,cell_area_um2,1010.48
+mem_seq,cell_area_um2,1003.13
 mem_seq,core_area_um2,2172.42
 mem_seq,die_area_um2,2244.21
 mem_seq,excepted_endpoints,0
 mem_seq,exceptions,4
-mem_seq,hold_slack_ns,0.007825
+mem_seq,hold_slack_ns,0.00762
 mem_seq,period_ns,0.8889
-mem_seq,power_mw,10.4302
-mem_seq,setup_slack_ns,0.017787
-mem_seq,synth_cells,5916
-mem_seq,timed_endpoints,4720
-mem_seq,wire_length_um,31991.9
+mem_seq,power_mw,10.4551
+mem_seq,setup_slack_ns,0.030484
+mem_seq,synth_cells,5654
+mem_seq,timed_endpoints,4754
+mem_seq,wire_length_um,31408.9
 mem_tile,bench_bytes_per_cycle,256
 mem_tile,cell_area_um2,3449.34
 mem_tile,core_area_um2,18813.6

@@ -1,12 +1,6 @@
 # ============================================================================
-# post_global_place.tcl: own placement, scan stitching and supplies
+# post_global_place.tcl: scan stitching and supplies after global placement
 # ============================================================================
-
-# A partition's own placement by query comes first, because the chains are
-# stitched by location
-if {[env_var_exists_and_non_empty PARTITION_PLACE_TCL]} {
-    source $::env(PARTITION_PLACE_TCL)
-}
 
 source flow/common/scan_stitch.tcl
 

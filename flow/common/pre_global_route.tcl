@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_global_route.tcl: drop the clock tree's wide routing rule
+# pre_global_route.tcl: clock rules and layer adjustment for global route
 # ============================================================================
 
 # On a congested floorplan the router retries ten rounds of rip-up for each
@@ -13,3 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "global route: wide rule dropped from $dropped clock nets"
+
+# Layer adjustment of the partition, where it differs from the platform's
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_LAYER_ADJUSTMENT]} {
+    set_global_routing_layer_adjustment \
+        $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_LAYER_ADJUSTMENT)
+    puts "global route: layer adjustment $::env(GLOBAL_ROUTE_LAYER_ADJUSTMENT)"
+}
