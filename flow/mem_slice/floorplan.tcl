@@ -129,7 +129,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The rest spread along the south edge, the AXI4-Lite port kept together
+# The rest spread along the south edge east of the sequencer, the AXI4-Lite
+# port kept together. Only M7 crosses the sequencer, and it runs north, so a
+# pin below the sequencer reached the band's logic through the 2.3 um strip
+# under it, which global route overflowed.
+set seq_east [expr {double([[$sequencer getBBox] xMax]) / $dbu + 1}]
 set axi_pins {}
 foreach bterm [$block getBTerms] {
   if {[string match axi_* [$bterm getName]]} {
@@ -137,5 +141,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:* -exclude right:* -exclude top:* \
+  -exclude left:* -exclude right:* -exclude top:* -exclude bottom:0-$seq_east \
   -group_pins $axi_pins
