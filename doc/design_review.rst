@@ -403,11 +403,24 @@ L6   medium    The op port meets sign-off only     op_valid and op_data end in  
                cmd_* do not add up with the top    out of the top's repair.
                (C2).
 
+L2   high      The tile meets setup, output slew   Placement repair splits nets at     Runs 33 to 36 at the
+               and hold only by a repair after     80 um with half the slew and        tree and global route
+               detailed routing, whose buffers     capacitance limits in hand, hold    (mem_tile_route4.rst).
+               cannot be routed in the pin bands   is repaired on the tree (10 ps)     Sign-off of the routed
+               (run 27).                           and at global route (5 ps), and     tile (run 34).
+                                                   global route takes a layer
+                                                   adjustment of 20%. Fabric
+                                                   registers placed at the exit edge
+                                                   by query overflowed global route
+                                                   (run 33) and were dropped, and a
+                                                   hold margin of 25 ps hit the
+                                                   buffer cap (run 36).
+
 L1   high      The top's static IR drop is 12.70%  The side strips keep their port     ir_estimate.tcl on the
                (VDD) and 16.02% (VSS) against      buffers in the outer 2.7 um and     placed top, drop map
-               1.5% (run 28): the side strips      four M5 pairs in the inner part.    before and after (run
-               beside the pin bands hang on one    The grid's halo around the          34). Sign-off IR drop
-               0.12 um M5 pair fed from the band   partitions is 0.5 um, so M5 meets   on the routed top.
+               1.5% (run 28): the side strips      four M5 pairs in the inner part.    before and after. Sign-
+               beside the pin bands hang on one    The grid's halo around the          off IR drop on the
+               0.12 um M5 pair fed from the band   partitions is 0.5 um, so M5 meets   routed top (run 39).
                ends, one band from one end only,   every channel rail. An M6 pair
                and the last rail of each channel   ties the strip above the last slot
                has no via to M5.                   of each tile, and M7 runs at 5.248
@@ -422,9 +435,9 @@ L4   medium    The tile's utilization misses 46%   The track arithmetic is in   
 
 L5   medium    The sequencer keeps a 119.988 x     The sequencer is built at its       Run 32: 54.0%, widest
                63.99 um outline at 14.7% with a    target, 65.448 x 34.29 um, with     plain channel 0.54 um,
-               30.1 um empty strip, against 54%    the queue in its south-west corner  SIGNOFF PASS. The top's
-               and 12 um, and its 54% outline was  and the issue logic at its north    strip is 704.43 um tall
-               set aside without a run.            edge. The top places it at the      (run 34).
+               30.1 um empty strip, against 54%    the queue in its south-west corner  SIGNOFF PASS, run 37 on
+               and 12 um, and its 54% outline was  and the issue logic at its north    the L6 RTL. The strip is
+               set aside without a run.            edge. The top places it at the      704.43 um tall (run 39).
                                                    west end of the south band, beside
                                                    the band's logic.
 

@@ -124,10 +124,11 @@ alone.
 3 Floorplan and pins
 ====================
 
-The slice is a strip of 130 x 749.25 um ("mem_slice specification", section
-6.1). From south to north it holds the south band, the sequencer and the
-four tiles, each tile above a channel of about 8 um. The tile origins are at
-y = 89.856, 256.704, 423.552 and 590.400 um.
+The slice is a strip of 130 x 704.43 um ("mem_slice specification", section
+6.1). From south to north it holds the sequencer at the west end of the
+south band, with the band's logic east of it, and the four tiles, each tile
+above a channel of about 8 um. The tile origins are at x = 4.992 um and
+y = 45.120, 211.968, 378.816 and 545.664 um.
 
 3.1 Streams and abutment
 ------------------------
@@ -162,7 +163,10 @@ strip. The fabric registers have no reset.
 --------------
 
 The clock, reset, scan, operation, AXI4-Lite and interrupt pins stand on
-M5 along the south edge, beside the south band. Their order is in the LEF.
+M5 along the south edge. The operation port, ``clk``, ``scan_en``,
+``test_mode`` and the sequencer's scan pins stand below the sequencer, from
+x = 15.36 to 51.2 um. Every other south pin stands east of the sequencer,
+from x = 71.4 um on. Their order is in the LEF.
 
 4 Clocks and modes
 ==================
@@ -267,7 +271,7 @@ timing.
 =======
 
 The supply pins of the slice are its M7 straps. VDD and VSS straps are
-0.544 um wide and run the full height of the strip, in pairs every 10.432
+0.544 um wide and run the full height of the strip, in pairs every 5.248
 um. The top joins them down to M6, M5 and the rails, and to the partitions'
 M6 straps with M6 to M7 vias ("mem_slice specification", section 7). The
 LEF also lists the supply shapes below M7, which lie under the block's

@@ -129,6 +129,7 @@ define eco_steps
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route \
 	  ECO_INPUT=7_1_eco.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb
 	$(1) FLOW_VARIANT=$(4) do-6_report do-gds
+	cp $(call eco_results,$(2),$(3),$(4))/6_1_fill.sdc $(call eco_results,$(2),$(3),$(4))/6_final.sdc
 endef
 
 # ECO 1 replaces the cone of the row registers' D pins
@@ -136,7 +137,7 @@ GATHER_BASE_PINS := {u_row.read_row* D} {u_row.write_row* D}
 
 .PHONY: gather_base-eco
 gather_base-eco: build/gather_base/results/asap7/mem_tile/base/1_2_yosys.v
-	$(call eco_steps,$(call orfs,mem_tile,build/mem_tile,$(ECO_THREADS)),build/mem_tile,mem_tile,gather_base,build/mem_tile/results/asap7/mem_tile/base,constraints/mem_tile_func.sdc,$(GATHER_BASE_PINS))
+	$(call eco_steps,$(call orfs,mem_tile,build/mem_tile,$(ECO_THREADS)),build/mem_tile,mem_tile,gather_base,$(call final_results,mem_tile),constraints/mem_tile_func.sdc,$(GATHER_BASE_PINS))
 
 build/gather_base/results/asap7/mem_tile/base/1_2_yosys.v:
 	$(MAKE) --no-print-directory gather_base-synth

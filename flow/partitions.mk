@@ -22,10 +22,10 @@ session = $(call orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(4) \
 
 results = $(1)/results/asap7/$(2)/base
 
-# Flow variant that holds each level's final layout. The top is repaired
-# after routing (repair_steps below). The sequencer needs no repair, and the
-# tile's repair does not route in its pin bands yet.
-final_variant_mem_tile  := base
+# Flow variant that holds each level's final layout. The top and the tile
+# are repaired after routing (repair_steps below). The sequencer needs no
+# repair.
+final_variant_mem_tile  := repair
 final_variant_mem_seq   := base
 final_variant_mem_slice := repair
 final_results = build/$(1)/results/asap7/$(1)/$(final_variant_$(1))
@@ -73,6 +73,7 @@ define repair_steps
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_3_route \
 	  ECO_INPUT=7_2_func.odb ECO_SDC=7_func.sdc ECO_OUTPUT=6_1_fill.odb
 	$(1) FLOW_VARIANT=repair do-6_report do-gds
+	cp $(2)/results/asap7/$(3)/repair/6_1_fill.sdc $(2)/results/asap7/$(3)/repair/6_final.sdc
 endef
 
 .PHONY: partitions
@@ -84,7 +85,7 @@ partitions: mem_tile-grt mem_seq-place
 
 define partition_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-signoff
-.PHONY: $(1)-check $(1)-gpl-check $(1)-clean
+.PHONY: $(1)-check $(1)-gpl-check $(1)-clean $(1)-picture
 
 $(1)-synth:
 	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) synth
@@ -124,15 +125,24 @@ $(1)-final:
 	$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)) finish
 	cp $(call results,build/$(1),$(1))/6_final.odb build/$(1)/final.odb
 
-# Slew is repaired too, with a margin for the detours of detailed routing
+# Slew and capacitance are met before routing (specification, section 6.7),
+# so the repair on the routed database only mends hold, on the few scan
+# inputs that detailed routing left under their limit. A margin of 2 ps
+# keeps the new buffers to those endpoints, out of the pin bands.
+$(1)-repair: REPAIR_HOLD_MARGIN = 2
 $(1)-repair:
-	$$(call repair_steps,$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)),build/$(1),$(1),constraints/$(1)_func.sdc,constraints/$(1)_shift.sdc,ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=75)
+	$$(call repair_steps,$$(call orfs,$(1),build/$(1),$$(FLOW_THREADS)),build/$(1),$(1),constraints/$(1)_func.sdc,constraints/$(1)_shift.sdc)
 
 $(1)-signoff: $(1)-final $(if $(filter repair,$(final_variant_$(1))),$(1)-repair)
 	signoff run signoff/$(1).toml -j $$(FLOW_THREADS) --out build/signoff/$(1)
 
 $(1)-check:
 	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/check_floorplan.tcl,build/$(1)/placed.odb)
+
+# Layout picture of the final database for the run records, two pixels a
+# micron
+$(1)-picture:
+	$$(call session,$(1),build/$(1),$$(FLOW_THREADS),flow/common/picture.tcl,$$(or $$(DATABASE),$(call final_results,$(1))/6_final.odb),PICTURE=$(CURDIR)/runs/$(1)_routed.png PICTURE_SCALE=2)
 
 # From the RTL through global placement in a fresh folder, as CI runs it
 $(1)-gpl-check:

@@ -25,7 +25,8 @@ signoff:
 signoff-partitions:
 	$(MAKE) --no-print-directory -j1 mem_seq-final FLOW_THREADS=4 > $(SIGNOFF_HOME)/mem_seq_build.log 2>&1 & \
 	seq=$$!; \
-	$(MAKE) --no-print-directory -j1 mem_tile-final FLOW_THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_HOME)/mem_tile_build.log 2>&1; \
+	{ $(MAKE) --no-print-directory -j1 mem_tile-final FLOW_THREADS=$(SIGNOFF_THREADS) && \
+	  $(MAKE) --no-print-directory -j1 mem_tile-repair FLOW_THREADS=$(SIGNOFF_THREADS); } > $(SIGNOFF_HOME)/mem_tile_build.log 2>&1; \
 	tile=$$?; \
 	wait $$seq; seq=$$?; \
 	echo "build mem_seq exit $$seq, mem_tile exit $$tile" | tee -a $(SIGNOFF_LOG); \

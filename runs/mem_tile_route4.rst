@@ -76,3 +76,62 @@ buffers, with -11.7 ps left on the fabric scan inputs::
 
 With 10 ps the tree took 6,253 hold buffers, most of them on the stream
 inputs, whose budget counts from the tree's mean arrival.
+
+4 Routed tile (run 34)
+======================
+
+Run 34 went on from global route to detailed route on 8 threads (47
+minutes, 9,894 violations after the first pass, none after the eighth),
+then to its final report and GDS. Sign-off of the final layout
+(``signoff run signoff/mem_tile.toml``, 4 threads, 31 minutes) gave:
+
+    SIGNOFF FAIL mem_tile (not signed off): 23 passed; failed: routing, clocks, electrical, record; open: slack, goals
+
+Routing, clocks and electrical failed only because their pending rows no
+longer had a miss to stand for: the M4 spacing marker between the check
+macros, the leaf over the clock slew limit and the 195 slew pins of run 18
+are gone. The figures against run 18 are given in the table below.
+
+==============================  ======================  ======================
+Figure                          Run 18                  Run 34
+==============================  ======================  ======================
+Setup at SS                     -26.5 ps                +21.0 ps
+Hold (worst corner)             -12.3 ps (FF, 24)       -4.6 ps (TT, 5)
+Pins over the slew limit        195, worst 650.7 ps     0
+Clock slew at TT                128.6 ps (one leaf)     24.9 ps
+Port skew at SS                 35.0 ps                 30.0 ps
+Router violations, DRC          1, 1 marker             0, 0
+IR drop VDD, VSS                1.29%, 1.08%            1.31%, 1.01%
+Power (workload, TT)            67.6 mW                 66.1 mW
+Cell area                       3,449 um2               3,227 um2
+Mutants killed                  n/a                     93.3%
+==============================  ======================  ======================
+
+The five hold misses are scan inputs fed straight from a neighbouring
+register (``u_fabric/fabric[340]`` to ``u_read/raw_data[3]/SI``), by at most
+4.6 ps, in both modes. The ECO 1 reserve on the routed tile is 334.4 ps on
+the row registers' inputs (``eco before`` line of the ECO script).
+
+5 Repair on the routed tile
+===========================
+
+``make mem_tile-repair`` repaired hold on run 34's routed database with a
+margin of 2 ps and no slew or setup repair, so that only the failing scan
+inputs got buffers: 5 in shift mode and 9 in functional mode, 74 nets
+routed again. The first route of the changed nets stopped with DRT-1231 on
+a pin that no new cell touched::
+
+    [ERROR DRT-1231] Pin u_fabric/fabric\[1560\]$_DFF_P_/SE does not have access point
+
+The route script now reads such pins from its log, takes the wires off
+every net of their cells and routes again, at most three times. The second
+attempt ended with no violation after five passes. Sign-off of the
+repaired tile (4 threads, 13 minutes to the timing checks) met setup
+(+21.0 ps at SS) and hold at every corner in both modes, and left open only
+the outline goal, which is listed in ``signoff/pending``:
+
+    SIGNOFF FAIL mem_tile (not signed off): 26 passed; failed: slack, record; open: goals
+
+Slack failed only because its pending row no longer had a miss to stand
+for, and the record because the figures had moved from run 18. The row was
+removed and the figures recorded with ``signoff run --record``.

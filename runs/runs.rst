@@ -51,11 +51,12 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 30    mem_tile   global rt.   n/a       n/a        n/a     43,427      n/a     2,826       3b63356    mem_tile_target.rst
 31    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
 32    mem_seq    final        +17.8     0          +7.8    0           0       1,010       b4fad2a    mem_seq_outline.rst
-33    mem_tile   global rt.   +13.1     0          n/a     ~120,000    n/a     n/a         eab4226    mem_tile_route4.rst
-34    mem_tile   global rt.   +13.4     0          n/a     70          n/a     n/a         eab4226    mem_tile_route4.rst
-35    mem_tile   global rt.   +17.6     0          n/a     39          n/a     n/a         eab4226    mem_tile_route4.rst
-36    mem_tile   clock tree   n/a       n/a        -11.7   n/a         n/a     n/a         eab4226    mem_tile_route4.rst
+33    mem_tile   global rt.   +13.1     0          n/a     ~120,000    n/a     n/a         24c4607    mem_tile_route4.rst
+34    mem_tile   global rt.   +13.4     0          n/a     70          n/a     n/a         057a53a    mem_tile_route4.rst
+35    mem_tile   global rt.   +17.6     0          n/a     39          n/a     n/a         057a53a    mem_tile_route4.rst
+36    mem_tile   clock tree   n/a       n/a        -11.7   n/a         n/a     n/a         057a53a    mem_tile_route4.rst
 37    mem_seq    final        +30.5     0          +7.6    0           0       1,003       eab4226    signoff.csv
+38    mem_slice  global rt.   -12.3     -7,355     -45.0   559         n/a     n/a         24c4607    note 38
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -195,14 +196,30 @@ Notes on the runs:
     stopped after eight of its 30 extra iterations, with about 120,000
     tracks of overflow in every part of the tile.
 34. As run 33 without the placement by query, hold margins of 10 and 5 ps,
-    on 6 threads. Global route ended with 70 tracks of overflow (GRT-0116).
-35. As run 34 without the placement repair split at 80 um: 39 tracks of
-    overflow.
-36. Run 34's placement with the hold margin of 25 ps on the tree: 12,141
+    on 6 threads, the settings of commit 057a53a given on the command line.
+    Global route ended with 70 tracks of overflow (GRT-0116) at the
+    platform's layer adjustment of 25%, and with none at 20%.
+35. As run 34 without the placement repair split at 80 um
+    (``PRE_RESIZE_TCL=``): 39 tracks of overflow at 25%, none at 20%.
+36. Run 34's placement with the hold margin of 25 ps on the tree
+    (``HOLD_SLACK_MARGIN=25``): 12,141
     hold buffers, stopped at the cap of 50% of the instances (RSZ-0060),
     with -11.7 ps of hold left on the fabric scan inputs.
 37. The sequencer rebuilt from the RTL of L3 and L6 on 4 threads, signed
     off with ``--record``: SIGNOFF PASS, the figures of runs/signoff.csv.
+
+38. The top on the new floorplan (704.43 um, the sequencer at the west end
+    of the south band) and grid, with the L3 and L6 RTL, on views of run
+    33's tile and run 37's sequencer taken at their clock trees, 4 threads.
+    Slack and hold are the tree's repair with placement parasitics. The
+    tree put the tiles' registers at 824.7 ps (SS), the sequencer's at
+    877.7 ps and the top's taps at 890 to 901 ps, 15 to 26 ps later than
+    the offset of 50 ps asks. Global route ended with 559 tracks of
+    overflow, all south of channel 0: the AXI4-Lite, reset and irq pins
+    stood below the sequencer, which only northbound M7 crosses, and their
+    nets ran east to the band's logic through the 2.3 um strip under the
+    sequencer. The floorplan now keeps those pins east of the sequencer
+    (commit 7e9a4e1).
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -17,7 +17,7 @@ related_clocks = [["clk", "ctl_clk"]]
 # run elsewhere names with -D
 [vars]
 top       = "build/mem_slice"
-tile      = "build/mem_tile/results/asap7/mem_tile/base"
+tile      = "build/mem_tile/results/asap7/mem_tile/repair"
 sequencer = "build/mem_seq/results/asap7/mem_seq/base"
 
 [files]

@@ -16,7 +16,7 @@ related_clocks = [["clk", "ctl_clk"]]
 [vars]
 revision  = "build/uncorr_flag"
 base      = "build/mem_slice"
-tile      = "build/mem_tile/results/asap7/mem_tile/base"
+tile      = "build/mem_tile/results/asap7/mem_tile/repair"
 sequencer = "build/mem_seq/results/asap7/mem_seq/base"
 
 # The ECO script writes its layout as the flow variant uncorr_flag of the

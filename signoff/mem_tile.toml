@@ -7,8 +7,8 @@ design  = "designs/mem_tile.json"
 
 [files]
 synth = "build/mem_tile/results/asap7/mem_tile/base/1_2_yosys.v"
-odb   = "build/mem_tile/results/asap7/mem_tile/base/6_final.odb"
-gds   = "build/mem_tile/results/asap7/mem_tile/base/6_final.gds"
+odb   = "build/mem_tile/results/asap7/mem_tile/repair/6_final.odb"
+gds   = "build/mem_tile/results/asap7/mem_tile/repair/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,7 +8,7 @@ design  = "designs/mem_tile_gather_base.json"
 # The revision's folder and the base tile it starts from
 [vars]
 revision = "build/gather_base"
-base     = "build/mem_tile/results/asap7/mem_tile/base"
+base     = "build/mem_tile/results/asap7/mem_tile/repair"
 
 # The ECO script writes its layout as the flow variant gather_base of the
 # base tile (make gather_base-eco). The netlist for equivalence is the

@@ -12,14 +12,14 @@ ci_step = mkdir -p $(CI_HOME); rm -f $(CI_HOME)/$(1).pass $(CI_HOME)/$(1).fail; 
 	then touch $(CI_HOME)/$(1).pass; echo "ci: $(1) passed"; \
 	else touch $(CI_HOME)/$(1).fail; echo "ci: $(1) FAILED, see $(CI_HOME)/$(1).log"; tail -30 $(CI_HOME)/$(1).log; fi
 
-CI_STEPS := function partitions model xprop tile-placement tile-early seq-early top-early
+CI_STEPS := function revisions partitions model xprop tile-placement tile-early seq-early top-early
 
 .PHONY: ci ci-clean $(addprefix ci-,$(CI_STEPS))
 # The flow steps run in a make of their own without parallel jobs, because
 # the ORFS makefile is not safe under -j.
 ci: ci-clean
 	$(MAKE) --no-print-directory -j1 ci-placed & \
-	$(MAKE) --no-print-directory -j4 ci-function ci-partitions ci-model ci-xprop; \
+	$(MAKE) --no-print-directory -j4 ci-function ci-revisions ci-partitions ci-model ci-xprop; \
 	wait
 	@passed=$$(ls $(CI_HOME)/*.pass 2>/dev/null | wc -l); \
 	failed=$$(ls $(CI_HOME)/*.fail 2>/dev/null | wc -l); \
@@ -47,6 +47,10 @@ ci-function:
 
 ci-partitions:
 	@$(call ci_step,partitions,$(CI_PARTITIONS))
+
+# The benches of both revisions, each on its patched copy of the RTL
+ci-revisions:
+	@$(call ci_step,revisions,$(MAKE) --no-print-directory -j1 gather_base-bench uncorr_flag-bench ECO_THREADS=2)
 
 ci-model:
 	@$(call ci_step,model,rm -rf $(CI_HOME)/model && verilator --binary --timing -Wno-fatal -Mdir $(CI_HOME)/model --top-module model_test model/mem_slice_model.sv model/model_test.sv && $(CI_HOME)/model/Vmodel_test)

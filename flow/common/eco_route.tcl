@@ -113,8 +113,68 @@ foreach net [$block getNets] {
   }
 }
 
-# Violations that twenty rounds leave stay for sign-off to show
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+# Violations that twenty rounds leave stay for sign-off to show.
+#
+# The router can stop with DRT-1231 on a pin whose access points the old
+# wires of untouched nets now block. The error names the pin only in the
+# log, so the pins are read from there, every net of their cells loses its
+# wire, and the route runs again, at most three times.
+proc access_failures {} {
+  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+              [glob -nocomplain [file join $::env(LOG_DIR) *.log]]]
+  set log [lindex $logs end]
+  set pins {}
+  if {$log ne ""} {
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $file
+  }
+  return [lsort -unique $pins]
+}
+
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    break
+  }
+  set pins [access_failures]
+  set fresh {}
+  foreach pin $pins {
+    if {![dict exists $cleared $pin]} {
+      lappend fresh $pin
+      dict set cleared $pin 1
+    }
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![llength $fresh]} {
+    error $message
+  }
+  foreach pin $fresh {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco route: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set listed [$net getName] 1
+    }
+  }
+  puts "eco route: no access point on [llength $fresh] pins ([lrange $fresh 0 4]), their cells' nets routed again"
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
 # Run 28 left one rerouted net without any wire, which only sign-off's LVS

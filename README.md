@@ -14,24 +14,27 @@ command spine. The block has 25 SRAM macros and is built in two levels.
 The top as routed (130 x 749 um, the four tiles above the sequencer, partitions
 in grey) and one tile as routed (119.988 x 158.76 um, macros in grey).
 
-**Status: not signed off.** The RTL is frozen (specification, section 6.6).
-All three levels are routed to GDS and have run the full sign-off, and
-`make signoff` has run once from a clean checkout (run 25, 6 h 16 min):
-it rebuilt both partitions and the top exactly as before and ended with
-mem_seq SIGNOFF PASS, mem_tile and mem_slice SIGNOFF OPEN. The sequencer (mem_seq) gives SIGNOFF
-PASS. The tile (mem_tile) gives SIGNOFF OPEN with four misses listed in
-`signoff/pending` (setup -26.5 ps, hold -12.3 ps, output slew, one clock
-pin's slew, one router spacing violation). The top (mem_slice) is now
-repaired on its routed layout (`make mem_slice-repair`, run 28): hold
-buffers and a later sequencer clock, with only the changed nets routed
-again. Its sign-off then met setup and hold in functional mode at every
-corner and missed only shift hold at FF, by 0.6 ps. The same run left one
-rerouted net without a wire; routed again, the layout passes routing and
-parasitics with the same slack. IR drop
-(12.7% and 16.0%), DRC (two M6 bend markers), core skew (own script, 115.7
-ps at SS) and the utilization targets are not met. The tile's repair met
-its targets before routing but did not route in its stream pin bands (run
-27).
+**Status: not signed off.** The RTL is frozen (specification, section 6.6),
+with the two changes of findings L3 and L6 recorded there. In this round
+every level was rebuilt from that RTL, stage by stage rather than by one
+`make signoff`:
+
+- mem_seq, at its 54% outline (65.448 x 34.29 um), gives SIGNOFF PASS and
+  is recorded (run 37).
+- mem_tile now meets setup (+21.0 ps at SS), slew, capacitance, clock slew
+  and routing before any repair (run 34, finding L2). Five scan inputs
+  missed hold by up to 4.6 ps and are repaired on the routed tile with 14
+  hold buffers (`make mem_tile-repair`). Its outline stays at 119.988 x
+  158.76 um, above the locked goal, because the tile is routing-limited
+  (specification, section 6.3).
+- mem_slice is rebuilt on the new floorplan (704.43 um tall, the sequencer
+  beside the south band) and grid, on the partitions' final views.
+
+The open items, each with its figure and cause, are listed in
+`signoff/pending`. The revisions gather_base and uncorr_flag have their
+patches, benches, ECO scripts and sign-off configurations. Their benches
+pass; their layouts are listed in `signoff/pending` until they are signed
+off.
 
 ## Targets and measured results
 
