@@ -448,11 +448,18 @@ L7   medium    Core skew is 115.7 ps at SS         The offset of the top's regis
                the tiles' mean by design, to give  tiles' earliest.
                the stream inputs hold at FF.
 
-L8   medium    make signoff took 6 h 16 min (run   Not fixed yet. On run 25's          Timing of the next
-               25) against 5 h, and the top's      figures the tile, the views, the    make signoff.
-               repair has not run inside it.       top and its sign-off take 6.3 h
-                                                   one after the other, and the top's
-                                                   repair adds about 1 h.
+L8   medium    make signoff took 6 h 16 min (run   Not fixed. The rebuild of runs 34   Stage times of runs 34,
+               25) against 5 h, and the top's      and 37 to 39 was run by stage. On   37 and 39 (runs.rst,
+               repair has not run inside it.       its times, one make signoff takes   note 39).
+                                                   about 7 h: the tile with its
+                                                   repair 130 min, the top 175 min
+                                                   to its final layout (detailed
+                                                   route 80), its repair and its
+                                                   sign-off. The top's detailed
+                                                   route lost its longest passes to
+                                                   one M5 pair under the east pins,
+                                                   which the grid script no longer
+                                                   makes.
 
 L9   low       The constraints source a helper of  The hand-off views write each       make handoff.
                the installed sign-off tool.        mode's SDC from the timer on the

@@ -285,8 +285,8 @@ grid above M7 adds its own drop, outside this budget.
 ==========  ===============  ===============  ======  ===================
 Level       VDD              VSS              Limit   Run
 ==========  ===============  ===============  ======  ===================
-mem_seq     1.01%            0.90%            1.5%    run 17 (sign-off)
-mem_tile    1.29%            1.08%            1.5%    run 18 (sign-off)
+mem_seq     1.01%            0.90%            1.5%    run 37 (sign-off)
+mem_tile    1.31%            1.01%            1.5%    run 34 (sign-off)
 mem_slice   12.70%           16.02%           1.5%    run 21 (sign-off),
                                                       open
 ==========  ===============  ===============  ======  ===================
@@ -309,15 +309,14 @@ Chains    Level             Clock     Flops   Inverting
 ========  ================  ========  ======  ============================
 3t, 3t+1  tile t            clk       993     yes
 3t+2      tile t            clk       994     no
-12        mem_seq           clk       549     yes
-13        mem_seq           clk       550     no
+12        mem_seq           clk       552     yes
+13        mem_seq           clk       553     no
 14        top               clk       480     no
 15        top               ctl_clk   127     yes
 ========  ================  ========  ======  ============================
 
-The figures are from the project's scan shift check on the repaired top of
-run 28 with the partitions of run 25, which shifted a pattern through all
-16 chains and the partitions' own netlists. In shift mode ``scan_en`` and
+The partitions' figures are from the project's scan shift check on the
+final layouts of runs 34 and 37, and the top's from run 28. In shift mode ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 10 ns, and every synchronized reset
 is held inactive. The clock gates pass the clock while ``scan_en`` is 1. In
 the functional mode each ``scan_out`` has no function.
@@ -356,8 +355,8 @@ cycle or a port of the slice ("mem_slice specification", section 10). The
 change adds a one-hot copy of the write's source stream to the spine, which
 replaces the tile's cmd_wr_stream port by cmd_wr_stream_low and
 cmd_wr_stream_high and adds flops to the scan chains of the sequencer and
-the top. The present layouts, and the views made from them, predate both
-changes.
+the top. The layouts of runs 34, 37 and 39, and the views made from them,
+include both changes.
 
 11 Open items
 =============

@@ -52,11 +52,12 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 31    mem_seq    clock tree   +15.0     0          +10.0   n/a         n/a     975         f2f93c2    seq_budgets.rst
 32    mem_seq    final        +17.8     0          +7.8    0           0       1,010       b4fad2a    mem_seq_outline.rst
 33    mem_tile   global rt.   +13.1     0          n/a     ~120,000    n/a     n/a         24c4607    mem_tile_route4.rst
-34    mem_tile   global rt.   +13.4     0          n/a     70          n/a     n/a         057a53a    mem_tile_route4.rst
+34    mem_tile   final        +21.0     0          +1.6    0           0       3,228       057a53a    mem_tile_route4.rst
 35    mem_tile   global rt.   +17.6     0          n/a     39          n/a     n/a         057a53a    mem_tile_route4.rst
 36    mem_tile   clock tree   n/a       n/a        -11.7   n/a         n/a     n/a         057a53a    mem_tile_route4.rst
 37    mem_seq    final        +30.5     0          +7.6    0           0       1,003       eab4226    signoff.csv
 38    mem_slice  global rt.   -12.3     -7,355     -45.0   559         n/a     n/a         24c4607    note 38
+39    mem_slice  detail rt.   n/a       n/a        n/a     0           0       n/a         95315af    note 39
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -198,7 +199,10 @@ Notes on the runs:
 34. As run 33 without the placement by query, hold margins of 10 and 5 ps,
     on 6 threads, the settings of commit 057a53a given on the command line.
     Global route ended with 70 tracks of overflow (GRT-0116) at the
-    platform's layer adjustment of 25%, and with none at 20%.
+    platform's layer adjustment of 25%, and with none at 20%, from where the
+    run went on to its final layout and its repair on the routed database
+    (commit 95315af). Slack and hold are sign-off's on the repaired tile,
+    hold the worst of the three corners.
 35. As run 34 without the placement repair split at 80 um
     (``PRE_RESIZE_TCL=``): 39 tracks of overflow at 25%, none at 20%.
 36. Run 34's placement with the hold margin of 25 ps on the tree
@@ -220,6 +224,23 @@ Notes on the runs:
     nets ran east to the band's logic through the 2.3 um strip under the
     sequencer. The floorplan now keeps those pins east of the sequencer
     (commit 7e9a4e1).
+
+39. The top on the final views of runs 34 and 37 (the tile's base variant),
+    placed on views of run 34 taken at global route while the tile was
+    routed, 6 to 8 threads. The floorplan keeps the south pins east of the
+    sequencer. The tree put the tiles' registers at 696.0 ps (SS) and the
+    top's taps at 723 to 771 ps. Global route had no overflow (7 minutes),
+    and detailed route took 80 minutes to reach no violation: from its
+    sixth pass on, its last 1,800 violations lay in the east side strip,
+    where a VDD and VSS M5 pair of the core grid stood at x = 129.8 um
+    under the east M4 stream pins and its via stacks shorted their wires
+    (358 shorts, 790 end-of-line keep-outs on M4 in the fifth pass). The
+    grid script no longer makes that pair. Stage times on this machine,
+    shared with other runs: synthesis 0.5 min, floorplan 3, placement 8,
+    clock tree 28, global route 7, detailed route 80, fill and final
+    report with the clock balance 40 or more. The tile took 80 minutes
+    from its RTL to its final layout (detailed route 47, 8 threads) and 50
+    for its repair (4 threads), the sequencer 21 (4 threads).
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

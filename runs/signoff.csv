@@ -13,15 +13,15 @@ mem_seq,synth_cells,5654
 mem_seq,timed_endpoints,4754
 mem_seq,wire_length_um,31408.9
 mem_tile,bench_bytes_per_cycle,256
-mem_tile,cell_area_um2,3449.34
+mem_tile,cell_area_um2,3227.62
 mem_tile,core_area_um2,18813.6
 mem_tile,die_area_um2,19049.3
 mem_tile,excepted_endpoints,0
 mem_tile,exceptions,4
-mem_tile,hold_slack_ns,0.00025
+mem_tile,hold_slack_ns,0.001605
 mem_tile,period_ns,0.8889
-mem_tile,power_mw,67.6412
-mem_tile,setup_slack_ns,-0.032852
-mem_tile,synth_cells,16700
+mem_tile,power_mw,66.1152
+mem_tile,setup_slack_ns,0.020951
+mem_tile,synth_cells,15295
 mem_tile,timed_endpoints,17418
-mem_tile,wire_length_um,442805
+mem_tile,wire_length_um,417490

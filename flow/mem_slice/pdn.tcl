@@ -16,11 +16,17 @@ set dbu   [$block getDbUnitsPerMicron]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 
-# Rails, and M5 in the south band and channels. The pairs start at 5.6 um,
-# so that none falls into a side strip, which gets its own columns below.
+# Rails, and M5 in the south band and channels. The pairs start at 5.6 um
+# and stop 5 um short of the east edge, so that none falls into a side
+# strip, which gets its own columns below. A pair at 129.8 um stood under
+# the east stream pins, and its via stacks shorted their M4 wires until the
+# router had gone round them (run 39).
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set core_pairs [expr {int(($die_width - 5 - 5.6) / 5.4) + 1}]
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.6
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.6 \
+  -number_of_straps $core_pairs
 
 # M6 runs in the south band, in the channels and in the side strips beside
 # each tile's macro band, in pairs of VDD and VSS. Beside the tiles' pin bands

@@ -21,12 +21,13 @@ every level was rebuilt from that RTL, stage by stage rather than by one
 
 - mem_seq, at its 54% outline (65.448 x 34.29 um), gives SIGNOFF PASS and
   is recorded (run 37).
-- mem_tile now meets setup (+21.0 ps at SS), slew, capacitance, clock slew
-  and routing before any repair (run 34, finding L2). Five scan inputs
-  missed hold by up to 4.6 ps and are repaired on the routed tile with 14
-  hold buffers (`make mem_tile-repair`). Its outline stays at 119.988 x
-  158.76 um, above the locked goal, because the tile is routing-limited
-  (specification, section 6.3).
+- mem_tile meets every sign-off check but its outline goal: SIGNOFF OPEN
+  with 27 checks passed, recorded (run 34). Setup (+21.0 ps at SS), slew,
+  capacitance, clock slew and routing are met before any repair (finding
+  L2), and five scan inputs that missed hold by up to 4.6 ps are repaired
+  on the routed tile with 14 hold buffers (`make mem_tile-repair`). The
+  outline stays at 119.988 x 158.76 um, above the locked goal, because the
+  tile is routing-limited (specification, section 6.3).
 - mem_slice is rebuilt on the new floorplan (704.43 um tall, the sequencer
   beside the south band) and grid, on the partitions' final views.
 
@@ -44,23 +45,23 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer +33.6 ps, hold +5.0 ps (sign-off, runs 17 and 25); tile -26.5 ps SS, hold -12.3 ps FF (sign-off, open, runs 18 and 25); top after the final clock balance -22.9 ps SS, hold -43.4 ps FF (run 24, sign-off); top repaired on its routed layout: functional setup and hold met at SS, TT and FF, shift hold -0.6 ps at FF (run 28, sign-off, open); flat func SS setup -49.3 ps (op_ready), hold -37.0 ps (run 28, own script) | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
-| Control clock | 1.7778 ns, synchronous | ctl_clk registers 101 ps after their target at SS once extracted (run 21); after the final balance 13 ps (SS) and 38 ps (FF) after it, hold from clk to ctl_clk -43.4 ps at FF (run 24); met after the repair on the routed top with 287 hold buffers (run 28, sign-off) | 39f2ec5 run 21; 1a74d79 run 24; 42b9945 run 28 |
-| Core skew | 100 ps | block 158.7 ps SS, 106.6 ps FF over 13,524 registers (run 21), 113.7 ps SS after the final clock balance (runs 24 and 25), 115.7 ps SS and 87.1 ps FF after the repair (run 28) (own script, open); tile port skew 35.0 ps against 44.4 ps; sequencer 26 ps | 39f2ec5 run 21; 1a74d79 run 24; 25031b4 run 18; 38f10a4 run 17 |
-| Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints; early sign-off passes on every level in CI | f58cfec CI |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top: see the status above | eab4226 run 37; 95315af run 34 |
+| Control clock | 1.7778 ns, synchronous | top only; see the status above | |
+| Core skew | 100 ps | tile port skew 30.0 ps against 44.4 ps (sign-off, run 34); sequencer 3.5 ps; top: own script, see the status above | 95315af run 34; eab4226 run 37 |
+| Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; early sign-off on every level in CI | 95315af CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
 | Gather row at the bank | one cycle after the tap | one cycle (bench run latency) | 233c198 |
 | Bandwidth | 256 bytes per cycle | 256.0, strided and stream-addressed (bench run workload) | 233c198 |
-| SLVT share | at most 28% of cells | top 813 of 20,975 cells (3.9%), partitions 0%; 0.54% of the block (own script on the final layouts, run 20) | deb5b8d run 20; 25031b4 run 18; 38f10a4 run 17 |
-| Utilization | tile 46%, sequencer 54% | tile 30.12% routed; at its 46% outline global route overflows by 48,991 (routing-limited, open); sequencer 14.7% routed (open) | 25031b4 run 18, dd543e8 run 15, 38f10a4 run 17 |
-| Plain channels | at most 12 um | tile none (cells in every channel), top 8.09 um; sequencer fails with a 30.1 um empty strip | 25031b4 run 18, f58cfec, 38f10a4 run 17 |
-| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
-| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS); mem_tile 1.29%, 1.08%; top 12.70%, 16.02% (open; wide M5 straps stopped detailed route, run 23) | 38f10a4 run 17; 25031b4 run 18; 39f2ec5 run 21 |
-| Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 16,700, sequencer 5,916, top 2,585 after synthesis, macros aside | 1ec46a7, 2750488 |
-| ECO 1 reserve | 300 ps on both adder inputs | 414.2 ps base, 207.2 ps patched, with the write stream one-hot (run 29) | 52a88d0 run 29, [eco1_reserve](runs/eco1_reserve.rst) |
-| Routing | no overflow, DRC clean | every level 0 overflow; tile one M4 spacing violation between the stacked check macros (open); top 0 router violations, 2 DRC markers of M6.AUX.3 (open, runs 21, 24 and 25); repaired top 0 router violations, one rerouted net left without a wire and routed again (run 28) | 25031b4 run 18; 39f2ec5 run 21; 42b9945 run 28 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq: SIGNOFF PASS; mem_tile: 4 misses open (slack, electrical, clocks, routing); mem_slice: SIGNOFF OPEN, misses in slack, IR drop and DRC, record not yet written (run 24); repaired top: 24 checks pass, LVS, parasitics and the timing audit among them; open: slack (shift hold -0.6 ps), IR drop, DRC (the same two markers), levels, record (run 28); all listed in `signoff/pending`. `make signoff` from a clean checkout (run 25): mem_seq SIGNOFF PASS, mem_tile SIGNOFF OPEN, mem_slice SIGNOFF OPEN (ir, drc, slack, levels, record), as runs 17, 18 and 24 | 38f10a4 run 17; 25031b4 run 18; 1a74d79 run 24; 74da473 run 25; 42b9945 run 28 |
+| SLVT share | at most 28% of cells | sequencer 0 of 6,807 cells, tile 0% (own script on the final layouts, runs 37 and 34); top 3.9% in run 20 | eab4226 run 37; 95315af run 34; deb5b8d run 20 |
+| Utilization | tile 46%, sequencer 54% | sequencer 53.61% (own script, run 37); tile 28.28% of its free core (own script, run 34), routing-limited at 119.988 x 158.76 um, its 46% outline overflows global route in three attempts (runs 5, 15, 30; open) | eab4226 run 37; 95315af run 34; 3b63356 run 30 |
+| Plain channels | at most 12 um | sequencer 0.54 um (run 37); tile none, cells in every channel; top channels 7.95 to 8.09 um | eab4226 run 37; 95315af run 34 |
+| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | eab4226 run 37; 95315af run 34 |
+| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS), run 37; mem_tile 1.31%, 1.01%, run 34; top: see the status above | eab4226 run 37; 95315af run 34 |
+| Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 15,295, sequencer 5,654 after synthesis, macros aside (runs 34 and 37) | 95315af run 34; eab4226 run 37 |
+| ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script) | 95315af run 34 |
+| Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations (run 39) | eab4226 run 37; 95315af run 34 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice: see the status above | eab4226 run 37; 95315af run 34 |
 
 ## Documents
 
