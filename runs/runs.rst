@@ -58,6 +58,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 37    mem_seq    final        +30.5     0          +7.6    0           0       1,003       eab4226    signoff.csv
 38    mem_slice  global rt.   -12.3     -7,355     -45.0   559         n/a     n/a         24c4607    note 38
 39    mem_slice  detail rt.   n/a       n/a        n/a     0           0       n/a         95315af    note 39
+40    mem_tile   ECO 1        +21.0     0          +1.6    0           2       n/a         95315af    eco_gather_base.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:

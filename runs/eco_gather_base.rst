@@ -1,0 +1,60 @@
+.. ===========================================================================
+.. eco_gather_base.rst: ECO 1 on the routed tile
+.. ===========================================================================
+
+=============================
+ECO 1 (gather_base) on run 34
+=============================
+
+1 Run
+=====
+
+Run 40 is ``make gather_base-eco ECO_THREADS=3`` on the repaired tile of run
+34, at commit 95315af. It took the cone of the row registers' D pins from
+the revision's synthesized netlist (``make gather_base-synth``), swapped it
+into a copy of the routed database, placed the new cells beside the row
+registers with every other cell locked, repaired hold on the new nets
+only, routed the changed nets again and made the final report and GDS, in
+the flow variant ``gather_base``. The script's own lines::
+
+    eco cone: 171 cells, 96 signals, 16 pins
+    eco before  slow setup    21.0 ps, hold     2.4 ps, row registers setup   334.4 ps, hold     9.4 ps
+    eco: port cmd_wr_scatter is no longer read
+    eco: port cmd_rd_gather is no longer read
+    eco: 80 cells of the old cone and 4 buffers removed, 171 cells added
+    eco placed  slow setup    21.0 ps, hold     2.4 ps, row registers setup   179.4 ps, hold    -0.3 ps
+    eco repair: 4 hold buffers
+    eco repaired slow setup    21.0 ps, hold     2.4 ps, row registers setup   179.4 ps, hold    10.4 ps
+    eco: 175 cells added, 0 of 78009 instances moved, 278 nets to route again
+    eco route: 325 nets to route, 0 listed nets no longer exist
+
+2 Results
+=========
+
+The figures before and after the ECO are given in the table below, from the
+flow's final report of each variant.
+
+==============================  ==============  ==============
+Figure                          Base (repair)   gather_base
+==============================  ==============  ==============
+Setup at SS                     +21.0 ps        +21.0 ps
+Hold at SS, FF                  +2.4, +1.6 ps   +2.5, +1.6 ps
+Row registers' setup at SS      +334.4 ps       +179.4 ps
+Cells added                     n/a             175
+Instances moved                 n/a             0 of 78,009
+Nets routed again               n/a             325
+Router violations               0               2
+==============================  ==============  ==============
+
+The adder takes 155 ps of the reserve of 334.4 ps. The two router
+violations are Min Area markers on M1 at the two input ports that the
+revision no longer reads (``cmd_wr_scatter`` and ``cmd_rd_gather``). Their
+port buffers went with the old cone, and each net keeps its wire from the
+pin, which now ends in a short M1 stub where the buffer stood::
+
+    violation type: Min Area
+        srcs: net:cmd_wr_scatter
+        bbox = (62.2800, 0.8800) - (62.2980, 0.9020) on Layer M1
+
+The revision's sign-off was started on this layout. The stubs are open
+until the ECO script trims a wire that no longer reaches a cell.

@@ -28,14 +28,21 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   on the routed tile with 14 hold buffers (`make mem_tile-repair`). The
   outline stays at 119.988 x 158.76 um, above the locked goal, because the
   tile is routing-limited (specification, section 6.3).
-- mem_slice is rebuilt on the new floorplan (704.43 um tall, the sequencer
-  beside the south band) and grid, on the partitions' final views.
+- mem_slice is rebuilt on the new floorplan (704.43 um tall, the
+  sequencer at the west end of the south band) and grid, on the
+  partitions' final views, and routed with no overflow and no router
+  violation (run 39). Its sign-off, its repair on the routed layout, the
+  skew and flat-timing scripts have not run on it yet, so the top's
+  sign-off figures in `signoff/pending` are still those of runs 21 to 28 on
+  the old floorplan.
 
-The open items, each with its figure and cause, are listed in
-`signoff/pending`. The revisions gather_base and uncorr_flag have their
-patches, benches, ECO scripts and sign-off configurations. Their benches
-pass; their layouts are listed in `signoff/pending` until they are signed
-off.
+The revision gather_base (ECO 1) is built on the routed tile by `make
+gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
+again, the row registers' setup at +179.4 ps of the 334.4 ps reserve (run
+40). It leaves two Min Area markers on the stubs of the two ports that it
+no longer reads, and its sign-off has not finished. The revision
+uncorr_flag (ECO 2) has its script and configuration but has not run on
+the new top. The benches of both revisions pass in CI.
 
 ## Targets and measured results
 
