@@ -57,7 +57,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 36    mem_tile   clock tree   n/a       n/a        -11.7   n/a         n/a     n/a         057a53a    mem_tile_route4.rst
 37    mem_seq    final        +30.5     0          +7.6    0           0       1,003       eab4226    signoff.csv
 38    mem_slice  global rt.   -12.3     -7,355     -45.0   559         n/a     n/a         24c4607    note 38
-39    mem_slice  detail rt.   n/a       n/a        n/a     0           0       n/a         95315af    note 39
+39    mem_slice  final        +11.8     0          -72.8   0           0       n/a         95315af    note 39
 40    mem_tile   ECO 1        +21.0     0          +1.6    0           2       n/a         95315af    eco_gather_base.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
@@ -239,7 +239,10 @@ Notes on the runs:
     grid script no longer makes that pair. Stage times on this machine,
     shared with other runs: synthesis 0.5 min, floorplan 3, placement 8,
     clock tree 28, global route 7, detailed route 80, fill and final
-    report with the clock balance 40 or more. The tile took 80 minutes
+    report with the clock balance 55 (37 clock buffers swapped). Its
+    final report gave setup +11.8 ps and hold +8.8 ps at SS, and hold
+    -72.8 ps at FF (TNS -3,340 ps), before the repair on the routed
+    layout. The tile took 80 minutes
     from its RTL to its final layout (detailed route 47, 8 threads) and 50
     for its repair (4 threads), the sequencer 21 (4 threads).
 

@@ -11,8 +11,9 @@ command spine. The block has 25 SRAM macros and is built in two levels.
 
 <img src="runs/mem_slice_routed.png" alt="mem_slice routed" height="345"> <img src="runs/mem_tile_routed.png" alt="mem_tile routed" height="345">
 
-The top as routed (130 x 749 um, the four tiles above the sequencer, partitions
-in grey) and one tile as routed (119.988 x 158.76 um, macros in grey).
+The top as routed (130 x 704.43 um, the four tiles above the sequencer and
+the south band, partitions in grey, run 39) and one tile as routed (119.988
+x 158.76 um, macros in grey, run 34).
 
 **Status: not signed off.** The RTL is frozen (specification, section 6.6),
 with the two changes of findings L3 and L6 recorded there. In this round
@@ -31,7 +32,9 @@ every level was rebuilt from that RTL, stage by stage rather than by one
 - mem_slice is rebuilt on the new floorplan (704.43 um tall, the
   sequencer at the west end of the south band) and grid, on the
   partitions' final views, and routed with no overflow and no router
-  violation (run 39). Its sign-off, its repair on the routed layout, the
+  violation (run 39). The flow's final report gives setup +11.8 ps at SS
+  and hold -72.8 ps at FF before the repair on the routed layout. Its
+  sign-off, its repair on the routed layout, the
   skew and flat-timing scripts have not run on it yet, so the top's
   sign-off figures in `signoff/pending` are still those of runs 21 to 28 on
   the old floorplan.
