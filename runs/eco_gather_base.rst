@@ -56,5 +56,19 @@ pin, which now ends in a short M1 stub where the buffer stood::
         srcs: net:cmd_wr_scatter
         bbox = (62.2800, 0.8800) - (62.2980, 0.9020) on Layer M1
 
-The revision's sign-off was started on this layout. The stubs are open
-until the ECO script trims a wire that no longer reaches a cell.
+3 Sign-off
+==========
+
+``signoff run signoff/mem_tile_gather_base.toml`` (4 threads, 32 minutes)
+passed 26 checks, among them frozen (clock tree, pins, pin order, outline
+and ports kept against run 34), equivalence with the resynthesized patched
+RTL, the revision's bench, slack at every corner in both modes, clocks and
+electrical, and the goal on moved cells::
+
+    SIGNOFF FAIL mem_tile_gather_base (not signed off): 26 passed; failed: routing, drc, goals, record
+
+Routing and DRC fail on the two M1 stubs alone (M1.A.1 in the deck), the
+goal on the die area that the revision keeps from the base, and the record
+because the revision has none yet. The stubs stay open in
+``signoff/pending`` until the ECO script takes the wire off a port net that
+no longer reaches a cell.

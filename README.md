@@ -42,8 +42,9 @@ every level was rebuilt from that RTL, stage by stage rather than by one
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
 again, the row registers' setup at +179.4 ps of the 334.4 ps reserve (run
-40). It leaves two Min Area markers on the stubs of the two ports that it
-no longer reads, and its sign-off has not finished. The revision
+40). Its sign-off passes 26 checks, frozen items, equivalence with the
+patched RTL, its bench and slack among them, and fails on two Min Area
+stubs that it leaves on the two ports that it no longer reads. The revision
 uncorr_flag (ECO 2) has its script and configuration but has not run on
 the new top. The benches of both revisions pass in CI.
 
