@@ -368,25 +368,20 @@ for the table below and is kept up to date there.
 ======================  ======================================================
 Item                    Miss
 ======================  ======================================================
-mem_tile slack          setup -26.5 ps at SS on stream outputs and the tap
-                        select, hold -12.3 ps at FF on scan inputs
-mem_tile electrical     195 pins over the 320 ps slew limit at SS
-mem_tile clocks         one clock pin at 128.6 ps of slew at TT against 60 ps
 mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
-                        utilization
-mem_tile routing        one M4 spacing violation between the check macros
-mem_seq goals           die area 7,678 um2 against 2,332 um2 at 54%
-                        utilization
-mem_slice slack         shift hold -0.6 ps at FF (run 28)
-mem_slice ir            VDD 12.70%, VSS 16.02% against 1.5%
-mem_slice drc           two M6.AUX.3 markers at the east end of channel 3
-mem_slice record        no figures recorded yet
-mem_seq channels        30.10 um empty strip against 12 um
-mem_seq utilization     14.7% against 54%
-mem_tile utilization    30.12% against 46%, routing-limited at about 35%
-core skew               115.7 ps at SS against 100 ps (run 28)
-flat timing             func setup -49.3 ps at SS (op_ready), hold -37.0 ps
-                        (run 28)
-make signoff            one clean run (run 25) ended with mem_seq SIGNOFF
-                        PASS, mem_tile and mem_slice SIGNOFF OPEN
+                        utilization (runs 18 and 34)
+mem_tile utilization    28.28% against 46%, routing-limited at about 35%
+                        (run 34)
+gather_base DRC         two M1 stubs under the minimum area on the two ports
+                        that the revision no longer reads (run 40)
+mem_slice sign-off      not run on the rebuilt top (run 39); runs 21 to 28 on
+                        the old floorplan missed IR drop (12.70% and 16.02%),
+                        DRC (two M6.AUX.3 markers) and shift hold (-0.6 ps)
+core skew               not measured on run 39; 115.7 ps at SS against
+                        100 ps on the old top (run 28)
+flat timing             not run on run 39; func setup -49.3 ps at SS
+                        (op_ready) on the old top (run 28)
+uncorr_flag             not built on the rebuilt top
+make signoff            not run on this RTL; about 7 h by the stage times of
+                        runs 34 to 39 against 5 h
 ======================  ======================================================

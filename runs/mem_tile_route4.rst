@@ -49,16 +49,16 @@ global route with a small overflow (GRT-0116), one or two tracks in each
 cell of the column beside the southern end of the west pin band, on M4 and
 M2:
 
-=========================  ===============  ===============
-Figure                     Run 34           Run 35
-=========================  ===============  ===============
-Split at 80 um             yes              no
-Overflow at 25%            70               39
-Overflow at 20%            0                0
-Setup after the GRT repair +10.9 ps         +21.1 ps
-Slew pins at global route  1                29
-Hold buffers at GRT        327              488
-=========================  ===============  ===============
+===========================  ===============  ===============
+Figure                       Run 34           Run 35
+===========================  ===============  ===============
+Split at 80 um               yes              no
+Overflow at 25%              70               39
+Overflow at 20%              0                0
+Setup after the GRT repair   +10.9 ps         +21.1 ps
+Slew pins at global route    1                29
+Hold buffers at GRT          327              488
+===========================  ===============  ===============
 
 The stream pins of that column take their tracks from the same global
 routing cells that the adjustment of 25% already counts as partly blocked.
