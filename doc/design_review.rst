@@ -441,12 +441,12 @@ L5   medium    The sequencer keeps a 119.988 x     The sequencer is built at its
                                                    west end of the south band, beside
                                                    the band's logic.
 
-L7   medium    Core skew is 115.7 ps at SS         The offset of the top's registers   Skew script on the
-               against 100 ps (run 28). The        is cut to 50 ps (SS) and 35 ps      routed top.
-               tiles spread 64 ps inside, and the  (FF), which keeps the top's latest
-               top's registers stand 70 ps after   register within the limit of the
-               the tiles' mean by design, to give  tiles' earliest.
-               the stream inputs hold at FF.
+L7   medium    Core skew is 115.7 ps at SS         The offset of the top's registers   Skew script on run 39:
+               against 100 ps (run 28). The        is cut to 50 ps (SS) and 35 ps      88.9 ps at SS, 79.7 ps
+               tiles spread 64 ps inside, and the  (FF), which keeps the top's latest  at FF over 13,582
+               top's registers stand 70 ps after   register within the limit of the    registers. The top's
+               the tiles' mean by design, to give  tiles' earliest.                    registers stand 45 ps
+               the stream inputs hold at FF.                                           after the tiles' mean.
 
 L8   medium    make signoff took 6 h 16 min (run   Not fixed. The rebuild of runs 34   Stage times of runs 34,
                25) against 5 h, and the top's      and 37 to 39 was run by stage. On   37 and 39 (runs.rst,

@@ -242,7 +242,14 @@ Notes on the runs:
     report with the clock balance 55 (37 clock buffers swapped). Its
     final report gave setup +11.8 ps and hold +8.8 ps at SS, and hold
     -72.8 ps at FF (TNS -3,340 ps), before the repair on the routed
-    layout. The tile took 80 minutes
+    layout. The repair on the routed layout (``make mem_slice-repair``, 10
+    threads, 50 minutes) resized or added 644 cells, 73 hold buffers of
+    them in shift mode, and routed 1,480 nets again to no violation. Its
+    final report gives setup +23.0 ps and hold +29.2 ps at SS and hold
+    -5.7 ps at FF (TNS -185 ps). The skew script on the final netlists and
+    parasitics measured 88.9 ps at SS and 79.7 ps at FF over 13,582 clk
+    registers, with the top's 532 registers at 675 to 712 ps against the
+    tiles' 623 to 679 ps at SS. The tile took 80 minutes
     from its RTL to its final layout (detailed route 47, 8 threads) and 50
     for its repair (4 threads), the sequencer 21 (4 threads).
 

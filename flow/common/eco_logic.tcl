@@ -404,9 +404,9 @@ proc eco_swap {cone pins prefix} {
             continue
         }
 
-        # An input port that nothing reads any more keeps its net and the
-        # wire from its pin. The router would stop on a net of one pin
-        # without a wire, and on a port without a net.
+        # An input port that nothing reads any more keeps its net, since a
+        # port without a net stops the router. The route script takes the
+        # net's wire off.
         if {[llength [$net getBTerms]]} {
             foreach bterm [$net getBTerms] {
                 puts "eco: port [$bterm getName] is no longer read"

@@ -91,6 +91,22 @@ foreach net [$block getNets] {
 }
 puts "eco route: [dict size $cells] cells new or moved, $blocking more nets cross them on M1 or M2"
 
+# A port that the change no longer reads keeps its net, but the wire down to
+# its former buffer would leave a stub under the minimum M1 area. Such a
+# net, with ports and no cell, loses its wire and is not routed again.
+set port_only 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] || ![llength [$net getBTerms]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr port_only
+  }
+  dict unset listed [$net getName]
+}
+puts "eco route: $port_only port nets that reach no cell lose their wires"
+
 # The listed nets lose their wires first. The global router then plans only
 # the nets without wires, and the others' old guides are dropped.
 set rerouted 0

@@ -32,12 +32,13 @@ every level was rebuilt from that RTL, stage by stage rather than by one
 - mem_slice is rebuilt on the new floorplan (704.43 um tall, the
   sequencer at the west end of the south band) and grid, on the
   partitions' final views, and routed with no overflow and no router
-  violation (run 39). The flow's final report gives setup +11.8 ps at SS
-  and hold -72.8 ps at FF before the repair on the routed layout. Its
-  sign-off, its repair on the routed layout, the
-  skew and flat-timing scripts have not run on it yet, so the top's
-  sign-off figures in `signoff/pending` are still those of runs 21 to 28 on
-  the old floorplan.
+  violation (run 39). Its core skew is 88.9 ps at SS and 79.7 ps at FF
+  (own script, finding L7 met). The flow's final report gives setup +11.8
+  ps at SS and hold -72.8 ps at FF before the repair on the routed layout,
+  and +23.0 ps and -5.7 ps after it (`make mem_slice-repair`, 644 cells
+  new or resized, 1,480 nets routed again, no violation). Its full
+  sign-off has not run on it yet, so the top's sign-off figures in
+  `signoff/pending` are still those of runs 21 to 28 on the old floorplan.
 
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
@@ -56,9 +57,9 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top: see the status above | eab4226 run 37; 95315af run 34 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top after its repair +23.0 ps at SS, hold -5.7 ps at FF (flow's final report, run 39, not sign-off) | eab4226 run 37; 95315af run 34; 95315af run 39 |
 | Control clock | 1.7778 ns, synchronous | top only; see the status above | |
-| Core skew | 100 ps | tile port skew 30.0 ps against 44.4 ps (sign-off, run 34); sequencer 3.5 ps; top: own script, see the status above | 95315af run 34; eab4226 run 37 |
+| Core skew | 100 ps | 88.9 ps at SS and 79.7 ps at FF over the slice's 13,582 clk registers (own script on run 39; 115.7 ps in run 28); tile port skew 30.0 ps against 44.4 ps (sign-off, run 34); sequencer 3.5 ps | 95315af run 39; 95315af run 34; eab4226 run 37 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; early sign-off on every level in CI | 95315af CI |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency) | 233c198 |
 | Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 233c198 |
