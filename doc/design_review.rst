@@ -416,12 +416,12 @@ L2   high      The tile meets setup, output slew   Placement repair splits nets 
                                                    hold margin of 25 ps hit the
                                                    buffer cap (run 36).
 
-L1   high      The top's static IR drop is 12.70%  The side strips keep their port     ir_estimate.tcl on the
-               (VDD) and 16.02% (VSS) against      buffers in the outer 2.7 um and     placed top, drop map
-               1.5% (run 28): the side strips      four M5 pairs in the inner part.    before and after. Sign-
-               beside the pin bands hang on one    The grid's halo around the          off IR drop on the
-               0.12 um M5 pair fed from the band   partitions is 0.5 um, so M5 meets   routed top (run 39).
-               ends, one band from one end only,   every channel rail. An M6 pair
+L1   high      The top's static IR drop is 12.70%  The side strips keep their port     Sign-off IR drop on the
+               (VDD) and 16.02% (VSS) against      buffers in the outer 2.7 um and     repaired top of run 39:
+               1.5% (run 28): the side strips      four M5 pairs in the inner part.    1.10% (VDD) and 1.08%
+               beside the pin bands hang on one    The grid's halo around the          (VSS). ir_estimate.tcl
+               0.12 um M5 pair fed from the band   partitions is 0.5 um, so M5 meets   drop maps before and
+               ends, one band from one end only,   every channel rail. An M6 pair      after on the placed top.
                and the last rail of each channel   ties the strip above the last slot
                has no via to M5.                   of each tile, and M7 runs at 5.248
                                                    um for the sequencer's vias.

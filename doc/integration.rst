@@ -190,8 +190,8 @@ uncertainty. The functional mode has ``scan_en`` and ``test_mode`` at 0, and
 the shift mode both at 1.
 
 The abutting slices' stream hops assume a core clock skew of at most 100 ps
-across the slice. The repaired top measures 115.7 ps at SS (run 28), which
-stands open (section 11).
+across the slice. The top of run 39 measures 88.9 ps at SS and 79.7 ps at
+FF over its 13,582 clk registers.
 
 5 Resets
 ========
@@ -287,8 +287,7 @@ Level       VDD              VSS              Limit   Run
 ==========  ===============  ===============  ======  ===================
 mem_seq     1.01%            0.90%            1.5%    run 37 (sign-off)
 mem_tile    1.31%            1.01%            1.5%    run 34 (sign-off)
-mem_slice   12.70%           16.02%           1.5%    run 21 (sign-off),
-                                                      open
+mem_slice   1.10%            1.08%            1.5%    run 39 (sign-off)
 ==========  ===============  ===============  ======  ===================
 
 Sign-off's power figure for the repaired top (run 28), with the activity of
@@ -374,11 +373,9 @@ mem_tile utilization    28.28% against 46%, routing-limited at about 35%
                         (run 34)
 gather_base DRC         two M1 stubs under the minimum area on the two ports
                         that the revision no longer reads (run 40)
-mem_slice sign-off      not run on the rebuilt top (run 39); runs 21 to 28 on
-                        the old floorplan missed IR drop (12.70% and 16.02%),
-                        DRC (two M6.AUX.3 markers) and shift hold (-0.6 ps)
-core skew               not measured on run 39; 115.7 ps at SS against
-                        100 ps on the old top (run 28)
+mem_slice sign-off      slack, routing and IR drop pass on the repaired top
+                        of run 39; DRC, LVS, the bench and the timing audit
+                        have not run on it
 flat timing             not run on run 39; func setup -49.3 ps at SS
                         (op_ready) on the old top (run 28)
 uncorr_flag             not built on the rebuilt top

@@ -57,7 +57,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 36    mem_tile   clock tree   n/a       n/a        -11.7   n/a         n/a     n/a         057a53a    mem_tile_route4.rst
 37    mem_seq    final        +30.5     0          +7.6    0           0       1,003       eab4226    signoff.csv
 38    mem_slice  global rt.   -12.3     -7,355     -45.0   559         n/a     n/a         24c4607    note 38
-39    mem_slice  final        +11.8     0          -72.8   0           0       n/a         95315af    note 39
+39    mem_slice  repaired     +20.0     0          +6.3    0           0       n/a         95315af    note 39
 40    mem_tile   ECO 1        +21.0     0          +1.6    0           2       n/a         95315af    eco_gather_base.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
@@ -243,13 +243,18 @@ Notes on the runs:
     final report gave setup +11.8 ps and hold +8.8 ps at SS, and hold
     -72.8 ps at FF (TNS -3,340 ps), before the repair on the routed
     layout. The repair on the routed layout (``make mem_slice-repair``, 10
-    threads, 50 minutes) resized or added 644 cells, 73 hold buffers of
+    threads, about an hour) resized or added 644 cells, 73 hold buffers of
     them in shift mode, and routed 1,480 nets again to no violation. Its
     final report gives setup +23.0 ps and hold +29.2 ps at SS and hold
     -5.7 ps at FF (TNS -185 ps). The skew script on the final netlists and
     parasitics measured 88.9 ps at SS and 79.7 ps at FF over 13,582 clk
     registers, with the top's 532 registers at 675 to 712 ps against the
-    tiles' 623 to 679 ps at SS. The tile took 80 minutes
+    tiles' 623 to 679 ps at SS. Sign-off on the repaired layout, run
+    with ``--only slack,ir,routing`` (8 threads, 7 minutes), passed slack
+    in both modes at SS, TT and FF (setup +20.0 ps on op_data into the
+    sequencer, hold +6.3 ps at FF in shift mode), routing, and IR drop at
+    1.10% (VDD) and 1.08% (VSS); DRC, LVS, the bench and the timing audit
+    were not run. The tile took 80 minutes
     from its RTL to its final layout (detailed route 47, 8 threads) and 50
     for its repair (4 threads), the sequencer 21 (4 threads).
 

@@ -36,9 +36,11 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   (own script, finding L7 met). The flow's final report gives setup +11.8
   ps at SS and hold -72.8 ps at FF before the repair on the routed layout,
   and +23.0 ps and -5.7 ps after it (`make mem_slice-repair`, 644 cells
-  new or resized, 1,480 nets routed again, no violation). Its full
-  sign-off has not run on it yet, so the top's sign-off figures in
-  `signoff/pending` are still those of runs 21 to 28 on the old floorplan.
+  new or resized, 1,480 nets routed again, no violation). On the repaired
+  layout, sign-off's slack check passes in both modes at SS, TT and FF
+  (setup +20.0 ps, hold +6.3 ps), and so do routing and static IR drop
+  (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met). Its DRC, LVS, bench
+  and timing audit have not run on it yet.
 
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
@@ -57,7 +59,7 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top after its repair +23.0 ps at SS, hold -5.7 ps at FF (flow's final report, run 39, not sign-off) | eab4226 run 37; 95315af run 34; 95315af run 39 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top after its repair setup +20.0 ps, hold +6.3 ps over SS, TT and FF in both modes (sign-off slack check, run 39) | eab4226 run 37; 95315af run 34; 95315af run 39 |
 | Control clock | 1.7778 ns, synchronous | top only; see the status above | |
 | Core skew | 100 ps | 88.9 ps at SS and 79.7 ps at FF over the slice's 13,582 clk registers (own script on run 39; 115.7 ps in run 28); tile port skew 30.0 ps against 44.4 ps (sign-off, run 34); sequencer 3.5 ps | 95315af run 39; 95315af run 34; eab4226 run 37 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; early sign-off on every level in CI | 95315af CI |
@@ -69,10 +71,10 @@ typical-only SRAM views and is an estimate.
 | Utilization | tile 46%, sequencer 54% | sequencer 53.61% (own script, run 37); tile 28.28% of its free core (own script, run 34), routing-limited at 119.988 x 158.76 um, its 46% outline overflows global route in three attempts (runs 5, 15, 30; open) | eab4226 run 37; 95315af run 34; 3b63356 run 30 |
 | Plain channels | at most 12 um | sequencer 0.54 um (run 37); tile none, cells in every channel; top channels 7.95 to 8.09 um | eab4226 run 37; 95315af run 34 |
 | Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | eab4226 run 37; 95315af run 34 |
-| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS), run 37; mem_tile 1.31%, 1.01%, run 34; top: see the status above | eab4226 run 37; 95315af run 34 |
+| Static IR drop | 1.5% per level | mem_seq 1.01% (VDD), 0.90% (VSS), run 37; mem_tile 1.31%, 1.01%, run 34; top 1.10%, 1.08% (sign-off, run 39; 12.70% and 16.02% in run 21) | eab4226 run 37; 95315af run 34; 95315af run 39 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 15,295, sequencer 5,654 after synthesis, macros aside (runs 34 and 37) | 95315af run 34; eab4226 run 37 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script) | 95315af run 34 |
-| Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations (run 39) | eab4226 run 37; 95315af run 34 |
+| Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations, sign-off routing check passes; DRC not run (run 39) | eab4226 run 37; 95315af run 34 |
 | Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice: see the status above | eab4226 run 37; 95315af run 34 |
 
 ## Documents
