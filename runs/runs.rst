@@ -254,7 +254,11 @@ Notes on the runs:
     in both modes at SS, TT and FF (setup +20.0 ps on op_data into the
     sequencer, hold +6.3 ps at FF in shift mode), routing, and IR drop at
     1.10% (VDD) and 1.08% (VSS); DRC, LVS, the bench and the timing audit
-    were not run. The tile took 80 minutes
+    were not run. Flat timing (own script, both partitions' netlists and
+    parasitics) met func setup and hold at SS (+27.0 ps, +7.4 ps) and
+    missed hold at FF by 27.2 ps in func and 24.7 ps in shift mode, on the
+    stream inputs into the tiles' fabric registers, which the top's
+    sign-off on the tiles' views passes. The tile took 80 minutes
     from its RTL to its final layout (detailed route 47, 8 threads) and 50
     for its repair (4 threads), the sequencer 21 (4 threads).
 
