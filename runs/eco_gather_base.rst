@@ -69,6 +69,19 @@ electrical, and the goal on moved cells::
 
 Routing and DRC fail on the two M1 stubs alone (M1.A.1 in the deck), the
 goal on the die area that the revision keeps from the base, and the record
-because the revision has none yet. The stubs stay open in
-``signoff/pending`` until the ECO script takes the wire off a port net that
-no longer reaches a cell.
+because the revision has none yet.
+
+4 Port nets without a cell (run 41)
+===================================
+
+The route script now takes the wire off every net that has ports and no
+cell, before the changed nets are routed, and leaves such a net unrouted
+(commit 591ed64). Run 41 repeated the ECO with it on 3 threads::
+
+    eco route: 2 port nets that reach no cell lose their wires
+    eco route: 325 nets to route, 0 listed nets no longer exist
+
+Detailed route ended with no violation, the final report gives setup
++20.9 ps and hold +2.5 ps at SS and +1.6 ps at FF, and sign-off's routing
+check passes (``--only routing,drc``). Its DRC had not finished when this
+record was written.

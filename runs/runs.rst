@@ -59,6 +59,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 38    mem_slice  global rt.   -12.3     -7,355     -45.0   559         n/a     n/a         24c4607    note 38
 39    mem_slice  repaired     +20.0     0          +6.3    0           0       n/a         95315af    note 39
 40    mem_tile   ECO 1        +21.0     0          +1.6    0           2       n/a         95315af    eco_gather_base.rst
+41    mem_tile   ECO 1        +20.9     0          +1.6    0           0       n/a         591ed64    eco_gather_base.rst
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:

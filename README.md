@@ -48,8 +48,10 @@ The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
 again, the row registers' setup at +179.4 ps of the 334.4 ps reserve (run
 40). Its sign-off passes 26 checks, frozen items, equivalence with the
-patched RTL, its bench and slack among them, and fails on two Min Area
-stubs that it leaves on the two ports that it no longer reads. The revision
+patched RTL, its bench and slack among them, and failed on two Min Area
+stubs left on the two ports that it no longer reads. The ECO route now
+takes those wires off, and the rerun (run 41) routes clean and passes the
+routing check; its DRC and record are still open. The revision
 uncorr_flag (ECO 2) has its script and configuration but has not run on
 the new top. The benches of both revisions pass in CI.
 
