@@ -83,5 +83,6 @@ cell, before the changed nets are routed, and leaves such a net unrouted
 
 Detailed route ended with no violation, the final report gives setup
 +20.9 ps and hold +2.5 ps at SS and +1.6 ps at FF, and sign-off's routing
-check passes (``--only routing,drc``). Its DRC had not finished when this
-record was written.
+and DRC checks pass (``--only routing,drc``, 3 threads, 20 minutes), so the
+revision's open items are its outline goal, which it keeps from the base,
+and its record.

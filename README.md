@@ -41,8 +41,9 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   (setup +20.0 ps, hold +6.3 ps), and so do routing and static IR drop
   (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met). Flat timing (own
   script) meets SS but misses hold at FF by 27.2 ps on the stream inputs
-  into the tiles, which sign-off on the tiles' views does not show. Its
-  DRC, LVS, bench and timing audit have not run on it yet.
+  into the tiles, which sign-off on the tiles' views does not show. LVS,
+  electrical, placement, grid, macros, parasitics and power pass as well.
+  Its DRC, bench and timing audit have not run on it yet.
 
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
@@ -51,7 +52,8 @@ again, the row registers' setup at +179.4 ps of the 334.4 ps reserve (run
 patched RTL, its bench and slack among them, and failed on two Min Area
 stubs left on the two ports that it no longer reads. The ECO route now
 takes those wires off, and the rerun (run 41) routes clean and passes the
-routing check; its DRC and record are still open. The revision
+routing and DRC checks; its record and the outline goal that it keeps
+from the base are still open. The revision
 uncorr_flag (ECO 2) has its script and configuration but has not run on
 the new top. The benches of both revisions pass in CI.
 
