@@ -371,11 +371,10 @@ mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
                         utilization (runs 18 and 34)
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
                         (run 34)
-gather_base DRC         two M1 stubs under the minimum area on the two ports
-                        that the revision no longer reads (run 40)
-mem_slice sign-off      slack, routing and IR drop pass on the repaired top
-                        of run 39; DRC, LVS, the bench and the timing audit
-                        have not run on it
+gather_base record      not recorded; routing and DRC pass since run 41
+mem_slice sign-off      slack, routing, IR drop, LVS and electrical pass on
+                        the repaired top of run 39; DRC, the bench and the
+                        timing audit have not run on it
 flat timing             not run on run 39; func setup -49.3 ps at SS
                         (op_ready) on the old top (run 28)
 uncorr_flag             not built on the rebuilt top

@@ -254,8 +254,9 @@ Notes on the runs:
     with ``--only slack,ir,routing`` (8 threads, 7 minutes), passed slack
     in both modes at SS, TT and FF (setup +20.0 ps on op_data into the
     sequencer, hold +6.3 ps at FF in shift mode), routing, and IR drop at
-    1.10% (VDD) and 1.08% (VSS); DRC, LVS, the bench and the timing audit
-    were not run. Flat timing (own script, both partitions' netlists and
+    1.10% (VDD) and 1.08% (VSS). A second partial run passed LVS,
+    electrical, placement, grid, macros, parasitics and power. DRC, the
+    bench and the timing audit were not run. Flat timing (own script, both partitions' netlists and
     parasitics) met func setup and hold at SS (+27.0 ps, +7.4 ps) and
     missed hold at FF by 27.2 ps in func and 24.7 ps in shift mode, on the
     stream inputs into the tiles' fabric registers, which the top's
