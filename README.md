@@ -39,11 +39,11 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   new or resized, 1,480 nets routed again, no violation). On the repaired
   layout, sign-off's slack check passes in both modes at SS, TT and FF
   (setup +20.0 ps, hold +6.3 ps), and so do routing and static IR drop
-  (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met). Flat timing (own
-  script) meets SS but misses hold at FF by 27.2 ps on the stream inputs
-  into the tiles, which sign-off on the tiles' views does not show. LVS,
-  electrical, placement, grid, macros, parasitics and power pass as well.
-  Its DRC, bench and timing audit have not run on it yet.
+  (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met), LVS, electrical,
+  placement, grid, macros, parasitics and power. Its DRC, bench and timing
+  audit have not run on it yet. Flat timing (own script) meets SS but
+  misses hold at FF by 27.2 ps on the stream inputs into the tiles, which
+  sign-off on the tiles' views does not show.
 
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
@@ -53,9 +53,13 @@ patched RTL, its bench and slack among them, and failed on two Min Area
 stubs left on the two ports that it no longer reads. The ECO route now
 takes those wires off, and the rerun (run 41) routes clean and passes the
 routing and DRC checks; its record and the outline goal that it keeps
-from the base are still open. The revision
-uncorr_flag (ECO 2) has its script and configuration but has not run on
-the new top. The benches of both revisions pass in CI.
+from the base are still open. The revision uncorr_flag (ECO 2) has its
+script and configuration but has not run on the new top. The benches of
+both revisions pass in CI.
+
+`make signoff` has not run on this RTL. By the stage times of runs 34 to
+39 it would take about 7 hours against the 5 of finding L8 (runs.rst,
+note 39).
 
 ## Targets and measured results
 
