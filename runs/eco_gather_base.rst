@@ -83,6 +83,12 @@ cell, before the changed nets are routed, and leaves such a net unrouted
 
 Detailed route ended with no violation, the final report gives setup
 +20.9 ps and hold +2.5 ps at SS and +1.6 ps at FF, and sign-off's routing
-and DRC checks pass (``--only routing,drc``, 3 threads, 20 minutes), so the
-revision's open items are its outline goal, which it keeps from the base,
-and its record.
+and DRC checks pass (``--only routing,drc``, 3 threads, 20 minutes). The
+full sign-off with ``--record`` (8 threads, 17 minutes) then gave::
+
+    SIGNOFF FAIL mem_tile_gather_base (not signed off): 28 passed; failed: record; open: goals
+
+The record failed only on its stale pending row, which was removed, and the
+figures went into runs/signoff.csv (moved_percent 0, setup +20.95 ps, hold
++1.6 ps). The outline goal, which the revision keeps from the base, stays
+open.

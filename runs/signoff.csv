@@ -25,3 +25,17 @@ mem_tile,setup_slack_ns,0.020951
 mem_tile,synth_cells,15295
 mem_tile,timed_endpoints,17418
 mem_tile,wire_length_um,417490
+mem_tile_gather_base,bench_bytes_per_cycle,256
+mem_tile_gather_base,cell_area_um2,3237.9
+mem_tile_gather_base,core_area_um2,18813.6
+mem_tile_gather_base,die_area_um2,19049.3
+mem_tile_gather_base,excepted_endpoints,0
+mem_tile_gather_base,exceptions,4
+mem_tile_gather_base,hold_slack_ns,0.001601
+mem_tile_gather_base,moved_percent,0
+mem_tile_gather_base,period_ns,0.8889
+mem_tile_gather_base,power_mw,66.1459
+mem_tile_gather_base,setup_slack_ns,0.02095
+mem_tile_gather_base,synth_cells,15404
+mem_tile_gather_base,timed_endpoints,17418
+mem_tile_gather_base,wire_length_um,418123

@@ -51,9 +51,9 @@ again, the row registers' setup at +179.4 ps of the 334.4 ps reserve (run
 40). Its sign-off passes 26 checks, frozen items, equivalence with the
 patched RTL, its bench and slack among them, and failed on two Min Area
 stubs left on the two ports that it no longer reads. The ECO route now
-takes those wires off, and the rerun (run 41) routes clean and passes the
-routing and DRC checks; its record and the outline goal that it keeps
-from the base are still open. The revision uncorr_flag (ECO 2) has its
+takes those wires off, and the rerun (run 41) passes 28 checks, routing
+and DRC among them, and is recorded. Only the outline goal that it keeps
+from the base stays open, as for mem_tile. The revision uncorr_flag (ECO 2) has its
 script and configuration but has not run on the new top. The benches of
 both revisions pass in CI.
 
