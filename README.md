@@ -39,7 +39,7 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   new or resized, 1,480 nets routed again, no violation). On the repaired
   layout, sign-off's slack check passes in both modes at SS, TT and FF
   (setup +20.0 ps, hold +6.3 ps), and so do routing and static IR drop
-  (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met), LVS, electrical,
+  (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met), LVS, clocks, electrical,
   placement, grid, macros, parasitics and power. Its DRC, bench and timing
   audit have not run on it yet. Flat timing (own script) meets SS but
   misses hold at FF by 27.2 ps on the stream inputs into the tiles, which
