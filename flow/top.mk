@@ -123,11 +123,25 @@ mem_slice-final: $(TOP_VIEWS)
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
+# Flat timing of the routed top gives each stream input's slack, from which
+# the func step swaps the stream input port buffers (stream_hold.tcl).
+STREAM_HOLD_HOME    = $(TOP_HOME)/stream_hold
+STREAM_HOLD_TARGET ?= 5
+STREAM_HOLD_SETUP  ?= 20
+STREAM_HOLD_RUN     = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/mem_slice/stream_hold.tcl \
+	STREAM_HOLD_TARGET=$(STREAM_HOLD_TARGET) STREAM_SETUP_MARGIN=$(STREAM_HOLD_SETUP) \
+	STREAM_HOLD_FAST_TABLE=$(STREAM_HOLD_HOME)/ports_func_FF.txt \
+	STREAM_HOLD_SLOW_TABLE=$(STREAM_HOLD_HOME)/ports_func_SS.txt
+
+.PHONY: mem_slice-repair mem_slice-stream-slack
+mem_slice-stream-slack:
+	$(MAKE) --no-print-directory flat-ports FLAT_HOME=$(STREAM_HOLD_HOME) FLAT_THREADS=$(TOP_CORES) \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+
 # The clock was balanced in the base variant's final report, so that hook
 # stays out of the repair variant's.
-.PHONY: mem_slice-repair
-mem_slice-repair:
-	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc)
+mem_slice-repair: mem_slice-stream-slack
+	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(STREAM_HOLD_RUN))
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.

@@ -4,7 +4,7 @@
 
 set home $::env(FLAT_HOME)
 set step $::env(FLAT_STEP)
-if {$step ni {parasitics timing skew}} {
+if {$step ni {parasitics timing skew ports}} {
     error "unknown FLAT_STEP $step"
 }
 file mkdir $home
@@ -866,4 +866,45 @@ if {$step eq "skew"} {
     close $channel
     puts "flat: skew measured after [expr {[clock seconds] - $started}] s"
     finish_checks "clock skew checks at $corner"
+}
+
+# ----------------------------------------------------------------------------
+# Stream input slack by port
+# ----------------------------------------------------------------------------
+
+# The worst hold and setup slack of the paths from each stream input port,
+# one line a port, for the top's stream input delay swaps
+if {$step eq "ports"} {
+    set mode $::env(FLAT_MODE)
+    set table [file join $home ports_${mode}_$corner.txt]
+    set ports [get_ports {st_e_in[*] st_w_in[*]}]
+    set worst {}
+    # Each stream input reaches its own fabric register and, for setup, the
+    # tap's write register, which all streams of a tile share
+    foreach {side count} {min 1 max 16} {
+        set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 100000 \
+                       -endpoint_path_count $count -unique_paths_to_endpoint]
+        foreach path $paths {
+            set key [list [get_full_name [get_property $path startpoint]] $side]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+                dict set worst $key $slack
+            }
+        }
+    }
+    set channel [open $table.partial w]
+    puts $channel "# port hold_ps setup_ps ($mode at $corner)"
+    set missing 0
+    foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
+        if {![dict exists $worst [list $port min]] || ![dict exists $worst [list $port max]]} {
+            incr missing
+            continue
+        }
+        puts $channel [format "%s %.1f %.1f" $port [dict get $worst [list $port min]] [dict get $worst [list $port max]]]
+    }
+    close $channel
+    file rename -force $table.partial $table
+    verdict ports-$mode-$corner [expr {$missing > 0}] \
+        "[llength $ports] stream inputs, $missing without a timed path, table $table"
+    finish_checks "stream input slack, $mode at $corner"
 }

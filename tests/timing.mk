@@ -37,7 +37,7 @@ flat_session = FLAT_STEP=$(1) FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_SDC="$(4)" \
 flat_run = $(call flat_session,$(1),$(2),$(3),$(4)) > $(5) 2>&1 || failed=1; \
 	grep -E "^(parasitics|flat timing|flat|skew|skew case|check):|^Error" $(5) || tail -20 $(5);
 
-.PHONY: check-flat-timing check-skew flat-inputs FORCE
+.PHONY: check-flat-timing check-skew flat-ports flat-inputs FORCE
 
 # ----------------------------------------------------------------------------
 # Inputs and joined parasitics
@@ -77,4 +77,14 @@ check-skew: $(FLAT_PARASITICS)
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,skew,$(corner),func,$(FLAT_SDC_func) $(FLAT_SDC_EXTRA),$(FLAT_HOME)/skew_$(corner).log)) \
+	test $$failed -eq 0
+
+# Worst hold and setup slack of each stream input, in func mode at FF and SS
+flat-ports: $(FLAT_PARASITICS)
+	@failed=0; \
+	$(foreach corner,FF SS,\
+	  ( $(call flat_session,ports,$(corner),func,$(FLAT_SDC_func)) > $(FLAT_HOME)/ports_func_$(corner).log 2>&1 ) & \
+	  pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^check:" $(FLAT_HOME)/ports_func_FF.log $(FLAT_HOME)/ports_func_SS.log; \
 	test $$failed -eq 0

@@ -147,7 +147,46 @@ check_placement -verbose
 # keeps those of the routed base, so that both clock trees are timed as built.
 report_design placed
 
-set cells [eco_repair $cells $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+# The read decode hangs new loads on nets that old gates drive, and their
+# slew cost the AXI4-Lite read buffer 26 ps of setup at SS (the input buffer
+# of axi_araddr[5] drives 33 pins). Those drivers may change size in place,
+# and take hold buffers on their own nets.
+set new {}
+foreach inst $cells {
+  dict set new [$inst getName] 1
+}
+set drivers {}
+foreach inst $cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set owner [$driver getInst]
+    if {![dict exists $new [$owner getName]] && ![[$owner getMaster] isSequential] &&
+        ![[$owner getMaster] isBlock]} {
+      dict set drivers [$owner getName] [list $owner [[$owner getMaster] getName]]
+    }
+  }
+}
+set repaired [eco_repair [concat $cells [lmap {name entry} $drivers {lindex $entry 0}]] \
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+set cells [lmap inst $repaired {expr {[dict exists $drivers [$inst getName]] ? [continue] : $inst}}]
+
+set resized {}
+dict for {name entry} $drivers {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set resized $name 1
+  }
+}
+eco_legalize $resized
+puts "eco: [dict size $drivers] old drivers of new loads, [dict size $resized] of them resized"
+
 eco_place $cells
 check_placement -verbose
 report_design repaired

@@ -270,7 +270,7 @@ proc eco_snapshot {} {
 proc eco_locations {} {
     set places {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
     return $places
 }
@@ -442,7 +442,6 @@ proc eco_swap {cone pins prefix} {
 # legalized with every other cell locked. Nets of more than 30 pins, such as
 # clocks and scan enables, say little about where a cell belongs.
 proc eco_place {cells} {
-    set block [ord::get_db_block]
     set new {}
     foreach inst $cells {
         dict set new [$inst getName] 1
@@ -476,10 +475,14 @@ proc eco_place {cells} {
     foreach inst $cells {
         $inst setPlacementStatus PLACED
     }
+    eco_legalize $new
+}
 
+# Legalizes the instances named in the dict free, with every other one held
+proc eco_legalize {free} {
     set held {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -496,7 +499,8 @@ proc eco_changed_nets {before_nets before_places} {
     set moved {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]} {
+        if {![dict exists $before_places $name] ||
+            [dict get $before_places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
             dict set moved $name 1
         }
     }
