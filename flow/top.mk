@@ -141,7 +141,7 @@ mem_slice-stream-slack:
 # The clock was balanced in the base variant's final report, so that hook
 # stays out of the repair variant's.
 mem_slice-repair: mem_slice-stream-slack
-	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(STREAM_HOLD_RUN))
+	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL= ECO_ROUTE_ROUNDS=40,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(STREAM_HOLD_RUN))
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.

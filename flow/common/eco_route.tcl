@@ -129,7 +129,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Violations that twenty rounds leave stay for sign-off to show.
+# Violations that the rounds leave stay for sign-off to show. The top's
+# repair reroutes thousands of port nets and is given more rounds.
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 20}]
 #
 # The router can stop with DRT-1231 on a pin whose access points the old
 # wires of untouched nets now block. The error names the pin only in the
@@ -154,7 +156,7 @@ proc access_failures {} {
 
 set cleared {}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter $rounds -verbose 1} message]} {
     break
   }
   set pins [access_failures]
@@ -215,7 +217,7 @@ if {[llength $unrouted]} {
     $net clearGuides
   }
   global_route -congestion_iterations 30 -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_again_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_again_drc.rpt -droute_end_iter $rounds -verbose 1
   set unrouted [unrouted_nets $listed]
 }
 if {[llength $unrouted]} {
