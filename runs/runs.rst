@@ -60,6 +60,9 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 39    mem_slice  repaired     +20.0     0          +6.3    0           0       n/a         95315af    note 39
 40    mem_tile   ECO 1        +21.0     0          +1.6    0           2       n/a         95315af    eco_gather_base.rst
 41    mem_tile   ECO 1        +20.9     0          +1.6    0           0       n/a         591ed64    eco_gather_base.rst
+42    mem_slice  ECO 2 place  -5.8      n/a        +7.2    n/a         n/a     n/a         c81d131    note 42
+43    mem_slice  repair rt.   +20.6     0          +10.0   0           218     n/a         45e9bdd    note 43
+44    mem_slice  ECO 2        -83.6     -324.7     -5.1    0           0       n/a         45e9bdd    note 44
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -262,7 +265,56 @@ Notes on the runs:
     stream inputs into the tiles' fabric registers, which the top's
     sign-off on the tiles' views passes. The tile took 80 minutes
     from its RTL to its final layout (detailed route 47, 8 threads) and 50
-    for its repair (4 threads), the sequencer 21 (4 threads).
+    for its repair (4 threads), the sequencer 21 (4 threads). The full
+    sign-off of the repaired top, at commit c81d131 on 6 threads, took 103
+    minutes (DRC 35, the timing audit 66). It passed 27 checks, DRC among
+    them with the deck on 185 of the die's 923 windows, and bench,
+    coverage, mutants, gate-level simulation, equivalence, crossings, sdc,
+    exceptions and constrained. It failed only on the pending row of DRC,
+    which no marker matched any more, and levels stayed open for the
+    tile's outline goal. No figures were recorded.
+
+42. ECO 2 (``make uncorr_flag-eco``) on the repaired top of run 39, 4
+    threads. The cone swap added 281 cells and its repair 93 hold buffers,
+    with no instance moved. Setup at SS fell from +20.5 ps to -5.8 ps at
+    placement and stayed there: the read decode hangs new loads on nets
+    that old gates drive (the input buffer of ``axi_araddr[5]`` drives 33
+    pins at 149 ps of slew), and the repair could size only the new cells.
+    The run was stopped in its detailed route to free the cores. The ECO
+    script now lets the old drivers of new loads change size in place and
+    take hold buffers on their own nets. On the same input, one driver
+    grew and setup came back to +20.5 ps, hold at FF +7.2 ps.
+
+43. The repair of run 39's routed top again, with the stream input port
+    buffers sized from flat timing (``flow/mem_slice/stream_hold.tcl``), in a
+    copy of run 39's build folder, 8 threads. Flat timing of the base's
+    final layout gave the same slack as on run 39's repair to within
+    0.1 ps. The func step swapped 6,766 of the 8,192 port buffers (1,133
+    HB1xp67, 2,443 HB2xp67, 2,232 HB3xp67, 958 HB4xp67), of which 113 stay
+    short of the 5 ps target with at most +1.0 ps, and the repair then
+    added 469 hold buffers as in run 39. Timing on the views was unchanged
+    (setup +20.6 ps at SS, hold +10.0 ps at FF). The 7,250 changed cells
+    put 14,403 nets into the route, and detailed routing failed twice.
+    Both times its first round left 9,979 violations, and after 17 rounds
+    218 remained, falling about 10% a round, when the router stopped
+    (also with 40 rounds allowed) and ended with DRT-0206 on three output
+    port nets in the east strip (``st_e_out[3441]``, ``[3602]`` and
+    ``[3604]``, near x = 129.5 um, y = 553 um). Each attempt took 70
+    minutes. No database was written, so the top stays at run 39. Swapping
+    the port buffers on the routed top costs a reroute of most of the side
+    strips, so the next attempt sizes them before detailed routing.
+
+44. ECO 2 on run 39 with the script of note 42, 6 threads. 384 cells
+    added (9 flops, 4 on chain 14 and 5 on chain 15), 1 of 79,464
+    instances moved (the resized driver), 899 nets routed to no violation
+    in five rounds (73 minutes). The flow's final report gives setup
+    -83.6 ps at SS (TNS -324.7 ps) and hold -5.1 ps at FF. The setup
+    misses lie on the new read decode into the AXI4-Lite read buffer,
+    whose repair had strung up to 13 hold buffers on nets that had no
+    parasitics before routing. The ECO script now estimates the new nets
+    from their placement before the repair. The scan shift check through
+    all 16 chains of the ECO's netlist passed (1,250 cycles, 0
+    mismatches).
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

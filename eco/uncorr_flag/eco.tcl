@@ -143,8 +143,15 @@ check_placement -verbose
 # Repair of the new cells
 # ----------------------------------------------------------------------------
 
-# The new nets have no parasitics until they are routed, and every other net
-# keeps those of the routed base, so that both clock trees are timed as built.
+# The new nets are estimated from their placement, and every other net keeps
+# the parasitics of the routed base, so that both clock trees are timed as
+# built. Without the estimate, hold repair strung up to 13 buffers on the
+# read decode's nets, and once routed the read buffer missed setup at SS by
+# 83.6 ps (run 44).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 report_design placed
 
 # The read decode hangs new loads on nets that old gates drive, and their
