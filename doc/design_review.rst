@@ -472,14 +472,14 @@ L10  low       A control mutant that drops the     None, because the design is  
                passed every bench run, since no    cycle of the partitions' reset      reads issued from X-5
                run raised test_mode.               copies, while reads are in flight.  to X+2 delivered in all
                                                                                        four tiles.
-L11  high      Flat timing of the repaired top     The repair on the routed top        Flat timing on run 43.
-               (run 39) misses hold at FF by up    swaps each stream input port
-               to 27.2 ps on 5,523 of the 8,192    buffer for the smallest delay
+L11  high      Flat timing of the repaired top     Not fixed. The repair on the        Run 43: detailed route
+               (run 39) misses hold at FF by up    routed top swaps each stream input  left 218 violations and
+               to 27.2 ps on 5,523 of the 8,192    port buffer for the smallest delay  stopped with DRT-0206.
                stream inputs, which the top's      cell that flat timing asks for
-               sign-off passes. Sign-off counts    (specification, section 3.5).
-               port budgets from the top's own
-               registers, which stand 35 ps after
-               the tiles' at FF.
+               sign-off passes. Sign-off counts    (specification, section 3.5), but
+               port budgets from the top's own     rerouting 14,403 nets in the side
+               registers, which stand 35 ps after  strips failed. The swap has to
+               the tiles' at FF.                   move before detailed routing.
 ===  ========  ==================================  ==================================  ========================
 
 L10 is closed. The mutant was applied by hand to a copy of the RTL, once in

@@ -191,13 +191,17 @@ The top's sign-off counts the port budgets from the mean clock arrival at
 the top's own registers, since the partitions' registers are hidden inside
 their views. Flat timing counts from the mean over every register of the
 slice, which the tiles' registers set, and so gives the stream inputs about
-35 ps less hold at FF. The stream inputs' hold is therefore judged by flat
-timing. The repair on the routed top gives each stream input port buffer
-the smallest delay cell, from HB1xp67 to HB4xp67, that brings the input's
-flat hold slack at FF to 5 ps while its flat setup slack at SS keeps 20 ps.
-At FF these cells add 4.9, 12.4, 20.7 and 29.8 ps over the BUFx2 that they
-replace, and at SS 9.7, 31.8, 56.9 and 84.1 ps (Liberty, 2 fF load). The
-stream inputs have at least 120 ps of flat setup slack at SS.
+35 ps less hold at FF. The stream inputs' hold must therefore be judged by
+flat timing. The repair on the routed top can give each stream input port
+buffer the smallest delay cell, from HB1xp67 to HB4xp67, that brings the
+input's flat hold slack at FF to 5 ps while its flat setup slack at SS
+keeps 20 ps (``make mem_slice-repair STREAM_HOLD=1``). At FF these cells add
+4.9, 12.4, 20.7 and 29.8 ps over the BUFx2 that they replace, and at SS
+9.7, 31.8, 56.9 and 84.1 ps (Liberty, 2 fF load). The stream inputs have
+at least 120 ps of flat setup slack at SS. The reroute of the side strips
+that these swaps need has not yet finished clean, so the present layout
+does not have them, and flat timing misses hold at FF on the stream
+inputs (section 9.4).
 
 The sequencer's ``clk`` pin takes no added delay. Its op port inputs end in
 registers at its pins (section 4.3), so the op port needs no offset between

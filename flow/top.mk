@@ -123,8 +123,11 @@ mem_slice-final: $(TOP_VIEWS)
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
-# Flat timing of the routed top gives each stream input's slack, from which
-# the func step swaps the stream input port buffers (stream_hold.tcl).
+# With STREAM_HOLD=1, flat timing of the routed top gives each stream
+# input's slack, from which the func step swaps the stream input port
+# buffers (stream_hold.tcl). It is off by default, because the reroute of
+# the side strips that the swaps need did not finish clean (run 43).
+STREAM_HOLD        ?= 0
 STREAM_HOLD_HOME    = $(TOP_HOME)/stream_hold
 STREAM_HOLD_TARGET ?= 5
 STREAM_HOLD_SETUP  ?= 20
@@ -140,8 +143,8 @@ mem_slice-stream-slack:
 
 # The clock was balanced in the base variant's final report, so that hook
 # stays out of the repair variant's.
-mem_slice-repair: mem_slice-stream-slack
-	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL= ECO_ROUTE_ROUNDS=40,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(STREAM_HOLD_RUN))
+mem_slice-repair: $(if $(filter 1,$(STREAM_HOLD)),mem_slice-stream-slack)
+	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL= ECO_ROUTE_ROUNDS=40,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(if $(filter 1,$(STREAM_HOLD)),$(STREAM_HOLD_RUN)))
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.

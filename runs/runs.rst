@@ -302,7 +302,8 @@ Notes on the runs:
     ``[3604]``, near x = 129.5 um, y = 553 um). Each attempt took 70
     minutes. No database was written, so the top stays at run 39. Swapping
     the port buffers on the routed top costs a reroute of most of the side
-    strips, so the next attempt sizes them before detailed routing.
+    strips, so the next attempt sizes them before detailed routing. Until
+    then ``make mem_slice-repair`` swaps them only with ``STREAM_HOLD=1``.
 
 44. ECO 2 on run 39 with the script of note 42, 6 threads. 384 cells
     added (9 flops, 4 on chain 14 and 5 on chain 15), 1 of 79,464
@@ -311,10 +312,15 @@ Notes on the runs:
     -83.6 ps at SS (TNS -324.7 ps) and hold -5.1 ps at FF. The setup
     misses lie on the new read decode into the AXI4-Lite read buffer,
     whose repair had strung up to 13 hold buffers on nets that had no
-    parasitics before routing. The ECO script now estimates the new nets
-    from their placement before the repair. The scan shift check through
-    all 16 chains of the ECO's netlist passed (1,250 cycles, 0
-    mismatches).
+    parasitics before routing. The scan shift check through all 16 chains
+    of the ECO's netlist passed (1,250 cycles, 0 mismatches). The ECO
+    script now estimates the new nets from their placement before the
+    repair. On the same input its ECO step then ends at setup +2.2 ps at
+    SS and hold -90.4 ps at FF, with 35 hold buffers and RSZ-0064 (hold
+    not repaired within the setup margin). The window between the AXI4-Lite
+    inputs' hold and the read buffer's setup is about 100 ps too narrow for
+    the new decode, which is two gates deeper than the base's, so hold
+    buffers alone cannot close ECO 2. That run was not routed.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -121,7 +121,7 @@ Other entry points:
 | `make mem_tile-final`, `make mem_seq-final` | partition to its final layout and GDS |
 | `make PARTITION-signoff` | partition to GDS, then `signoff run` on it |
 | `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS (`FROM=cts` and the like start again at a stage) |
-| `make mem_slice-repair` | timing repair on the routed top, with the stream input port buffers sized from flat timing (`make mem_slice-stream-slack`), the changed nets routed again, final report and GDS (flow variant `repair`); `make mem_tile-repair` does the same for the tile |
+| `make mem_slice-repair` | timing repair on the routed top, optionally with the stream input port buffers sized from flat timing (`STREAM_HOLD=1`), the changed nets routed again, final report and GDS (flow variant `repair`); `make mem_tile-repair` does the same for the tile |
 | `make mem_slice-picture` | the top's layout picture in `runs/` |
 | `make mem_tile-target-grt` | tile at its 46% outline through global route |
 | `make eco1-reserve` | ECO 1 timing reserve on the base and patched tile |
