@@ -371,13 +371,14 @@ mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
                         utilization (runs 18 and 34)
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
                         (run 34)
-gather_base record      not recorded; routing and DRC pass since run 41
-mem_slice sign-off      slack, routing, IR drop, LVS and electrical pass on
-                        the repaired top of run 39; DRC, the bench and the
-                        timing audit have not run on it
-flat timing             not run on run 39; func setup -49.3 ps at SS
-                        (op_ready) on the old top (run 28)
-uncorr_flag             not built on the rebuilt top
+mem_slice sign-off      27 checks pass on the repaired top of run 39, DRC
+                        among them, and levels stays open for the tile's goal
+flat timing             hold at FF misses by 27.2 ps on 5,523 stream inputs
+                        (run 39), which the top's sign-off on the views
+                        passes, and shift hold at SS by 7.3 ps on scan_in[14]
+uncorr_flag             routed clean on run 39 (run 44), setup at SS misses
+                        by 84.1 ps on the new read decode into the
+                        AXI4-Lite read buffer
 make signoff            not run on this RTL; about 7 h by the stage times of
                         runs 34 to 39 against 5 h
 ======================  ======================================================

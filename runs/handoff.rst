@@ -30,6 +30,35 @@ build/handoff/summary.log::
     handoff gather_base: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_tile/results/asap7/mem_tile/gather_base
     handoff uncorr_flag: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_slice_bal/results/asap7/mem_slice/uncorr_flag
 
+1.1 Rebuilt layouts
+-------------------
+
+The views were built again from the rebuilt layouts, each level and
+revision by its own target on two or three threads: the sequencer of run 37
+(``make handoff-mem_seq``), the repaired tile of run 34 and ECO 1 of run 41
+(``make handoff-mem_tile handoff-gather_base``, 12 minutes), and the
+repaired top of run 39 and ECO 2 of run 44 (``make handoff-mem_slice
+handoff-uncorr_flag``, 20 minutes). The top's views of run 39 do not have
+the stream input sizing of finding L11, and ECO 2's layout misses setup at
+SS (runs.rst, note 44). build/handoff/summary.log ended with::
+
+    handoff mem_seq: PASS, views of build/mem_seq/results/asap7/mem_seq/base in build/handoff/mem_seq
+    handoff mem_tile: PASS, views of build/mem_tile/results/asap7/mem_tile/repair in build/handoff/mem_tile
+    handoff gather_base: PASS, views of build/mem_tile/results/asap7/mem_tile/gather_base in build/handoff/gather_base/mem_tile
+    handoff mem_slice: PASS, views of build/mem_slice/results/asap7/mem_slice/repair in build/handoff/mem_slice
+    handoff uncorr_flag: PASS, views of build/mem_slice/results/asap7/mem_slice/uncorr_flag in build/handoff/uncorr_flag/mem_slice
+
+and the read-back of the SDC files with::
+
+    handoff-check: PASS .../mem_tile/mem_tile_func.sdc (1 clocks, 2121 inputs, 2062 outputs)
+    handoff-check: PASS .../gather_base/mem_tile/mem_tile_func.sdc (1 clocks, 2121 inputs, 2062 outputs)
+    handoff-check: PASS .../mem_seq/mem_seq_func.sdc (1 clocks, 72 inputs, 63 outputs)
+    handoff-check: PASS .../mem_slice/mem_slice_func.sdc (2 clocks, 8344 inputs, 8251 outputs)
+    handoff-check: PASS .../uncorr_flag/mem_slice/mem_slice_func.sdc (2 clocks, 8344 inputs, 8251 outputs)
+
+Each shift-mode SDC read back alike. The results below are those of the
+first run on runs 25 and 28.
+
 2 Results
 =========
 
@@ -88,10 +117,12 @@ Both ended with exit status 2 from make.
 4 Open
 ======
 
-Both revisions failed, since neither ECO had a routed database. The
+In the first run both revisions failed, since neither ECO had a routed
+database. Both are handed off from the rebuilt layouts. The
 platform has one extraction rule set, so one SPEF was delivered and SPEF
 for the slow and fast wire corners is missing. The hand-off SDC files were
 not run through sign-off, the models were not compared with flat timing,
 and the LEF was not compared with the GDS, which are the flow's own copies
-that sign-off's DRC and LVS judged in runs 25 and 28. The layouts predate
-the RTL changes of "mem_slice specification", section 10.
+that sign-off's DRC and LVS judged in runs 25 and 28. For the rebuilt
+layouts sign-off's LVS passed in runs 34, 37, 39, 41 and 44, and its DRC
+deck found no marker in runs 34, 37, 39 and 41.
