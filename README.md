@@ -66,7 +66,7 @@ Its sign-off passes the frozen items, equivalence with the patched RTL,
 bench, routing, LVS and the scan shift through all 16 chains, and misses
 setup at SS by 84.1 ps on the new read decode into the AXI4-Lite read
 buffer (runs.rst, note 44). The benches of both revisions pass in CI, and
-`make handoff` built the views of all three levels and both revisions
+The hand-off targets (`make handoff-NAME`) built the views of all three levels and both revisions
 from these layouts (runs/handoff.rst).
 
 `make signoff` has not run on this RTL. By the stage times of runs 34 to
