@@ -125,4 +125,4 @@ not run through sign-off, the models were not compared with flat timing,
 and the LEF was not compared with the GDS, which are the flow's own copies
 that sign-off's DRC and LVS judged in runs 25 and 28. For the rebuilt
 layouts sign-off's LVS passed in runs 34, 37, 39, 41 and 44, and its DRC
-deck found no marker in runs 34, 37, 39 and 41.
+deck found no marker in any of them.

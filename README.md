@@ -62,10 +62,10 @@ from the base stays open, as for mem_tile. The revision uncorr_flag (ECO 2)
 is built on the repaired top of run 39 by `make uncorr_flag-eco` (run 44):
 384 cells added, 9 of them flops on existing clock leaves and scan chains,
 one instance resized in place, 899 nets routed again with no violation.
-Its sign-off passes the frozen items, equivalence with the patched RTL,
-bench, routing, LVS and the scan shift through all 16 chains, and misses
-setup at SS by 84.1 ps on the new read decode into the AXI4-Lite read
-buffer (runs.rst, note 44). The benches of both revisions pass in CI, and
+Its sign-off passes 28 checks, the frozen items, equivalence with the
+patched RTL, bench, routing, DRC and LVS among them, and the scan shift
+through all 16 chains passes. It misses setup at SS by 84.1 ps on the new
+read decode into the AXI4-Lite read buffer (runs.rst, note 44). The benches of both revisions pass in CI, and
 The hand-off targets (`make handoff-NAME`) built the views of all three levels and both revisions
 from these layouts (runs/handoff.rst).
 
@@ -97,7 +97,7 @@ typical-only SRAM views and is an estimate.
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 15,295, sequencer 5,654 after synthesis, macros aside (runs 34 and 37) | 95315af run 34; eab4226 run 37 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script) | 95315af run 34 |
 | Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations, DRC clean on 185 of 923 windows (sign-off, run 39) | eab4226 run 37; 95315af run 34; c81d131 run 39 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice 27 checks passed, DRC failed only on a stale pending row, levels open for the tile's goal (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag setup at SS -84.1 ps (run 44) | eab4226 run 37; 95315af run 34; c81d131 run 39; 591ed64 run 41; 45e9bdd run 44 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice 27 checks passed, DRC failed only on a stale pending row, levels open for the tile's goal (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44) | eab4226 run 37; 95315af run 34; c81d131 run 39; 591ed64 run 41; 45e9bdd run 44 |
 
 ## Documents
 
