@@ -312,7 +312,7 @@ Notes on the runs:
     -83.6 ps at SS (TNS -324.7 ps) and hold -5.1 ps at FF. The setup
     misses lie on the new read decode into the AXI4-Lite read buffer,
     whose repair had strung up to 13 hold buffers on nets that had no
-    parasitics before routing. Its sign-off (6 threads, 78 minutes,
+    parasitics before routing. Its sign-off (6 threads, 75 minutes,
     recorded) passed 28 checks, frozen items, equivalence, bench, DRC and
     LVS among them, and failed slack with setup -84.1 ps at SS on 8 of
     9,867 endpoints (hold +5.6 ps). The scan shift check through all 16
