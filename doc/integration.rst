@@ -371,8 +371,8 @@ mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
                         utilization (runs 18 and 34)
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
                         (run 34)
-mem_slice sign-off      27 checks pass on the repaired top of run 39, DRC
-                        among them, and levels stays open for the tile's goal
+mem_slice sign-off      SIGNOFF OPEN on the repaired top of run 39, 28 checks
+                        passed, levels open for the tile's goal
 flat timing             hold at FF misses by 27.2 ps on 5,523 stream inputs
                         (run 39), which the top's sign-off on the views
                         passes, and shift hold at SS by 7.3 ps on scan_in[14]

@@ -40,10 +40,10 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   layout, sign-off's slack check passes in both modes at SS, TT and FF
   (setup +20.0 ps, hold +6.3 ps), and so do routing and static IR drop
   (1.10% VDD, 1.08% VSS against 1.5%, finding L1 met), LVS, clocks, electrical,
-  placement, grid, macros, parasitics and power. Its full sign-off (103
-  minutes) passes 27 checks, DRC, bench, coverage, mutants, equivalence,
-  crossings and the timing audit among them. Levels stays open while the
-  tile's outline goal is open. Flat timing (own script) meets SS but
+  placement, grid, macros, parasitics and power. Its full sign-off gives
+  SIGNOFF OPEN with 28 checks passed, DRC, bench, coverage, mutants,
+  equivalence, crossings and the timing audit among them, and is
+  recorded. Only levels stays open, while the tile's outline goal is open. Flat timing (own script) meets SS but
   misses hold at FF by 27.2 ps on 5,523 stream inputs into the tiles,
   which sign-off on the tiles' views does not show, because it counts the
   port budgets from the top's own registers. Sizing those inputs' port
@@ -97,7 +97,7 @@ typical-only SRAM views and is an estimate.
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 15,295, sequencer 5,654 after synthesis, macros aside (runs 34 and 37) | 95315af run 34; eab4226 run 37 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script) | 95315af run 34 |
 | Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations, DRC clean on 185 of 923 windows (sign-off, run 39) | eab4226 run 37; 95315af run 34; c81d131 run 39 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice 27 checks passed, DRC failed only on a stale pending row, levels open for the tile's goal (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44) | eab4226 run 37; 95315af run 34; c81d131 run 39; 591ed64 run 41; 45e9bdd run 44 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice SIGNOFF OPEN, 28 checks passed, open only levels for the tile's goal, recorded (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44) | eab4226 run 37; 95315af run 34; c81d131 run 39; 591ed64 run 41; 45e9bdd run 44 |
 
 ## Documents
 
