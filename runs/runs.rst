@@ -273,7 +273,7 @@ Notes on the runs:
     exceptions and constrained. It failed only on the pending row of DRC,
     which no marker matched any more, and levels stayed open for the
     tile's outline goal. With that row removed, a second full sign-off with
-    ``--record`` (6 threads, 84 minutes) gave SIGNOFF OPEN with 28 checks
+    ``--record`` at commit 45e9bdd (6 threads, 84 minutes) gave SIGNOFF OPEN with 28 checks
     passed and only levels open, and its figures are in signoff.csv.
 
 42. ECO 2 (``make uncorr_flag-eco``) on the repaired top of run 39, 4

@@ -97,7 +97,7 @@ typical-only SRAM views and is an estimate.
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 15,295, sequencer 5,654 after synthesis, macros aside (runs 34 and 37) | 95315af run 34; eab4226 run 37 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script) | 95315af run 34 |
 | Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations, DRC clean on 185 of 923 windows (sign-off, run 39) | eab4226 run 37; 95315af run 34; c81d131 run 39 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice SIGNOFF OPEN, 28 checks passed, open only levels for the tile's goal, recorded (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44) | eab4226 run 37; 95315af run 34; c81d131 run 39; 591ed64 run 41; 45e9bdd run 44 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice SIGNOFF OPEN, 28 checks passed, open only levels for the tile's goal, recorded (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44) | eab4226 run 37; 95315af run 34; 45e9bdd run 39; 591ed64 run 41; 45e9bdd run 44 |
 
 ## Documents
 
