@@ -149,6 +149,10 @@ UNCORR_FLAG_PINS := {u_errors.uncorrectable_flags* D} {u_regs.clear_select* D} {
 	{u_regs.irq_flag* D} {u_regs.irq_mask* D} {u_axi.read_slave_error* D} {u_axi.write_slave_error* D} \
 	{u_axi.read_buffer?[0-3]??_* D}
 
+# The AXI4-Lite address reaches the read buffer with hold to fix at FF and
+# about 20 ps of setup at SS, so the repair may spend down to 10 ps of it
+uncorr_flag-eco: ECO_SETUP_MARGIN = 10
+
 .PHONY: uncorr_flag-eco
 uncorr_flag-eco: build/uncorr_flag/results/asap7/mem_slice/base/1_2_yosys.v
 	$(call eco_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL=,$(TOP_HOME),mem_slice,uncorr_flag,$(TOP_HOME)/results/asap7/mem_slice/repair,constraints/mem_slice.sdc,$(UNCORR_FLAG_PINS))

@@ -44,7 +44,7 @@ restart = $(if $(FROM),$(call orfs,$(1),build/$(1),$(FLOW_THREADS)) clean_$(FROM
 # extracted parasitics, once in shift and once in functional mode, each in a
 # session of its own, then the changed nets routed and the final report and
 # GDS made again.
-# $(call repair_steps,ORFS,BUILD,DESIGN,FUNC_SDC,SHIFT_SDC,FUNC_VARIABLES)
+# $(call repair_steps,ORFS,BUILD,DESIGN,FUNC_SDC,SHIFT_SDC,FUNC_VARIABLES,SHIFT_VARIABLES)
 REPAIR_HOLD_MARGIN  ?= 10
 REPAIR_SETUP_MARGIN ?= 20
 repair_logs = $(2)/logs/asap7/$(3)/repair $(2)/reports/asap7/$(3)/repair
@@ -63,7 +63,7 @@ define repair_steps
 	  ECO_SPEF=$(abspath $(2))/results/asap7/$(3)/repair/7_0_routed.spef \
 	  ECO_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_shift \
-	  ECO_MODE=shift ECO_INPUT=7_0_routed.odb ECO_SDC=7_shift.sdc ECO_OUTPUT=7_1_shift.odb
+	  ECO_MODE=shift ECO_INPUT=7_0_routed.odb ECO_SDC=7_shift.sdc ECO_OUTPUT=7_1_shift.odb $(7)
 	$(1) FLOW_VARIANT=repair run $(call repair_lists,$(2),$(3)) \
 	  ECO_SPEF=$(abspath $(2))/results/asap7/$(3)/repair/7_0_routed.spef \
 	  ECO_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \

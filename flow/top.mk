@@ -101,10 +101,17 @@ mem_slice-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mem_slice/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place
 
-# Partition clock trunk, delays on the top's trees, repair at both corners
+# Partition clock trunk, delays on the top's trees, repair at both corners,
+# then the stream input port buffers that flat hold at FF needs as delay
+# cells (stream_inputs.tcl), with flat slack estimated from the top's timing
+# on the partitions' views
+STREAM_INPUT_RUN = STREAM_HOLD_TARGET=8 STREAM_SETUP_MARGIN=20
+
 mem_slice-cts: $(TOP_VIEWS)
 	$(top_restart)
 	$(TOP_ORFS) cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mem_slice/stream_inputs.tcl \
+	  RUN_LOG_NAME_STEM=4_2_stream_inputs $(STREAM_INPUT_RUN)
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_HOME)/cts.odb
 
 mem_slice-route: $(TOP_VIEWS)
@@ -142,9 +149,12 @@ mem_slice-stream-slack:
 	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
 # The clock was balanced in the base variant's final report, so that hook
-# stays out of the repair variant's.
+# stays out of the repair variant's. In shift mode the top's registers fed
+# from ports get the flat hold margin (input_hold.tcl).
+INPUT_HOLD_RUN = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/mem_slice/input_hold.tcl
+
 mem_slice-repair: $(if $(filter 1,$(STREAM_HOLD)),mem_slice-stream-slack)
-	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL= ECO_ROUTE_ROUNDS=40,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(if $(filter 1,$(STREAM_HOLD)),$(STREAM_HOLD_RUN)))
+	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL= ECO_ROUTE_ROUNDS=40,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(if $(filter 1,$(STREAM_HOLD)),$(STREAM_HOLD_RUN)),$(INPUT_HOLD_RUN))
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.

@@ -148,20 +148,124 @@ check_placement -verbose
 # built. Without the estimate, hold repair strung up to 13 buffers on the
 # read decode's nets, and once routed the read buffer missed setup at SS by
 # 83.6 ps (run 44).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+proc estimate_new_nets {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
+estimate_new_nets
 report_design placed
+
+# ----------------------------------------------------------------------------
+# Hold on the paths from clk registers into the read buffer
+# ----------------------------------------------------------------------------
+
+# The ctl_clk tree reaches the read buffer about 155 ps after the clk tree
+# reaches the error registers at FF, and the new decode joins those
+# registers to the AXI4-Lite address late in its paths. A hold buffer in
+# front of the read buffer would also delay the address, which has little
+# setup to spare at SS, and the repair stopped at -90.4 ps with RSZ-0064.
+# The delay therefore goes on each register's own branch into the first new
+# cell, after any buffers of the base, where only paths from clk to ctl_clk
+# pass: a chain of delay cells, as long as the worst path through that
+# branch needs.
+set delay_master [$db findMaster HB4xp67_ASAP7_75t_R]
+set delay_fast   28.0
+set new_names {}
+foreach inst $cells {
+  dict set new_names [$inst getName] 1
+}
+
+# The first new cell's input on a path that leaves a register and passes
+# only buffers before it, or NULL
+proc launch_load {pins new_names} {
+  set iterms [lmap pin $pins {
+    expr {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" ? "NULL" : $iterm}
+  }]
+  set launch -1
+  foreach iterm $iterms index [lsearch -all $iterms *] {
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] &&
+        ![[[$iterm getInst] getMaster] isBlock]} {
+      set launch $index
+      break
+    }
+  }
+  if {$launch < 0} {
+    return NULL
+  }
+  set register [[lindex $iterms $launch] getInst]
+  set step [expr {[lindex $iterms $launch-1] ne "" && [lindex $iterms $launch-1] ne "NULL" &&
+                  [[lindex $iterms $launch-1] getInst] ne $register ? -1 : 1}]
+  for {set index [expr {$launch + $step}]} {$index >= 0 && $index < [llength $iterms]} {incr index $step} {
+    set iterm [lindex $iterms $index]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      return $iterm
+    }
+    if {![eco_is_buffer [$iterm getInst]]} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+set chains 0
+for {set round 0} {$round < 4} {incr round} {
+  set needs {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+                      -endpoint_path_count 200 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set load [launch_load [[$path_end path] pins] $new_names]
+    if {$load eq "NULL"} {
+      continue
+    }
+    set need [expr {$::env(ECO_HOLD_MARGIN) - [$path_end slack] * 1e12}]
+    set key [eco_pin_name $load]
+    if {![dict exists $needs $key] || $need > [lindex [dict get $needs $key] 1]} {
+      dict set needs $key [list $load $need]
+    }
+  }
+  if {![dict size $needs]} {
+    report_checks -path_delay min -corner fast
+    break
+  }
+  dict for {key entry} $needs {
+    lassign $entry load need
+    set input [$load getNet]
+    lassign [$load getAvgXY] found x y
+    set count [expr {int(ceil($need / $delay_fast))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set name "$::env(ECO_PREFIX)hold_chain_${chains}_$index"
+      set inst [odb::dbInst_create $block $delay_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells $inst
+      dict set new_names $name 1
+      set input $output
+    }
+    $load disconnect
+    $load connect $input
+    puts [format "eco hold: %d delay cells in front of %s for %.1f ps" $count $key $need]
+    incr chains
+  }
+  estimate_new_nets
+}
+report_design branches
+
+set new {}
+foreach inst $cells {
+  dict set new [$inst getName] 1
+}
 
 # The read decode hangs new loads on nets that old gates drive, and their
 # slew cost the AXI4-Lite read buffer 26 ps of setup at SS (the input buffer
 # of axi_araddr[5] drives 33 pins). Those drivers may change size in place,
 # and take hold buffers on their own nets.
-set new {}
-foreach inst $cells {
-  dict set new [$inst getName] 1
-}
 set drivers {}
 foreach inst $cells {
   foreach iterm [$inst getITerms] {

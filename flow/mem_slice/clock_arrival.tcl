@@ -20,6 +20,33 @@ proc clock_arrival {pin corner} {
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
+# Mean clock arrival over every register of the slice, as flat timing counts
+# it: the partitions' registers from their pins and their own trees, the
+# top's from this session
+proc flat_mean {corner} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set design [[$inst getMaster] getName]
+    if {$design ni {mem_tile mem_seq}} {
+      continue
+    }
+    set partition [dict get $::partition_clock $design $corner]
+    set registers [dict get $partition registers]
+    set arrival [clock_arrival [$inst getName]/clk $corner]
+    set sum [expr {$sum + $registers * ($arrival + [dict get $partition mean])}]
+    incr count $registers
+  }
+  set own 0
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      incr own
+    }
+  }
+  set sum [expr {$sum + $own * [mean_clock_arrival clk $corner]}]
+  return [expr {$sum / ($count + $own)}]
+}
+
 # The tiles' registers: their clk pins' arrival plus the mean inside a tile
 proc tile_target {corner} {
   set sum 0.0

@@ -1,5 +1,5 @@
 # ============================================================================
-# stream_hold.tcl: delay cells on stream inputs from flat timing
+# stream_hold.tcl: delay cells on stream inputs from flat slack
 # ============================================================================
 
 # The top's sign-off counts port budgets from the mean clock arrival at its
@@ -9,10 +9,16 @@
 # registers miss hold at FF that the top's sign-off passes. Each stream input
 # port buffer is therefore swapped, with the same footprint or one or two
 # sites wider, for the smallest delay cell that brings its flat hold slack at
-# FF to the target, while its flat setup slack at SS keeps the margin. The
-# slacks come from tables that flat timing wrote on the routed top.
+# FF to the target, while its flat setup slack at SS keeps the margin.
 set stream_hold_target [expr {double($::env(STREAM_HOLD_TARGET))}]
 set stream_setup_margin [expr {double($::env(STREAM_SETUP_MARGIN))}]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Flat slack of each stream input
+# ----------------------------------------------------------------------------
 
 proc read_port_table {file column} {
   set values {}
@@ -27,11 +33,62 @@ proc read_port_table {file column} {
   return $values
 }
 
-set hold_fast  [read_port_table $::env(STREAM_HOLD_FAST_TABLE) 1]
-set setup_slow [read_port_table $::env(STREAM_HOLD_SLOW_TABLE) 2]
-if {![dict size $hold_fast] || [dict size $hold_fast] != [dict size $setup_slow]} {
-  utl::error FLW 950 "stream hold: the tables hold [dict size $hold_fast] and [dict size $setup_slow] ports"
+# Worst slack of the paths from each port at one corner, in ps
+proc port_slack {ports side corner} {
+  set worst {}
+  foreach path [find_timing_paths -from $ports -path_delay $side -corner $corner \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set port  [get_full_name [get_property $path startpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+      dict set worst $port $slack
+    }
+  }
+  return $worst
 }
+
+# From the tables that flat timing wrote on the routed top, or else from
+# this session's timing on the partitions' views, moved from the top's
+# reference to the flat one
+if {[env_var_exists_and_non_empty STREAM_HOLD_FAST_TABLE]} {
+  set hold_fast  [read_port_table $::env(STREAM_HOLD_FAST_TABLE) 1]
+  set setup_slow [read_port_table $::env(STREAM_HOLD_SLOW_TABLE) 2]
+} else {
+  source [file join [file dirname [info script]] clock_arrival.tcl]
+  foreach design {mem_tile mem_seq} {
+    foreach corner {slow fast} {
+      source $::env(ABSTRACT_DIR)/${design}_$corner.clock
+    }
+  }
+  set ports [get_ports {st_e_in[*] st_w_in[*]}]
+  set shift {}
+  foreach corner {slow fast} {
+    dict set shift $corner [expr {[mean_clock_arrival clk $corner] - [flat_mean $corner]}]
+  }
+  set hold_fast [dict map {port slack} [port_slack $ports min fast] {
+    expr {$slack - [dict get $shift fast]}
+  }]
+  set setup_slow [dict map {port slack} [port_slack $ports max slow] {
+    expr {$slack + [dict get $shift slow]}
+  }]
+  puts [format "stream hold: top reference %.1f ps (SS) and %.1f ps (FF) after the flat mean" \
+          [dict get $shift slow] [dict get $shift fast]]
+  if {[info exists ::env(STREAM_HOLD_ESTIMATE)]} {
+    set channel [open $::env(STREAM_HOLD_ESTIMATE) w]
+    puts $channel "# port hold_ps setup_ps (estimated flat slack, func at FF and SS)"
+    foreach port [lsort -dictionary [dict keys $hold_fast]] {
+      puts $channel [format "%s %.1f %.1f" $port [dict get $hold_fast $port] [dict get $setup_slow $port]]
+    }
+    close $channel
+  }
+}
+if {![dict size $hold_fast] || [dict size $hold_fast] != [dict size $setup_slow]} {
+  utl::error FLW 950 "stream hold: slack of [dict size $hold_fast] and [dict size $setup_slow] ports"
+}
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
 
 # Delay added over BUFx2_ASAP7_75t_R with 2 fF of load, in ps (Liberty, FF
 # early and SS late), before the 5% derates
@@ -42,15 +99,10 @@ set delay_cells {
   HB4xp67_ASAP7_75t_R 29.8  84.1
 }
 
-# ----------------------------------------------------------------------------
-# Swaps
-# ----------------------------------------------------------------------------
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
 set counts {}
 set short {}
 set skipped {}
+set swapped {}
 dict for {port hold} $hold_fast {
   if {$hold >= $stream_hold_target} {
     continue
@@ -85,6 +137,7 @@ dict for {port hold} $hold_fast {
     lappend short [list $port $reached]
   }
   $buffer swapMaster [$db findMaster $chosen]
+  dict set swapped [$buffer getName] 1
   dict incr counts $chosen
 }
 

@@ -1,0 +1,44 @@
+# ============================================================================
+# input_hold.tcl: flat hold margin on top registers fed from ports
+# ============================================================================
+
+# In shift mode rst_n and scan_in[14] enter the top's own clk registers. The
+# top's sign-off times them from its own registers' mean clock arrival, which
+# stands 50 ps after the mean over the whole slice at SS, so flat timing
+# missed their hold by 7.3 ps (run 39). In the repair these registers carry
+# that difference as extra hold uncertainty.
+source [file join [file dirname [info script]] clock_arrival.tcl]
+foreach design {mem_tile mem_seq} {
+  foreach corner {slow fast} {
+    source $::env(ABSTRACT_DIR)/${design}_$corner.clock
+  }
+}
+
+set shift 0.0
+foreach corner {slow fast} {
+  set shift [expr {max($shift, [mean_clock_arrival clk $corner] - [flat_mean $corner])}]
+}
+
+set clock_pins {}
+foreach pin [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {"clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+}
+# The SDC's 8 ps and the difference
+set uncertainty [expr {8 + $shift}]
+if {[dict size $clock_pins]} {
+  set_clock_uncertainty -hold $uncertainty [dict values $clock_pins]
+}
+puts [format "input hold: %d clk registers fed from ports, hold uncertainty %.1f ps" \
+        [dict size $clock_pins] $uncertainty]
