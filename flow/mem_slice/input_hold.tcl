@@ -19,22 +19,43 @@ foreach corner {slow fast} {
   set shift [expr {max($shift, [mean_clock_arrival clk $corner] - [flat_mean $corner])}]
 }
 
+# Registers whose data or scan input an input port reaches through buffers
+# alone
 set clock_pins {}
-foreach pin [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {"clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
-      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+        continue
+      }
+      if {![$master isSequential] || [[$iterm getMTerm] getName] ni {D SI}} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] ne "CLOCK"} {
+          continue
+        }
+        set clock_pin [get_pins [$inst getName]/[[$other getMTerm] getName]]
+        if {"clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+          dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
     }
   }
 }
+
 # The SDC's 8 ps and the difference
 set uncertainty [expr {8 + $shift}]
 if {[dict size $clock_pins]} {
