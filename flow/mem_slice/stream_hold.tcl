@@ -49,7 +49,10 @@ proc port_slack {ports side corner} {
 
 # From the tables that flat timing wrote on the routed top, or else from
 # this session's timing on the partitions' views, moved from the top's
-# reference to the flat one
+# reference to the flat one. Setup also keeps its margin in the top's own
+# timing, which sign-off judges, and where the reference stands later.
+set ports [get_ports {st_e_in[*] st_w_in[*]}]
+set setup_view [port_slack $ports max slow]
 if {[env_var_exists_and_non_empty STREAM_HOLD_FAST_TABLE]} {
   set hold_fast  [read_port_table $::env(STREAM_HOLD_FAST_TABLE) 1]
   set setup_slow [read_port_table $::env(STREAM_HOLD_SLOW_TABLE) 2]
@@ -60,7 +63,6 @@ if {[env_var_exists_and_non_empty STREAM_HOLD_FAST_TABLE]} {
       source $::env(ABSTRACT_DIR)/${design}_$corner.clock
     }
   }
-  set ports [get_ports {st_e_in[*] st_w_in[*]}]
   set shift {}
   foreach corner {slow fast} {
     dict set shift $corner [expr {[mean_clock_arrival clk $corner] - [flat_mean $corner]}]
@@ -68,7 +70,7 @@ if {[env_var_exists_and_non_empty STREAM_HOLD_FAST_TABLE]} {
   set hold_fast [dict map {port slack} [port_slack $ports min fast] {
     expr {$slack - [dict get $shift fast]}
   }]
-  set setup_slow [dict map {port slack} [port_slack $ports max slow] {
+  set setup_slow [dict map {port slack} $setup_view {
     expr {$slack + [dict get $shift slow]}
   }]
   puts [format "stream hold: top reference %.1f ps (SS) and %.1f ps (FF) after the flat mean" \
@@ -107,7 +109,7 @@ dict for {port hold} $hold_fast {
   if {$hold >= $stream_hold_target} {
     continue
   }
-  set setup [dict get $setup_slow $port]
+  set setup [expr {min([dict get $setup_slow $port], [dict get $setup_view $port])}]
   set buffer NULL
   set loads [[[$block findBTerm $port] getNet] getITerms]
   if {[llength $loads] == 1} {
