@@ -158,27 +158,30 @@ estimate_new_nets
 report_design placed
 
 # ----------------------------------------------------------------------------
-# Hold on the paths from clk registers into the read buffer
+# Hold on the branches into the new read decode
 # ----------------------------------------------------------------------------
 
 # The ctl_clk tree reaches the read buffer about 155 ps after the clk tree
-# reaches the error registers at FF, and the new decode joins those
-# registers to the AXI4-Lite address late in its paths. A hold buffer in
-# front of the read buffer would also delay the address, which has little
-# setup to spare at SS, and the repair stopped at -90.4 ps with RSZ-0064.
-# The delay therefore goes on each register's own branch into the first new
-# cell, after any buffers of the base, where only paths from clk to ctl_clk
-# pass: a chain of delay cells, as long as the worst path through that
-# branch needs.
-set delay_master [$db findMaster HB4xp67_ASAP7_75t_R]
-set delay_fast   28.0
+# reaches the error registers at FF, and 72 ps after the ctl_clk mean from
+# which the AXI4-Lite inputs count. The new decode joins the registers and
+# the address late in its paths. A hold buffer in front of the read buffer
+# would also delay the address, which has little setup to spare at SS, and
+# the repair stopped at -90.4 ps with RSZ-0064. The delay therefore goes on
+# each register's or input's own branch into the first new cell, after any
+# buffers of the base: a chain of delay cells as long as the worst hold
+# path through that branch needs and the worst setup path through it allows.
+# Delays are per cell in ps, at FF (low) and SS (high).
+set delay_cells {
+  HB4xp67_ASAP7_75t_R 28.0 115.0
+  BUFx2_ASAP7_75t_R   12.0  32.0
+}
 set new_names {}
 foreach inst $cells {
   dict set new_names [$inst getName] 1
 }
 
-# The first new cell's input on a path that leaves a register and passes
-# only buffers before it, or NULL
+# The first new cell's input on a path that leaves a register or an input
+# port and passes only buffers before it, or NULL
 proc launch_load {pins new_names} {
   set iterms [lmap pin $pins {
     expr {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" ? "NULL" : $iterm}
@@ -191,12 +194,19 @@ proc launch_load {pins new_names} {
       break
     }
   }
-  if {$launch < 0} {
+  if {$launch >= 0} {
+    set register [[lindex $iterms $launch] getInst]
+    set step [expr {[lindex $iterms $launch-1] ne "" && [lindex $iterms $launch-1] ne "NULL" &&
+                    [[lindex $iterms $launch-1] getInst] ne $register ? -1 : 1}]
+  } elseif {[lindex $iterms 0] eq "NULL"} {
+    set launch 0
+    set step 1
+  } elseif {[lindex $iterms end] eq "NULL"} {
+    set launch [expr {[llength $iterms] - 1}]
+    set step -1
+  } else {
     return NULL
   }
-  set register [[lindex $iterms $launch] getInst]
-  set step [expr {[lindex $iterms $launch-1] ne "" && [lindex $iterms $launch-1] ne "NULL" &&
-                  [[lindex $iterms $launch-1] getInst] ne $register ? -1 : 1}]
   for {set index [expr {$launch + $step}]} {$index >= 0 && $index < [llength $iterms]} {incr index $step} {
     set iterm [lindex $iterms $index]
     if {$iterm eq "NULL"} {
@@ -210,6 +220,16 @@ proc launch_load {pins new_names} {
     }
   }
   return NULL
+}
+
+# Worst setup slack at SS of the paths through a pin, in ps
+proc setup_through {iterm} {
+  set worst 1e6
+  foreach path_end [find_timing_paths -through [get_pins [eco_pin_name $iterm]] -path_delay max \
+                      -corner slow] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
 }
 
 set chains 0
@@ -227,18 +247,31 @@ for {set round 0} {$round < 4} {incr round} {
       dict set needs $key [list $load $need]
     }
   }
-  if {![dict size $needs]} {
-    report_checks -path_delay min -corner fast
-    break
-  }
+  set added 0
   dict for {key entry} $needs {
     lassign $entry load need
+    set room [expr {[setup_through $load] - $::env(ECO_SETUP_MARGIN)}]
+    set chosen ""
+    foreach {cell fast slow} $delay_cells {
+      set count [expr {int(ceil($need / $fast))}]
+      if {$count * $slow <= $room} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set count [expr {int(floor($room / $slow))}]
+      if {$count < 1} {
+        puts [format "eco hold: no setup room in front of %s for %.1f ps" $key $need]
+        continue
+      }
+    }
+    set master [$db findMaster $cell]
     set input [$load getNet]
     lassign [$load getAvgXY] found x y
-    set count [expr {int(ceil($need / $delay_fast))}]
     for {set index 0} {$index < $count} {incr index} {
       set name "$::env(ECO_PREFIX)hold_chain_${chains}_$index"
-      set inst [odb::dbInst_create $block $delay_master $name]
+      set inst [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block ${name}_net]
       [$inst findITerm A] connect $input
       [$inst findITerm Y] connect $output
@@ -250,8 +283,14 @@ for {set round 0} {$round < 4} {incr round} {
     }
     $load disconnect
     $load connect $input
-    puts [format "eco hold: %d delay cells in front of %s for %.1f ps" $count $key $need]
+    puts [format "eco hold: %d %s in front of %s for %.1f ps, %.1f ps of setup room" \
+            $count $cell $key $need $room]
     incr chains
+    incr added
+  }
+  if {!$added} {
+    report_checks -path_delay min -corner fast
+    break
   }
   estimate_new_nets
 }
