@@ -472,14 +472,15 @@ L10  low       A control mutant that drops the     None, because the design is  
                passed every bench run, since no    cycle of the partitions' reset      reads issued from X-5
                run raised test_mode.               copies, while reads are in flight.  to X+2 delivered in all
                                                                                        four tiles.
-L11  high      Flat timing of the repaired top     Not fixed. The repair on the        Run 43: detailed route
-               (run 39) misses hold at FF by up    routed top swaps each stream input  left 218 violations and
-               to 27.2 ps on 5,523 of the 8,192    port buffer for the smallest delay  stopped with DRT-0206.
-               stream inputs, which the top's      cell that flat timing asks for
-               sign-off passes. Sign-off counts    (specification, section 3.5), but
-               port budgets from the top's own     rerouting 14,403 nets in the side
-               registers, which stand 35 ps after  strips failed. The swap has to
-               the tiles' at FF.                   move before detailed routing.
+L11  high      Flat timing of the repaired top     Partly fixed. A step after the      Run 43: detailed route
+               (run 39) misses hold at FF by up    top's clock tree swaps each stream  left 218 violations and
+               to 27.2 ps on 5,523 of the 8,192    input port buffer for the delay     stopped with DRT-0206.
+               stream inputs, which the top's      cell that estimated flat hold asks  Run 45, flat timing:
+               sign-off passes. Sign-off counts    for (specification, section 3.5),   stream inputs +8.2 ps
+               port budgets from the top's own     and the shift repair gives the      at FF, func met at SS
+               registers, which stand 35 ps after  top's registers fed from ports      and FF, shift met at SS,
+               the tiles' at FF.                   the same margin. Open: scan_in[13]  -15.8 ps at FF on
+                                                   into the sequencer in shift mode.   scan_in[13].
 ===  ========  ==================================  ==================================  ========================
 
 L10 is closed. The mutant was applied by hand to a copy of the RTL, once in

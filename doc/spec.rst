@@ -192,16 +192,28 @@ the top's own registers, since the partitions' registers are hidden inside
 their views. Flat timing counts from the mean over every register of the
 slice, which the tiles' registers set, and so gives the stream inputs about
 35 ps less hold at FF. The stream inputs' hold must therefore be judged by
-flat timing. The repair on the routed top can give each stream input port
-buffer the smallest delay cell, from HB1xp67 to HB4xp67, that brings the
-input's flat hold slack at FF to 5 ps while its flat setup slack at SS
-keeps 20 ps (``make mem_slice-repair STREAM_HOLD=1``). At FF these cells add
-4.9, 12.4, 20.7 and 29.8 ps over the BUFx2 that they replace, and at SS
-9.7, 31.8, 56.9 and 84.1 ps (Liberty, 2 fF load). The stream inputs have
-at least 120 ps of flat setup slack at SS. The reroute of the side strips
-that these swaps need has not yet finished clean, so the present layout
-does not have them, and flat timing misses hold at FF on the stream
-inputs (section 9.4).
+flat timing. After the clock tree, a step of its own
+(``flow/mem_slice/stream_inputs.tcl``, part of ``make mem_slice-cts``) gives
+each stream input port buffer the smallest delay cell, from HB1xp67 to
+HB4xp67, that brings the input's flat hold slack at FF to 8 ps, while its
+setup slack at SS keeps 20 ps both flat and in the top's own timing. At FF
+these cells add 4.9, 12.4, 20.7 and 29.8 ps over the BUFx2 that they
+replace, and at SS 9.7, 31.8, 56.9 and 84.1 ps (Liberty, 2 fF load). The
+flat slack at that stage is estimated from the top's timing on the
+partitions' views, moved by the difference between the top's reference and
+the mean clock arrival over every register of the slice. On the clock tree
+of run 39 this estimate lay 46.9 ps below the flat slack of the routed top
+(standard deviation 2.8 ps over the 8,192 inputs), so the step gives nearly
+every input the largest cell. The repair on the routed top can still swap
+the port buffers from flat timing of the routed top
+(``make mem_slice-repair STREAM_HOLD=1``), but the reroute of the side
+strips that this needs did not finish clean (run 43).
+
+The same difference applies in shift mode to the top's own ``clk``
+registers that an input port reaches through buffers alone, which are the
+reset synchronizer's first stage, fed by ``rst_n`` and ``scan_in[14]``. The
+shift step of the repair on the routed top gives their clock pins that
+difference as extra hold uncertainty (``flow/mem_slice/input_hold.tcl``).
 
 The sequencer's ``clk`` pin takes no added delay. Its op port inputs end in
 registers at its pins (section 4.3), so the op port needs no offset between

@@ -63,6 +63,8 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 42    mem_slice  ECO 2 place  -5.8      n/a        +7.2    n/a         n/a     n/a         c81d131    note 42
 43    mem_slice  repair rt.   +20.6     0          +10.0   0           218     n/a         45e9bdd    note 43
 44    mem_slice  ECO 2        -83.6     -324.7     -5.1    0           0       n/a         45e9bdd    note 44
+45    mem_slice  repaired     +20.3     0          +10.0   0           1 (fixed)  n/a         4823b8d    note 45
+46    mem_slice  ECO 2        -60.8     -630.4     -3.4    0           0       n/a         1f5149b    note 46
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -326,6 +328,66 @@ Notes on the runs:
     inputs' hold and the read buffer's setup is about 100 ps too narrow for
     the new decode, which is two gates deeper than the base's, so hold
     buffers alone cannot close ECO 2. That run was not routed.
+
+45. The top rebuilt from run 39's clock tree with the stream input delay
+    cells of ``stream_inputs.tcl`` and the shift-mode input margin of
+    ``input_hold.tcl``, in a copy of run 39's build folder, 8 threads. The
+    step after the clock tree estimated the top's reference 89.0 ps (SS)
+    and 50.5 ps (FF) after the flat mean and swapped all 8,192 stream input
+    port buffers for HB4xp67, 8,188 of them still short of 8 ps by the
+    estimate (6 minutes, largest move 3.7 um, wire length up 8%). Global
+    route had no overflow. Its repair met 48 stream inputs that the new
+    cells left short of setup in the top's own timing by faster thresholds
+    of those cells, since the step had checked setup only against the flat
+    estimate (fixed in commit 3810700, not yet run). Detailed route reached
+    no violation in 83 minutes. The final report gave setup +11.2 ps at SS
+    and hold -60.9 ps at FF (run 39: +11.8 ps and -72.8 ps). Flat timing of
+    that layout gave the stream inputs at least +8.2 ps of hold at FF
+    (``st_w_in[8]``; run 39: -27.2 ps, 5,523 inputs below zero) and at least
+    +29.0 ps of setup at SS (``st_e_in[522]``), 39.9 ps more hold on
+    average than in run 39. The repair on the routed layout (68 minutes)
+    gave the reset synchronizer's first stage 61.5 ps of hold uncertainty
+    in shift mode, resized or added 167 cells in shift mode and 426 in
+    functional mode, and ended at setup +20.3 ps at SS and hold +10.0 ps at
+    FF. Its route of 1,399 nets left one M6 short in the west side strip
+    after 40 rounds, between the output port net of ``st_w_out[591]`` and a
+    spine repeater net of ``seq_rd_row[3]``. ``make mem_slice-route-fix``
+    (``flow/common/route_fix.tcl``) routes the nets of such violations
+    again alone. Flat timing of the repaired layout (before that fix) meets
+    functional mode at SS (setup +27.0 ps, hold +8.4 ps) and FF (hold
+    +1.7 ps) and shift mode at SS (hold +4.0 ps, run 39: -7.3 ps), and
+    misses hold in shift mode at FF by 15.8 ps on one endpoint,
+    ``scan_in[13]`` into the sequencer's first scan flop, which the
+    stream inputs had hidden in run 39 and which has the same cause as
+    they had.
+
+46. ECO 2 on run 39 with the delay chains of commit 1f5149b, 6 threads.
+    The ECO step first put 458 HB4xp67 delay cells on 185 branches into the
+    new decode, each from a clk register or an AXI4-Lite input through
+    buffers of the base to the first new cell, where no other path passes,
+    and then its repair added 20 hold buffers. Before routing it gave setup
+    +17.2 ps at SS and hold +6.7 ps at FF. 752 cells were added in all, 9 of
+    them flops, 2 of 79,464 instances were resized in place, and 1,448 nets
+    were routed again to no violation in 60 minutes. The flow's final report
+    then gives setup -60.8 ps at SS (TNS -630.4 ps) and hold -3.4 ps at FF
+    (TNS -24.6 ps), so the estimate before routing was 78 ps off, for two
+    causes. Each routed HB4xp67 of the chains takes 118 to 141 ps at SS
+    against the 115 ps that the script assumed, so the chain of four on
+    ``log_row[1]`` of tile 1 leaves that register's path -60.8 ps short. And
+    the new loads on old drivers of the decode, whose parasitics stop at
+    their old pins, are not seen before routing: the inverter ``_3510_``
+    behind ``axi_araddr[3]`` drives 9 pins at 196 ps of slew once routed
+    and takes 96.9 ps (35.3 ps in the base), so ``read_buffer[9]``, outside
+    the ECO's cone, misses by 59.9 ps. A copy of the ECO step with those
+    nets estimated from their placement, and the chains sized at 145 ps,
+    still ended at +17.2 ps before routing, so the placement estimate does
+    not show the routed wire either. A repair of the routed ECO on its
+    extracted parasitics with the base's repair script (shift, then
+    functional mode) was tried twice and ended both times with OpenROAD
+    crashing (signal 11) on its first setup move, once while removing a
+    buffer and once while swapping a threshold, each inside the global
+    router's net callbacks, so the script was not kept. Run 46 was not
+    signed off.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -48,7 +48,17 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   which sign-off on the tiles' views does not show, because it counts the
   port budgets from the top's own registers. Sizing those inputs' port
   buffers from flat timing on the routed top (run 43) failed in detailed
-  route, so the layout keeps run 39's repair (finding L11).
+  route (finding L11).
+- mem_slice rebuilt from run 39's clock tree with those port buffers sized
+  right after the tree (`flow/mem_slice/stream_inputs.tcl`, all 8,192 now
+  HB4xp67) routes with no overflow and no router violation, and its repair
+  on the routed layout gives the reset synchronizer's first stage the same
+  margin in shift mode (run 45). Flat timing of the repaired layout meets
+  functional mode at SS and FF (hold +8.4 and +1.7 ps) and shift mode at
+  SS, and misses shift hold at FF by 15.8 ps on `scan_in[13]` into the
+  sequencer, by the same cause. Its repair's route left one M6 short,
+  which `make mem_slice-route-fix` routes again. Run 45 has no sign-off
+  of its own yet, so run 39 stays the recorded top.
 
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
@@ -65,7 +75,11 @@ one instance resized in place, 899 nets routed again with no violation.
 Its sign-off passes 28 checks, the frozen items, equivalence with the
 patched RTL, bench, routing, DRC and LVS among them, and the scan shift
 through all 16 chains passes. It misses setup at SS by 84.1 ps on the new
-read decode into the AXI4-Lite read buffer (runs.rst, note 44). The benches of both revisions pass in CI, and
+read decode into the AXI4-Lite read buffer (runs.rst, note 44). Run 46
+puts the hold delay on each register's and input's own branch into the
+new decode and ends at setup +17.2 ps and hold +6.7 ps before routing,
+but its routed layout gives setup -60.8 ps and hold -3.4 ps in the flow's
+final report, and was not signed off (note 46). The benches of both revisions pass in CI, and
 The hand-off targets (`make handoff-NAME`) built the views of all three levels and both revisions
 from these layouts (runs/handoff.rst).
 
@@ -132,7 +146,8 @@ Other entry points:
 | `make mem_tile-grt` | tile through global route, with congestion pictures |
 | `make mem_tile-final`, `make mem_seq-final` | partition to its final layout and GDS |
 | `make PARTITION-signoff` | partition to GDS, then `signoff run` on it |
-| `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS (`FROM=cts` and the like start again at a stage) |
+| `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS, with the stream input delay cells sized after the clock tree (`FROM=cts` and the like start again at a stage) |
+| `make mem_slice-route-fix` | the nets of any violation that the repair's route left, routed again alone, then the final report and GDS (run by `make mem_slice-repair`) |
 | `make mem_slice-repair` | timing repair on the routed top, optionally with the stream input port buffers sized from flat timing (`STREAM_HOLD=1`), the changed nets routed again, final report and GDS (flow variant `repair`); `make mem_tile-repair` does the same for the tile |
 | `make mem_slice-picture` | the top's layout picture in `runs/` |
 | `make mem_tile-target-grt` | tile at its 46% outline through global route |
