@@ -12,7 +12,8 @@ SIGNOFF_PARTITION_THREADS ?= 4
 # The partitions build side by side, each in a make of its own without
 # parallel jobs, because the ORFS makefile is not safe under -j. The top then
 # builds on views of their final databases while the partitions are signed
-# off, and the top's verdicts follow.
+# off, and the top's verdicts follow. The top's tree stage is its own target,
+# since it sizes the stream input delay cells after the ORFS tree step.
 .PHONY: signoff signoff-partitions signoff-top signoff-verdicts
 .PHONY: signoff-partition-verdicts signoff-top-verdicts signoff-top-scripts
 signoff:
@@ -34,7 +35,8 @@ signoff-partitions:
 
 signoff-top:
 	$(MAKE) --no-print-directory -j1 mem_slice-abstracts ABSTRACT_SOURCE=6_final TOP_CORES=$(SIGNOFF_THREADS)
-	{ $(MAKE) --no-print-directory -j1 mem_slice-final TOP_CORES=$(SIGNOFF_THREADS) && \
+	{ $(MAKE) --no-print-directory -j1 mem_slice-cts TOP_CORES=$(SIGNOFF_THREADS) && \
+	  $(MAKE) --no-print-directory -j1 mem_slice-final TOP_CORES=$(SIGNOFF_THREADS) && \
 	  $(MAKE) --no-print-directory -j1 mem_slice-repair TOP_CORES=$(SIGNOFF_THREADS); } \
 	  > $(SIGNOFF_HOME)/mem_slice_build.log 2>&1; \
 	status=$$?; echo "build mem_slice exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
