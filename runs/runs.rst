@@ -63,8 +63,9 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 42    mem_slice  ECO 2 place  -5.8      n/a        +7.2    n/a         n/a     n/a         c81d131    note 42
 43    mem_slice  repair rt.   +20.6     0          +10.0   0           218     n/a         45e9bdd    note 43
 44    mem_slice  ECO 2        -83.6     -324.7     -5.1    0           0       n/a         45e9bdd    note 44
-45    mem_slice  repaired     +20.3     0          +10.0   0           1 (fixed)  n/a         4823b8d    note 45
+45    mem_slice  repaired     +20.3     0          +10.0   0           1           n/a         4823b8d    note 45
 46    mem_slice  ECO 2        -60.8     -630.4     -3.4    0           0       n/a         1f5149b    note 46
+47    mem_slice  repaired     +18.5     0          +9.7    0           0       n/a         6ecabaf    note 47
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -359,7 +360,9 @@ Notes on the runs:
     misses hold in shift mode at FF by 15.8 ps on one endpoint,
     ``scan_in[13]`` into the sequencer's first scan flop, which the
     stream inputs had hidden in run 39 and which has the same cause as
-    they had.
+    they had. The route fix on this layout was cut off when its machine
+    was replaced, before it ended, so whether it clears that short is not
+    known, and run 45 has no sign-off.
 
 46. ECO 2 on run 39 with the delay chains of commit 1f5149b, 6 threads.
     The ECO step first put 458 HB4xp67 delay cells on 185 branches into the
@@ -388,6 +391,44 @@ Notes on the runs:
     buffer and once while swapping a threshold, each inside the global
     router's net callbacks, so the script was not kept. Run 46 was not
     signed off.
+
+47. Every level rebuilt by make on a new machine from an empty build folder,
+    at commit 6ecabaf: the partitions by ``make mem_seq-final`` (4 threads)
+    and ``make mem_tile-final`` (8 threads) side by side, then ``make
+    signoff SIGNOFF_THREADS=11``, which found the partitions' final stages
+    done, ran the tile's repair again and built the top and every verdict.
+    The tile's final report reproduced run 34 (setup +20.99 ps at SS, hold
+    -5.67 ps at FF before its repair), and the sequencer gave SIGNOFF PASS
+    (29 passed) and the tile SIGNOFF OPEN with 28 passed and only its
+    outline goal open, as in runs 37 and 34. The top's own tree stage ran
+    through the ORFS target alone, so the stream input delay cells of run
+    45 were not sized (fixed in commit 51b14ac: ``make signoff`` now runs
+    ``mem_slice-cts``). Its repair on the routed layout gave the new
+    minimum input delay of ``input_hold.tcl`` (-57.1 ps) to 79 clk ports
+    that reach a partition pin through buffers (``op_data``, ``op_valid``,
+    ``scan_in[0]`` to ``scan_in[13]``) and 65.1 ps of hold uncertainty to
+    the reset synchronizer's first stage, resized or added 196 cells in
+    shift mode and 525 in functional mode (before: setup -2.3 ps at SS,
+    hold -72.7 ps at FF; after: +20.2 ps and +10.1 ps), and routed 933 nets
+    again to no violation; the route fix found no violation left. The
+    top's sign-off (11 threads, 20 minutes) gave SIGNOFF OPEN with 29
+    checks passed and only levels open for the tile's goal: setup +18.5
+    ps at SS, hold +9.7 ps at FF, in both modes, clock skew 52.8 ps, static
+    IR drop 1.10%, DRC clean on 185 of 923 windows, LVS, bench, gate-level
+    simulation, equivalence and crossings among the passes. The own core
+    skew check passed at SS and FF. Flat timing failed at FF: hold -27.5
+    ps in functional mode and -24.9 ps in shift mode, on the stream inputs
+    into the tiles, as in run 39, because the delay cells were missing.
+    The own checks failed only on the tile's utilization (28.28% against
+    46%). Stage times on this machine: tile 27 minutes to its final layout
+    (detailed route 17), its repair 11 (11 threads), sequencer 9; the top
+    52 minutes from its synthesis through its repair (tree 5.6, global
+    route 1.9, detailed route 12.7, final report with the clock balance
+    10.2), then 21 minutes of verdicts. From an empty folder, one ``make
+    signoff`` therefore takes about 1 h 52 min here (28 + 11 + 52 + 21),
+    against the 5 h of finding L8; it has not yet run as one command from a
+    clean checkout. This machine does the same stages about three times
+    faster than the one of runs 34 to 46.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.

@@ -57,8 +57,18 @@ every level was rebuilt from that RTL, stage by stage rather than by one
   functional mode at SS and FF (hold +8.4 and +1.7 ps) and shift mode at
   SS, and misses shift hold at FF by 15.8 ps on `scan_in[13]` into the
   sequencer, by the same cause. Its repair's route left one M6 short,
-  which `make mem_slice-route-fix` routes again. Run 45 has no sign-off
-  of its own yet, so run 39 stays the recorded top.
+  which `make mem_slice-route-fix` routes again; that fix was cut off
+  with its machine before it ended, and run 45 has no sign-off.
+- Every level rebuilt by make from an empty build folder on a new
+  machine (run 47, commit 6ecabaf) reproduces the partitions' results
+  (mem_seq SIGNOFF PASS, 29 passed; mem_tile SIGNOFF OPEN, 28 passed,
+  only its outline goal open) and gives the top SIGNOFF OPEN with 29
+  checks passed and only levels open: setup +18.5 ps at SS, hold +9.7 ps
+  at FF in both modes, IR drop 1.10%, DRC, LVS and the bench among the
+  passes. In that run `make signoff` built the top's tree without the
+  stream input delay cells, so flat timing missed hold at FF by 27.5 ps
+  again; `make signoff` now runs the top's own tree stage (commit
+  51b14ac). Run 39 stays the recorded top.
 
 The revision gather_base (ECO 1) is built on the routed tile by `make
 gather_base-eco`: 175 cells added, no instance moved, 325 nets routed
@@ -83,9 +93,9 @@ final report, and was not signed off (note 46). The benches of both revisions pa
 The hand-off targets (`make handoff-NAME`) built the views of all three levels and both revisions
 from these layouts (runs/handoff.rst).
 
-`make signoff` has not run on this RTL. By the stage times of runs 34 to
-39 it would take about 7 hours against the 5 of finding L8 (runs.rst,
-note 39).
+`make signoff` has not yet run as one command from a clean checkout. Run
+47 ran the same targets from an empty build folder in about 1 h 52 min on
+this machine, against the 5 hours of finding L8 (runs.rst, note 47).
 
 ## Targets and measured results
 
@@ -95,7 +105,7 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top after its repair setup +20.0 ps, hold +6.3 ps over SS, TT and FF in both modes (sign-off slack check, run 39) | eab4226 run 37; 95315af run 34; 95315af run 39 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sequencer setup +30.5 ps, hold +7.6 ps (sign-off, run 37); tile setup +21.0 ps at SS, hold met at SS, TT and FF after its repair on the routed layout (sign-off, run 34); top after its repair setup +20.0 ps, hold +6.3 ps over SS, TT and FF in both modes (sign-off slack check, run 39); setup +18.5 ps, hold +9.7 ps (full sign-off, run 47) | eab4226 run 37; 95315af run 34; 95315af run 39; 6ecabaf run 47 |
 | Control clock | 1.7778 ns, synchronous | top only; see the status above | |
 | Core skew | 100 ps | 88.9 ps at SS and 79.7 ps at FF over the slice's 13,582 clk registers (own script on run 39; 115.7 ps in run 28); tile port skew 30.0 ps against 44.4 ps (sign-off, run 34); sequencer 3.5 ps | 95315af run 39; 95315af run 34; eab4226 run 37 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; early sign-off on every level in CI | 95315af CI |
@@ -111,7 +121,7 @@ typical-only SRAM views and is an estimate.
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | tile 15,295, sequencer 5,654 after synthesis, macros aside (runs 34 and 37) | 95315af run 34; eab4226 run 37 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script) | 95315af run 34 |
 | Routing | no overflow, DRC clean | sequencer and tile 0 overflow, 0 router violations, DRC clean (runs 37 and 34); top 0 overflow, 0 router violations, DRC clean on 185 of 923 windows (sign-off, run 39) | eab4226 run 37; 95315af run 34; c81d131 run 39 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice SIGNOFF OPEN, 28 checks passed, open only levels for the tile's goal, recorded (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44) | eab4226 run 37; 95315af run 34; 45e9bdd run 39; 591ed64 run 41; 45e9bdd run 44 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, recorded (run 37); mem_tile SIGNOFF OPEN, 27 checks passed, open only the outline goal, recorded (run 34); mem_slice SIGNOFF OPEN, 28 checks passed, open only levels for the tile's goal, recorded (run 39); gather_base 28 passed, open only the inherited outline goal (run 41); uncorr_flag 28 passed, setup at SS -84.1 ps on the new read decode, recorded (run 44); every level rebuilt by make gives the same verdicts, mem_slice with 29 passed (run 47, not recorded) | eab4226 run 37; 95315af run 34; 45e9bdd run 39; 591ed64 run 41; 45e9bdd run 44; 6ecabaf run 47 |
 
 ## Documents
 
