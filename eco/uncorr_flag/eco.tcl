@@ -133,6 +133,78 @@ set cells [concat $flops [eco_swap $cone $pins $::env(ECO_PREFIX)]]
 global_connect
 
 # ----------------------------------------------------------------------------
+# New loads on old nets behind a buffer of their own
+# ----------------------------------------------------------------------------
+
+# The read decode hangs new loads on nets that old gates drive. Their routed
+# wire is not seen before routing, and in run 46 the inverter behind
+# axi_araddr[3] then drove 9 pins at 196 ps of slew, so that read_buffer[9],
+# outside the cone, missed setup at SS by 59.9 ps. Each such net keeps its
+# old loads and gets one buffer, placed with the new cells, that drives the
+# new loads alone, so that every old path sees one pin more and no more.
+proc isolate_new_loads {cells} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster BUFx2_ASAP7_75t_R]
+  set new {}
+  foreach inst $cells {
+    dict set new [$inst getName] 1
+  }
+  set seen {}
+  set buffers {}
+  foreach inst $cells {
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] ||
+          [$net getSigType] eq "CLOCK" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $new [[$driver getInst] getName]]} {
+        continue
+      }
+      set new_loads {}
+      set old_loads 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[dict exists $new [[$load getInst] getName]]} {
+          lappend new_loads $load
+        } else {
+          incr old_loads
+        }
+      }
+      if {!$old_loads || ![llength $new_loads]} {
+        continue
+      }
+      set name "$::env(ECO_PREFIX)isolate_[llength $buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $new_loads {
+        $load disconnect
+        $load connect $output
+      }
+      lassign [[lindex $new_loads 0] getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "eco: [llength $new_loads] new loads of [$net getName] behind $name, $old_loads old loads kept"
+      lappend buffers $buffer
+    }
+  }
+  return $buffers
+}
+set isolation [isolate_new_loads $cells]
+set cells [concat $cells $isolation]
+puts "eco: [llength $isolation] old nets give their new loads a buffer of their own"
+
+# ----------------------------------------------------------------------------
 # Placement in the south band
 # ----------------------------------------------------------------------------
 
@@ -170,9 +242,11 @@ report_design placed
 # each register's or input's own branch into the first new cell, after any
 # buffers of the base: a chain of delay cells as long as the worst hold
 # path through that branch needs and the worst setup path through it allows.
-# Delays are per cell in ps, at FF (low) and SS (high).
+# Delays are per cell in ps, at FF (low) and SS (high). Routed, each HB4xp67
+# of run 46's chains took 118 to 141 ps at SS against the 115 ps assumed
+# then, so the SS figure is the worst routed one with a little room.
 set delay_cells {
-  HB4xp67_ASAP7_75t_R 28.0 115.0
+  HB4xp67_ASAP7_75t_R 28.0 145.0
   BUFx2_ASAP7_75t_R   12.0  32.0
 }
 set new_names {}
