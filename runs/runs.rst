@@ -66,6 +66,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 45    mem_slice  repaired     +20.3     0          +10.0   0           1           n/a         4823b8d    note 45
 46    mem_slice  ECO 2        -60.8     -630.4     -3.4    0           0       n/a         1f5149b    note 46
 47    mem_slice  repaired     +18.5     0          +9.7    0           0       n/a         6ecabaf    note 47
+48    mem_slice  repaired     n/a       0          n/a     0           0       n/a         51b14ac    note 48
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -429,6 +430,26 @@ Notes on the runs:
     against the 5 h of finding L8; it has not yet run as one command from a
     clean checkout. This machine does the same stages about three times
     faster than the one of runs 34 to 46.
+
+48. The top of run 47 rebuilt from its tree stage with ``make mem_slice-cts
+    FROM=cts``, ``mem_slice-final`` and ``mem_slice-repair`` at commit
+    51b14ac, 12 threads, beside CI (69 minutes). The stream step sized
+    7,939 port buffers as HB4xp67, 248 as HB3xp67 and 5 as HB2xp67. The
+    repair resized or added 172 cells in shift mode and 414 in functional
+    mode (after: setup +20.6 ps at SS, hold +10.1 ps at FF), and the route
+    fix routed 3 nets again. Flat timing (own script) met every mode and
+    corner: func setup +26.9 ps and hold +8.4 ps at SS, hold +1.5 ps at
+    FF; shift hold +29.0 ps at SS and +2.8 ps at FF. Core skew passed at
+    SS and FF. The top's sign-off gave SIGNOFF FAIL with 28 passed, levels
+    open for the tile's goal, and record failed: cell area 2,194.7 um2 and
+    wire length 188,300 um against run 39's recorded 1,963.2 um2 and
+    176,090 um, since the stream delay cells are larger; the slack figures
+    of that run were not read before this record was written. It was not
+    recorded with ``--record``. ECO 2 with commit 771c70b on this layout
+    (run 49) put 169 buffers between old nets and their new loads, ended
+    at setup +20.7 ps and hold +8.3 ps before routing, with 783 cells
+    added and 0 of 81,747 instances moved, and routed; its final report
+    and sign-off were not read in this session.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
