@@ -8,6 +8,7 @@ SIGNOFF_LOG     := $(SIGNOFF_HOME)/summary.log
 SIGNOFF_LEVELS  := mem_seq mem_tile mem_slice
 
 SIGNOFF_PARTITION_THREADS ?= 4
+SIGNOFF_REVISION_THREADS  ?= 5
 
 # The partitions build side by side, each in a make of its own without
 # parallel jobs, because the ORFS makefile is not safe under -j. The top then
@@ -16,12 +17,22 @@ SIGNOFF_PARTITION_THREADS ?= 4
 # since it sizes the stream input delay cells after the ORFS tree step.
 .PHONY: signoff signoff-partitions signoff-top signoff-verdicts
 .PHONY: signoff-partition-verdicts signoff-top-verdicts signoff-top-scripts
+.PHONY: signoff-partition-side signoff-gather-base signoff-uncorr-flag signoff-revision-verdicts
+#
+# The revisions follow their base: ECO 1 on the repaired tile, and the tile
+# views of its result, once the partitions' verdicts are in; ECO 2 on the
+# repaired top beside the top's verdicts; then the revisions' verdicts, with
+# the top signed off again on revision gather_base's tile and views. A step
+# that fails does not stop the later ones, and the target fails if any line
+# of the summary gives a non-zero exit.
 signoff:
 	mkdir -p $(SIGNOFF_HOME)
 	rm -f $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory signoff-partitions
-	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-partition-verdicts
-	$(MAKE) --no-print-directory -k -j3 signoff-top-verdicts
+	-$(MAKE) --no-print-directory -k -j2 signoff-top signoff-partition-side
+	-$(MAKE) --no-print-directory -k -j2 signoff-top-verdicts signoff-uncorr-flag
+	-$(MAKE) --no-print-directory -k -j3 signoff-revision-verdicts SIGNOFF_THREADS=$(SIGNOFF_REVISION_THREADS)
+	@echo "summary: $(SIGNOFF_LOG)"; ! grep -E "exit [1-9]" $(SIGNOFF_LOG)
 
 signoff-partitions:
 	$(MAKE) --no-print-directory -j1 mem_seq-final FLOW_THREADS=4 > $(SIGNOFF_HOME)/mem_seq_build.log 2>&1 & \
@@ -73,3 +84,38 @@ signoff-verdict-flat-timing:
 
 signoff-verdict-skew:
 	@$(call signoff_line,skew,$(MAKE) --no-print-directory check-skew)
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# The partitions' verdicts, then ECO 1, on the cores that the top's build
+# leaves free
+signoff-partition-side:
+	-$(MAKE) --no-print-directory -k signoff-partition-verdicts
+	$(MAKE) --no-print-directory signoff-gather-base
+
+# ECO 1 on the repaired tile, then the revised tile's views, one corner a
+# session, in a folder of their own
+GATHER_BASE_VIEWS := $(CURDIR)/build/gather_base/abstract
+GATHER_BASE_TILE  := build/mem_tile/results/asap7/mem_tile/gather_base
+
+signoff-gather-base:
+	{ $(MAKE) --no-print-directory -j1 gather_base-eco ECO_THREADS=$(SIGNOFF_PARTITION_THREADS) && \
+	  $(MAKE) --no-print-directory -j1 abstract-mem_tile ABSTRACT_SOURCE=6_final final_variant_mem_tile=gather_base \
+	    TOP_ABSTRACTS=$(GATHER_BASE_VIEWS) TOP_CORES=$(SIGNOFF_PARTITION_THREADS); } \
+	  > $(SIGNOFF_HOME)/gather_base_build.log 2>&1; \
+	status=$$?; echo "build gather_base exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
+
+# ECO 2 on the repaired top
+signoff-uncorr-flag:
+	$(MAKE) --no-print-directory -j1 uncorr_flag-eco ECO_THREADS=$(SIGNOFF_PARTITION_THREADS) TOP_CORES=$(SIGNOFF_PARTITION_THREADS) \
+	  > $(SIGNOFF_HOME)/uncorr_flag_build.log 2>&1; \
+	status=$$?; echo "build uncorr_flag exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
+
+signoff-revision-verdicts: signoff-verdict-mem_tile_gather_base signoff-verdict-mem_slice_uncorr_flag \
+	signoff-verdict-mem_slice_gather_base
+
+# The top, unchanged, on revision gather_base's tile and views
+signoff-verdict-mem_slice_gather_base:
+	@$(call signoff_line,mem_slice_gather_base,signoff run signoff/mem_slice.toml -D tile=$(GATHER_BASE_TILE) -D views=$(GATHER_BASE_VIEWS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/mem_slice_gather_base)

@@ -13,10 +13,13 @@ patience = 6
 # ctl_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "ctl_clk"]]
 
-# Build folders of the top and of the partitions' final databases, which a
-# run elsewhere names with -D
+# Build folders of the top and of the partitions' final databases, and the
+# partitions' views, which a run elsewhere names with -D. The top is signed
+# off again on revision gather_base's tile with tile and views set to that
+# revision's database and views (make signoff).
 [vars]
 top       = "build/mem_slice"
+views     = "build/mem_slice/abstract"
 tile      = "build/mem_tile/results/asap7/mem_tile/repair"
 sequencer = "build/mem_seq/results/asap7/mem_seq/base"
 
@@ -58,15 +61,15 @@ load_ff   = 5.0
 
 [[macro]]
 name = "mem_tile"
-lef  = "$top/abstract/mem_tile.lef"
+lef  = "$views/mem_tile.lef"
 gds  = "$tile/6_final.gds"
-lib  = { slow = "$top/abstract/mem_tile_slow.lib", typical = "$top/abstract/mem_tile_typ.lib", fast = "$top/abstract/mem_tile_fast.lib" }
+lib  = { slow = "$views/mem_tile_slow.lib", typical = "$views/mem_tile_typ.lib", fast = "$views/mem_tile_fast.lib" }
 
 [[macro]]
 name = "mem_seq"
-lef  = "$top/abstract/mem_seq.lef"
+lef  = "$views/mem_seq.lef"
 gds  = "$sequencer/6_final.gds"
-lib  = { slow = "$top/abstract/mem_seq_slow.lib", typical = "$top/abstract/mem_seq_typ.lib", fast = "$top/abstract/mem_seq_fast.lib" }
+lib  = { slow = "$views/mem_seq_slow.lib", typical = "$views/mem_seq_typ.lib", fast = "$views/mem_seq_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
