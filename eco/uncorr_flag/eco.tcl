@@ -366,6 +366,11 @@ for {set round 0} {$round < 4} {incr round} {
     report_checks -path_delay min -corner fast
     break
   }
+
+  # Chains are legalized before they are timed. In run 50 a chain stacked on
+  # its load's pin was timed as one point, then spread over 35 um of the
+  # south band, and routed with up to 19 fF a stage (setup -428.7 ps at SS).
+  eco_place $cells
   estimate_new_nets
 }
 report_design branches
@@ -413,6 +418,7 @@ puts "eco: [dict size $drivers] old drivers of new loads, [dict size $resized] o
 
 eco_place $cells
 check_placement -verbose
+estimate_new_nets
 report_design repaired
 set new_pins [get_pins -of_objects [get_cells [lmap inst $cells {$inst getName}]]]
 report_checks -path_delay max -through $new_pins -fields {slew cap fanout}
