@@ -116,6 +116,18 @@ signoff-uncorr-flag:
 signoff-revision-verdicts: signoff-verdict-mem_tile_gather_base signoff-verdict-mem_slice_uncorr_flag \
 	signoff-verdict-mem_slice_gather_base
 
-# The top, unchanged, on revision gather_base's tile and views
+# The top, unchanged, on revision gather_base's tile and views. Its GDS is
+# merged again with that tile's, as the flow variant gather_base of the top.
+GATHER_BASE_TOP := $(TOP_HOME)/results/asap7/mem_slice/gather_base
+
+.PHONY: mem_slice-gather_base-gds
+mem_slice-gather_base-gds:
+	rm -rf $(GATHER_BASE_TOP)
+	mkdir -p $(GATHER_BASE_TOP)
+	cp $(TOP_HOME)/results/asap7/mem_slice/repair/6_final.{odb,def,v,sdc,spef} $(GATHER_BASE_TOP)/
+	$(TOP_ORFS) FLOW_VARIANT=gather_base TILE_RESULTS=$(CURDIR)/$(GATHER_BASE_TILE) do-gds
+
 signoff-verdict-mem_slice_gather_base:
-	@$(call signoff_line,mem_slice_gather_base,signoff run signoff/mem_slice.toml -D tile=$(GATHER_BASE_TILE) -D views=$(GATHER_BASE_VIEWS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/mem_slice_gather_base)
+	@$(call signoff_line,mem_slice_gather_base,$(MAKE) --no-print-directory mem_slice-gather_base-gds && \
+	  signoff run signoff/mem_slice.toml -D layout=$(GATHER_BASE_TOP) -D tile=$(GATHER_BASE_TILE) \
+	  -D views=$(GATHER_BASE_VIEWS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/mem_slice_gather_base)

@@ -13,20 +13,21 @@ patience = 6
 # ctl_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "ctl_clk"]]
 
-# Build folders of the top and of the partitions' final databases, and the
-# partitions' views, which a run elsewhere names with -D. The top is signed
-# off again on revision gather_base's tile with tile and views set to that
-# revision's database and views (make signoff).
+# Build folders of the top, its final layout, the partitions' final
+# databases and their views, which a run elsewhere names with -D. The top is
+# signed off again on revision gather_base's tile with layout, tile and views
+# set to that revision's (make signoff).
 [vars]
 top       = "build/mem_slice"
+layout    = "build/mem_slice/results/asap7/mem_slice/repair"
 views     = "build/mem_slice/abstract"
 tile      = "build/mem_tile/results/asap7/mem_tile/repair"
 sequencer = "build/mem_seq/results/asap7/mem_seq/base"
 
 [files]
 synth = "$top/results/asap7/mem_slice/base/1_2_yosys.v"
-odb   = "$top/results/asap7/mem_slice/repair/6_final.odb"
-gds   = "$top/results/asap7/mem_slice/repair/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
