@@ -122,8 +122,8 @@ GATHER_BASE_TOP := $(TOP_HOME)/results/asap7/mem_slice/gather_base
 
 .PHONY: mem_slice-gather_base-gds
 mem_slice-gather_base-gds:
-	rm -rf $(GATHER_BASE_TOP)
-	mkdir -p $(GATHER_BASE_TOP)
+	rm -rf $(GATHER_BASE_TOP) $(TOP_HOME)/logs/asap7/mem_slice/gather_base
+	mkdir -p $(GATHER_BASE_TOP) $(TOP_HOME)/logs/asap7/mem_slice/gather_base
 	cp $(TOP_HOME)/results/asap7/mem_slice/repair/6_final.{odb,def,v,sdc,spef} $(GATHER_BASE_TOP)/
 	$(TOP_ORFS) FLOW_VARIANT=gather_base TILE_RESULTS=$(CURDIR)/$(GATHER_BASE_TILE) do-gds
 
