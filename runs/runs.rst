@@ -67,6 +67,12 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 46    mem_slice  ECO 2        -60.8     -630.4     -3.4    0           0       n/a         1f5149b    note 46
 47    mem_slice  repaired     +18.5     0          +9.7    0           0       n/a         6ecabaf    note 47
 48    mem_slice  repaired     n/a       0          n/a     0           0       n/a         51b14ac    note 48
+49    mem_slice  ECO 2 route  n/a       n/a        n/a     0           n/a     n/a         771c70b    note 48
+50    mem_seq    final        +30.5     0          +7.6    0           0       1,003       05c754a    note 50
+50    mem_tile   repaired     +21.0     0          +1.6    0           0       3,228       05c754a    note 50
+50    mem_slice  repaired     +20.7     0          +10.1   0           0       2,195       05c754a    note 50
+50    mem_tile   ECO 1        +21.0     0          +1.6    0           0       3,238       05c754a    note 50
+50    mem_slice  ECO 2        -428.7    -1,087.3   +4.8    0           0       n/a         05c754a    note 50
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -450,6 +456,66 @@ Notes on the runs:
     at setup +20.7 ps and hold +8.3 ps before routing, with 783 cells
     added and 0 of 81,747 instances moved, and routed; its final report
     and sign-off were not read in this session.
+
+50. One ``make signoff SIGNOFF_THREADS=11 SIGNOFF_PARTITION_THREADS=4``
+    from a clean checkout of commit 05c754a, with an empty home folder and
+    an empty build folder, on a new machine. It started at 17:15; at 20:37
+    the last two revision verdicts were still running when the machine was
+    shut down, so the run's end and those two verdicts were never read.
+    Every level and both revisions were built by the command, and every
+    stage repeated runs 47 and 48 exactly.
+
+    ===========================  ========  ==========================================
+    Step                         Minutes   Result
+    ===========================  ========  ==========================================
+    sequencer to GDS (4 thr.)    12        final report setup +30.5 ps
+    tile to GDS and repair       39        setup +21.0 ps, hold +1.6 ps (sign-off)
+    (11 threads)
+    partitions' sign-off         14, 3     mem_tile SIGNOFF OPEN (28 passed, goals),
+                                           mem_seq SIGNOFF PASS (29 passed)
+    ECO 1 and its views          20        175 cells added, 0 of 78,009 moved,
+    (4 threads)                            278 nets routed again
+    top views to repaired GDS    75        7,939 HB4xp67 stream delay cells, repair
+    (11 threads)                           172 + 414 cells, route fix 3 nets
+    own checks, flat timing,     4, 13, 4  utilization-target failed (tile 28.28%),
+    skew                                   flat timing and core skew met
+    mem_slice sign-off           23        SIGNOFF FAIL: 28 passed, levels open,
+                                           record failed against run 39's figures
+    ECO 2 (4 threads)            28        783 cells added, 0 of 81,747 moved,
+                                           1,313 nets routed again, no violation
+    revisions' sign-off          over 23   mem_tile_gather_base read (below);
+                                           the top's two not read (cut off)
+    ===========================  ========  ==========================================
+
+    The top's sign-off gave setup +20.7 ps at SS and hold +10.1 ps at FF in
+    both modes, clock skew 51.7 ps, static IR drop 0.97%, DRC clean on 185
+    of 923 windows, LVS, bench, gate-level simulation, equivalence and
+    crossings among the passes. Its record check failed because
+    runs/signoff.csv held run 39's figures (cell area 1,963.2 um2 against
+    2,194.7 now, with the stream delay cells). ``signoff run
+    signoff/mem_slice.toml --record`` on the same layout then gave SIGNOFF
+    OPEN with 28 passed and only levels open, and its figures are the
+    record. ``signoff run signoff/mem_seq.toml --release`` gave SIGNOFF
+    PASS. Flat timing (own script): func setup +26.9 ps and hold +8.4 ps
+    at SS, hold +1.5 ps at FF; shift hold +29.0 ps at SS and +2.8 ps at FF.
+    Core skew: 87.2 ps at SS and 76.7 ps at FF over 13,582 registers.
+
+    ECO 1 gave SIGNOFF OPEN with 29 passed, only the outline goal kept from
+    the base open (setup +21.0 ps, hold +1.6 ps, 0 instances moved). The
+    top's second sign-off on that tile's views failed LVS, because the
+    top's GDS holds the base tile's cells ("mem_tile is not drawn as in its
+    library"); from commit c8f6a21 the top's GDS is merged again with the
+    revised tile first (run 52). ECO 2 timed its delay chains with each
+    chain stacked on its load's pin, then spread them over up to 35 um of
+    the south band when it legalized them, and the router gave each stage
+    up to 19 fF. Its final report gives setup -428.7 ps at SS
+    (``u_errors.u_late.count[3]`` through three HB4xp67 at 466 ps of slew
+    into ``u_axi.read_buffer[3]``) and hold +4.8 ps at FF. Runs 51 (ECO 2
+    again with commit c47cac7) and 52 (the top on ECO 1's tile with commit
+    c8f6a21) were started on run 50's databases and lost with the machine
+    before they ended; run 53 repeats both inside a new ``make signoff``.
+    Up to the last reading the run had taken 3 h 22 min against the 5
+    hours of finding L8.
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
