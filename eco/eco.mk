@@ -127,7 +127,7 @@ define eco_steps
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=7_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=7_1_eco.odb $(8)
 	$(1) FLOW_VARIANT=$(4) run $(call eco_lists,$(2),$(3),$(4)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route \
-	  ECO_INPUT=7_1_eco.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb
+	  ECO_INPUT=7_1_eco.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb ECO_FROZEN_CLOCK_WIRES=1
 	$(1) FLOW_VARIANT=$(4) do-6_report do-gds
 	cp $(call eco_results,$(2),$(3),$(4))/6_1_fill.sdc $(call eco_results,$(2),$(3),$(4))/6_final.sdc
 endef

@@ -127,7 +127,11 @@ mem_slice-gather_base-gds:
 	cp $(TOP_HOME)/results/asap7/mem_slice/repair/6_final.{odb,def,v,sdc,spef} $(GATHER_BASE_TOP)/
 	$(TOP_ORFS) FLOW_VARIANT=gather_base TILE_RESULTS=$(CURDIR)/$(GATHER_BASE_TILE) do-gds
 
+# The sequencer's views, which the revision leaves as they are, join the
+# revised tile's (run 53 found them missing there).
 signoff-verdict-mem_slice_gather_base:
 	@$(call signoff_line,mem_slice_gather_base,$(MAKE) --no-print-directory mem_slice-gather_base-gds && \
+	  cp $(TOP_ABSTRACTS)/mem_seq.lef $(TOP_ABSTRACTS)/mem_seq_*.lib $(TOP_ABSTRACTS)/mem_seq_*.sdc \
+	    $(TOP_ABSTRACTS)/mem_seq_*.clock $(GATHER_BASE_VIEWS)/ && \
 	  signoff run signoff/mem_slice.toml -D layout=$(GATHER_BASE_TOP) -D tile=$(GATHER_BASE_TILE) \
 	  -D views=$(GATHER_BASE_VIEWS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_HOME)/mem_slice_gather_base)

@@ -306,6 +306,11 @@ proc setup_through {iterm} {
   return $worst
 }
 
+# A delay cell drives little wire well: routed at 16 to 19 fF a stage, the
+# HB4xp67 of run 50's chains gave 466 ps of slew. Each chain is therefore
+# kept at its load, where it was created, and the branch's own driver drives
+# the wire up to it.
+set chained {}
 set chains 0
 for {set round 0} {$round < 4} {incr round} {
   set needs {}
@@ -353,6 +358,7 @@ for {set round 0} {$round < 4} {incr round} {
       $inst setPlacementStatus PLACED
       lappend cells $inst
       dict set new_names $name 1
+      dict set chained $name 1
       set input $output
     }
     $load disconnect
@@ -370,7 +376,7 @@ for {set round 0} {$round < 4} {incr round} {
   # Chains are legalized before they are timed. In run 50 a chain stacked on
   # its load's pin was timed as one point, then spread over 35 um of the
   # south band, and routed with up to 19 fF a stage (setup -428.7 ps at SS).
-  eco_place $cells
+  eco_place $cells $chained
   estimate_new_nets
 }
 report_design branches
@@ -416,7 +422,57 @@ dict for {name entry} $drivers {
 eco_legalize $resized
 puts "eco: [dict size $drivers] old drivers of new loads, [dict size $resized] of them resized"
 
-eco_place $cells
+# ----------------------------------------------------------------------------
+# Hold on old endpoints
+# ----------------------------------------------------------------------------
+
+# The new flops load existing clock leaves and the new loads slow old
+# drivers, and the repair above touches only the new nets. Each old endpoint
+# that the change brings under the hold margin takes hold buffers on the net
+# into its own data pin, and on no other net.
+proc repair_old_hold {cells hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set new {}
+  foreach inst $cells {
+    dict set new [$inst getName] 1
+  }
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {[catch {sta::sta_to_db_pin [$path_end pin]} iterm] || $iterm eq "" || $iterm eq "NULL" ||
+        [dict exists $new [[$iterm getInst] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+      puts [format "eco old hold: %s at %.1f ps" [eco_pin_name $iterm] [expr {[$path_end slack] * 1e12}]]
+    }
+  }
+  if {![dict size $nets]} {
+    return {}
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_nets [dict keys $nets]]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+  unset_dont_touch [get_nets *]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  puts "eco old hold: [llength $added] hold buffers on [dict size $nets] old nets"
+  return $added
+}
+set cells [concat $cells [repair_old_hold $cells $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]]
+
+eco_place $cells $chained
 check_placement -verbose
 estimate_new_nets
 report_design repaired

@@ -440,14 +440,18 @@ proc eco_swap {cone pins prefix} {
 # Each new cell starts at the mean place of the cells on its nets, repeated
 # so that chains of new cells settle between their ends, and is then
 # legalized with every other cell locked. Nets of more than 30 pins, such as
-# clocks and scan enables, say little about where a cell belongs.
-proc eco_place {cells} {
+# clocks and scan enables, say little about where a cell belongs. Cells
+# named in held keep the place given them and are only legalized.
+proc eco_place {cells {held {}}} {
     set new {}
     foreach inst $cells {
         dict set new [$inst getName] 1
     }
     for {set round 0} {$round < 8} {incr round} {
         foreach inst $cells {
+            if {[dict exists $held [$inst getName]]} {
+                continue
+            }
             set x 0.0
             set y 0.0
             set count 0

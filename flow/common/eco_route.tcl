@@ -79,17 +79,38 @@ proc crosses_cells {wire} {
   return 0
 }
 
+# The clock tree is frozen, wires included. In run 54 the clk root net and
+# 16 leaf nets of the south band crossed new cells on M2, were routed again,
+# and moved the top's clock arrivals by up to 13 ps, so that two AXI4-Lite
+# read buffer bits outside the change missed hold at FF by 2.1 ps. Clock
+# nets keep their wires, and the router reaches the new cells' pins around
+# them; a net listed because its own pins changed is routed again as before.
+# The revisions set ECO_FROZEN_CLOCK_WIRES; a level's own repair does not,
+# since its clock tree is timed again from its routed wires.
+set clock_nets {}
+if {[env_var_equals ECO_FROZEN_CLOCK_WIRES 1]} {
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+}
+
 set blocking 0
+set kept_clock 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $listed [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
   if {[crosses_cells [$net getWire]]} {
+    if {[dict exists $clock_nets [$net getName]]} {
+      incr kept_clock
+      continue
+    }
     dict set listed [$net getName] 1
     incr blocking
   }
 }
-puts "eco route: [dict size $cells] cells new or moved, $blocking more nets cross them on M1 or M2"
+puts "eco route: [dict size $cells] cells new or moved, $blocking more nets cross them on M1 or M2,\
+      $kept_clock clock nets among [dict size $clock_nets] that cross them keep their wires"
 
 # A port that the change no longer reads keeps its net, but the wire down to
 # its former buffer would leave a stub under the minimum M1 area. Such a
