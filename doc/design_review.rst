@@ -448,18 +448,16 @@ L7   medium    Core skew is 115.7 ps at SS         The offset of the top's regis
                the tiles' mean by design, to give  tiles' earliest.                    registers stand 45 ps
                the stream inputs hold at FF.                                           after the tiles' mean.
 
-L8   medium    make signoff took 6 h 16 min (run   Not fixed. The rebuild of runs 34   Stage times of runs 34,
-               25) against 5 h, and the top's      and 37 to 39 was run by stage. On   37 and 39 (runs.rst,
-               repair has not run inside it.       its times, one make signoff takes   note 39).
-                                                   about 7 h: the tile with its
-                                                   repair 130 min, the top 175 min
-                                                   to its final layout (detailed
-                                                   route 80), its repair and its
-                                                   sign-off. The top's detailed
-                                                   route lost its longest passes to
-                                                   one M5 pair under the east pins,
-                                                   which the grid script no longer
-                                                   makes.
+L8   medium    make signoff took 6 h 16 min (run   make signoff builds the two         Run 53, the release run:
+               25) against 5 h, and the top's      partitions side by side (the tile   the whole command from a
+               repair has not run inside it.       at 11 threads, the sequencer at     clean checkout in 3 h 42
+                                                   4), signs off each partition while  min, other runs sharing
+                                                   the top's views and ECO 1 build,    the machine from its
+                                                   runs the top's tree, stream delay   fourth hour (runs.rst,
+                                                   cells, repair and route fix inside  note 53). Run 50 took 3
+                                                   the command, and runs ECO 2 beside  h 22 min to its last
+                                                   the top's verdicts. The revisions'  reading.
+                                                   verdicts run last, side by side.
 
 L9   low       The constraints source a helper of  The hand-off views write each       make handoff.
                the installed sign-off tool.        mode's SDC from the timer on the
@@ -472,15 +470,15 @@ L10  low       A control mutant that drops the     None, because the design is  
                passed every bench run, since no    cycle of the partitions' reset      reads issued from X-5
                run raised test_mode.               copies, while reads are in flight.  to X+2 delivered in all
                                                                                        four tiles.
-L11  high      Flat timing of the repaired top     Partly fixed. A step after the      Run 43: detailed route
-               (run 39) misses hold at FF by up    top's clock tree swaps each stream  left 218 violations and
-               to 27.2 ps on 5,523 of the 8,192    input port buffer for the delay     stopped with DRT-0206.
-               stream inputs, which the top's      cell that estimated flat hold asks  Run 45, flat timing:
-               sign-off passes. Sign-off counts    for (specification, section 3.5),   stream inputs +8.2 ps
-               port budgets from the top's own     and the shift repair gives the      at FF, func met at SS
-               registers, which stand 35 ps after  top's registers fed from ports      and FF, shift met at SS,
-               the tiles' at FF.                   the same margin. Open: scan_in[13]  -15.8 ps at FF on
-                                                   into the sequencer in shift mode.   scan_in[13].
+L11  high      Flat timing of the repaired top     A step after the top's clock tree   Flat timing, runs 50, 53:
+               (run 39) misses hold at FF by up    gives each stream input port the    func setup +26.9 ps,
+               to 27.2 ps on 5,523 of the 8,192    delay cell that estimated flat      hold +8.4 ps at SS and
+               stream inputs, which the top's      hold asks for (specification,       +1.5 ps at FF; shift
+               sign-off passes. Sign-off counts    section 3.5), and the shift repair  hold +29.0 ps at SS and
+               port budgets from the top's own     gives the top's registers fed from  +2.8 ps at FF. Run 43
+               registers, which stand 35 ps after  ports, and the partition pins fed   (sizing after route)
+               the tiles' at FF.                   from the top, the same margin.      stopped in detailed
+                                                                                       route.
 ===  ========  ==================================  ==================================  ========================
 
 L10 is closed. The mutant was applied by hand to a copy of the RTL, once in
@@ -510,9 +508,9 @@ specification", section 10. For L3 the bench, coverage (100% of 434 lines
 and 163 branches) and mutants (30 of 30, and 19 of 20 in control logic) pass
 at mem_slice on the changed RTL. The synthesized and placed netlists of
 both partitions are equivalent to each other and to the RTL, and the ECO 1
-reserve keeps 414.2 ps (run 29). The tile has not yet been rebuilt to a
-routed layout with the change, so its sign-off figure is still that of run
-18.
+reserve keeps 414.2 ps (run 29). The tile rebuilt with the change meets
+setup at +21.0 ps at SS in sign-off (runs 34 and 50), and the ECO 1 reserve
+on its routed layout is 334.4 ps (run 34).
 
 For L6 the same function checks pass on the changed RTL, with 100% of 435
 lines and 161 branches covered, and the sequencer's synthesized and placed
@@ -520,6 +518,7 @@ netlists are equivalent to each other and to the RTL. With the bench's
 test_mode round of L10 added, both changes together catch 30 of 30 mutants
 and 20 of 20 in control logic, the only survivor of the earlier draws being
 L10's mutant. The sequencer's early
-sign-off passes with its new budgets. The sequencer and the top have not
-been rebuilt with the change, so the flat timing check and the top's
-sign-off have not run on it, and L6 stays open until they pass.
+sign-off passes with its new budgets. Rebuilt with the change, with no
+clock offset in the top's repair, the sequencer gives SIGNOFF PASS (runs 37
+and 50), the top's sign-off meets setup and hold on the op port in both
+modes (run 50), and flat timing is met (run 50), so L6 is closed.

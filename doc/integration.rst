@@ -98,11 +98,10 @@ need the partitions' views from an earlier run. ``make
 handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
 back alone.
 
-On the present layouts, the partitions of run 25 and the repaired top of run
-28, ``make handoff`` wrote every base view in 23 minutes on two threads, and
-all six SDC files read back clean. Both revisions failed their hand-off,
-because their routed databases did not exist yet. The run is recorded in
-"mem_slice hand-off views".
+On the present layouts, the base of run 53 and the revisions of run 56,
+``make handoff`` wrote every view of all three levels and both revisions in
+15 minutes on four threads, and all ten SDC files read back clean. The run
+is recorded in "mem_slice hand-off views".
 
 2.4 Limits of the views
 -----------------------
@@ -117,9 +116,10 @@ The kit's SRAM Liberty is typical only, so every arc through a macro in the
 SS and FF models is an estimate. The kit ships no layout for its fakeram and
 fakeregfile macros, and their cells are empty in every GDS.
 
-The top's GDS holds the partitions' base layouts. A top merged with the
-gather_base tile is not built, and that revision delivers the tile's views
-alone.
+The top's GDS holds the partitions' base layouts. For its sign-off,
+``make signoff`` also merges the top's GDS with the gather_base tile (flow
+variant gather_base of the top), but the hand-off of that revision delivers
+the tile's views alone.
 
 3 Floorplan and pins
 ====================
@@ -287,13 +287,17 @@ Level       VDD              VSS              Limit   Run
 ==========  ===============  ===============  ======  ===================
 mem_seq     1.01%            0.90%            1.5%    run 37 (sign-off)
 mem_tile    1.31%            1.01%            1.5%    run 34 (sign-off)
-mem_slice   1.10%            1.08%            1.5%    run 39 (sign-off)
+mem_slice   0.97% (worse     n/a              1.5%    run 53 (sign-off)
+            rail)
 ==========  ===============  ===============  ======  ===================
 
-Sign-off's power figure for the repaired top (run 28), with the activity of
-the testbench's sustained workload, is 297.6 mW for the slice, of which
-281.8 mW is in the partitions and their macros. It rests on the
-typical-only SRAM views and is an estimate.
+Sign-off's power figure for the repaired top (run 53), with the activity of
+the testbench's sustained workload, is 288.6 mW for the slice, of which
+274.9 mW is in the SRAM macros, with each tile counted at 66.1 mW and the
+sequencer at 10.5 mW from their own runs. It rests on the typical-only SRAM
+views and is an estimate. Run 53's sign-off gives the top's drop as one
+figure, the worse of the two rails; the partitions' figures of runs 34 and
+37 give both rails, and runs 50 and 53 repeated their worse-rail figures.
 
 9 Scan and test
 ===============
@@ -310,12 +314,12 @@ Chains    Level             Clock     Flops   Inverting
 3t+2      tile t            clk       994     no
 12        mem_seq           clk       552     yes
 13        mem_seq           clk       553     no
-14        top               clk       480     no
+14        top               clk       532     no
 15        top               ctl_clk   127     yes
 ========  ================  ========  ======  ============================
 
-The partitions' figures are from the project's scan shift check on the
-final layouts of runs 34 and 37, and the top's from run 28. In shift mode ``scan_en`` and
+The figures are from the project's scan shift check on the final layouts
+of run 53, which shifted a pattern through every chain with no mismatch. In shift mode ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 10 ns, and every synchronized reset
 is held inactive. The clock gates pass the clock while ``scan_en`` is 1. In
 the functional mode each ``scan_out`` has no function.
@@ -354,31 +358,45 @@ cycle or a port of the slice ("mem_slice specification", section 10). The
 change adds a one-hot copy of the write's source stream to the spine, which
 replaces the tile's cmd_wr_stream port by cmd_wr_stream_low and
 cmd_wr_stream_high and adds flops to the scan chains of the sequencer and
-the top. The layouts of runs 34, 37 and 39, and the views made from them,
-include both changes.
+the top. The layouts of run 53, and the views made from them, include both
+changes.
+
+Run 56 built both revisions on run 53's base with the scripts that the
+project now holds, and these are the layouts that the hand-off views of the
+revisions come from. ECO 1 adds 175 cells, moves no instance and routes 324
+nets again; ECO 2 adds 783 cells, 9 of them flops, moves no instance and
+routes 1,331 nets again. Neither routes a clock net again unless its own
+pins changed, so the base's clock arrivals stand. In the flow's final
+reports ECO 1 ends at setup +21.0 ps at SS and hold +1.6 ps at FF, and ECO 2
+at setup +2.0 ps and hold +10.0 ps, against +20.7 ps and +10.1 ps for the
+base top. The project's scan shift check on ECO 2's layout passed through
+all 16 chains with no mismatch: chain 14 holds 536 flops and chain 15 132,
+and chain 15, with five more inverting flops, no longer returns its pattern
+inverted.
 
 11 Open items
 =============
 
 The design is not signed off. The misses that stand open are listed in the
-project's pending list of sign-off (signoff/pending), which is the source
-for the table below and is kept up to date there.
+project's pending list of sign-off, which is the source for the table below
+and is kept up to date there. The figures are from one ``make signoff`` on
+a clean checkout (run 53; run 50 gave the same base figures).
 
 ======================  ======================================================
 Item                    Miss
 ======================  ======================================================
 mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
-                        utilization (runs 18 and 34)
+                        utilization, missed in three attempts (runs 5, 15,
+                        30); every other tile check passes (runs 50, 53)
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
-                        (run 34)
-mem_slice sign-off      SIGNOFF OPEN on the repaired top of run 39, 28 checks
-                        passed, levels open for the tile's goal
-flat timing             hold at FF misses by 27.2 ps on 5,523 stream inputs
-                        (run 39), which the top's sign-off on the views
-                        passes, and shift hold at SS by 7.3 ps on scan_in[14]
-uncorr_flag             routed clean on run 39 (run 44), setup at SS misses
-                        by 84.1 ps on the new read decode into the
-                        AXI4-Lite read buffer
-make signoff            not run on this RTL; about 7 h by the stage times of
-                        runs 34 to 39 against 5 h
+                        (runs 34, 50)
+mem_slice sign-off      SIGNOFF OPEN, 28 checks passed, only levels open
+                        for the tile's goal (runs 50, 53)
+gather_base             SIGNOFF OPEN on the tile, 29 checks passed, only the
+                        outline goal kept from the base open (runs 50, 53)
+uncorr_flag             in the release run 53, setup -272.5 ps at SS and slew
+                        on 19 pins; rebuilt after the release (run 56), 29
+                        checks passed and only levels open
+the top on gather_base  not judged in run 53 (views folder incomplete); 29
+                        checks passed and only levels open in run 56
 ======================  ======================================================

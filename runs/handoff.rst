@@ -15,8 +15,49 @@ hand-off SDC of each mode is therefore read on the final database and
 written out again by the timer, and each view is made by ``make handoff``
 ("mem_slice integration notes", section 2).
 
-The run took the final databases of the partitions from run 25 and the
-repaired top of run 28, at commit 066fce8, on two threads::
+1.1 Release views (run 57)
+--------------------------
+
+The latest views were made from the base of run 53 (the release run of
+commit 416beb8) and the revisions of run 56 (commit 6311c66), on four
+threads, in the checkout of commit 6311c66::
+
+    make handoff HANDOFF_THREADS=4 HANDOFF_BUILD=REV/build TOP_HOME=REV2/build/mem_slice
+
+with REV the folder whose mem_tile results hold run 53's repaired tile and
+run 56's ECO 1, and REV2 the one whose top results hold run 53's repaired
+top and run 56's ECO 2. It took 15 minutes (00:59 to 01:14) while two
+sign-off runs shared the machine, and build/handoff/summary.log ended with::
+
+    handoff mem_tile: PASS, views of REV/build/mem_tile/results/asap7/mem_tile/repair in build/handoff/mem_tile
+    handoff mem_seq: PASS, views of REV/build/mem_seq/results/asap7/mem_seq/base in build/handoff/mem_seq
+    handoff mem_slice: PASS, views of REV2/build/mem_slice/results/asap7/mem_slice/repair in build/handoff/mem_slice
+    handoff gather_base: PASS, views of REV/build/mem_tile/results/asap7/mem_tile/gather_base in build/handoff/gather_base/mem_tile
+    handoff uncorr_flag: PASS, views of REV2/build/mem_slice/results/asap7/mem_slice/uncorr_flag in build/handoff/uncorr_flag/mem_slice
+
+Every SDC read back clean in a fresh OpenSTA session::
+
+    handoff-check: PASS .../mem_tile/mem_tile_func.sdc (1 clocks, 2121 inputs, 2062 outputs)
+    handoff-check: PASS .../mem_tile/mem_tile_shift.sdc (1 clocks, 2121 inputs, 2062 outputs)
+    handoff-check: PASS .../mem_seq/mem_seq_func.sdc (1 clocks, 72 inputs, 63 outputs)
+    handoff-check: PASS .../mem_seq/mem_seq_shift.sdc (1 clocks, 72 inputs, 63 outputs)
+    handoff-check: PASS .../mem_slice/mem_slice_func.sdc (2 clocks, 8344 inputs, 8251 outputs)
+    handoff-check: PASS .../mem_slice/mem_slice_shift.sdc (2 clocks, 8344 inputs, 8251 outputs)
+    handoff-check: PASS .../gather_base/mem_tile/mem_tile_func.sdc (1 clocks, 2121 inputs, 2062 outputs)
+    handoff-check: PASS .../gather_base/mem_tile/mem_tile_shift.sdc (1 clocks, 2121 inputs, 2062 outputs)
+    handoff-check: PASS .../uncorr_flag/mem_slice/mem_slice_func.sdc (2 clocks, 8344 inputs, 8251 outputs)
+    handoff-check: PASS .../uncorr_flag/mem_slice/mem_slice_shift.sdc (2 clocks, 8344 inputs, 8251 outputs)
+
+Each folder holds the GDS, LEF, netlist, one SPEF, Liberty at SS, TT and FF
+and the SDC of both modes; no SDC holds a ``source`` line. The top's GDS
+is 99.5 MB, and ECO 2's 100.3 MB. The views were not compared with flat
+timing or run through sign-off.
+
+1.2 First run (runs 25 and 28)
+------------------------------
+
+The first run took the final databases of the partitions from run 25 and
+the repaired top of run 28, at commit 066fce8, on two threads::
 
     make handoff HANDOFF_BUILD=BUILD TOP_HOME=BUILD/mem_slice_bal
 
@@ -30,8 +71,8 @@ build/handoff/summary.log::
     handoff gather_base: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_tile/results/asap7/mem_tile/gather_base
     handoff uncorr_flag: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_slice_bal/results/asap7/mem_slice/uncorr_flag
 
-1.1 Rebuilt layouts
--------------------
+1.3 Rebuilt layouts (runs 34 to 44)
+-----------------------------------
 
 The views were built again from the rebuilt layouts, each level and
 revision by its own target on two or three threads: the sequencer of run 37
@@ -124,5 +165,5 @@ for the slow and fast wire corners is missing. The hand-off SDC files were
 not run through sign-off, the models were not compared with flat timing,
 and the LEF was not compared with the GDS, which are the flow's own copies
 that sign-off's DRC and LVS judged in runs 25 and 28. For the rebuilt
-layouts sign-off's LVS passed in runs 34, 37, 39, 41 and 44, and its DRC
-deck found no marker in any of them.
+layouts sign-off's LVS passed in runs 34, 37, 39, 41, 44 and 53, and its
+DRC deck found no marker in any of them.

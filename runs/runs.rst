@@ -63,7 +63,7 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 42    mem_slice  ECO 2 place  -5.8      n/a        +7.2    n/a         n/a     n/a         c81d131    note 42
 43    mem_slice  repair rt.   +20.6     0          +10.0   0           218     n/a         45e9bdd    note 43
 44    mem_slice  ECO 2        -83.6     -324.7     -5.1    0           0       n/a         45e9bdd    note 44
-45    mem_slice  repaired     +20.3     0          +10.0   0           1           n/a         4823b8d    note 45
+45    mem_slice  repaired     +20.3     0          +10.0   0           1       n/a         4823b8d    note 45
 46    mem_slice  ECO 2        -60.8     -630.4     -3.4    0           0       n/a         1f5149b    note 46
 47    mem_slice  repaired     +18.5     0          +9.7    0           0       n/a         6ecabaf    note 47
 48    mem_slice  repaired     n/a       0          n/a     0           0       n/a         51b14ac    note 48
@@ -73,6 +73,14 @@ Run   Level      Stage        WNS (ps)  TNS (ps)   Hold    Overflow    DRC     A
 50    mem_slice  repaired     +20.7     0          +10.1   0           0       2,195       05c754a    note 50
 50    mem_tile   ECO 1        +21.0     0          +1.6    0           0       3,238       05c754a    note 50
 50    mem_slice  ECO 2        -428.7    -1,087.3   +4.8    0           0       n/a         05c754a    note 50
+53    mem_seq    final        +30.5     0          +7.6    0           0       1,003       416beb8    note 53
+53    mem_tile   repaired     +21.0     0          +1.6    0           0       3,228       416beb8    note 53
+53    mem_slice  repaired     +20.7     0          +10.1   0           0       2,195       416beb8    note 53
+53    mem_tile   ECO 1        +21.0     0          +1.6    0           0       3,238       416beb8    note 53
+53    mem_slice  ECO 2        -271.9    -1,516.9   +3.5    0           0       n/a         416beb8    note 53
+54    mem_slice  ECO 2        +2.1      0          -2.1    0           0       n/a         6311c66    note 54
+56    mem_tile   ECO 1        +21.0     0          +1.6    0           0       n/a         6311c66    note 56
+56    mem_slice  ECO 2        +2.0      0          +10.0   0           0       n/a         6311c66    note 56
 ====  =========  ===========  ========  =========  ======  ==========  ======  ==========  =========  =====================
 
 Notes on the runs:
@@ -516,6 +524,135 @@ Notes on the runs:
     before they ended; run 53 repeats both inside a new ``make signoff``.
     Up to the last reading the run had taken 3 h 22 min against the 5
     hours of finding L8.
+
+53. The release run of version 1.0: one ``make signoff SIGNOFF_THREADS=11
+    SIGNOFF_PARTITION_THREADS=4`` from a clean checkout of commit 416beb8,
+    with an empty home folder and an empty build folder. Every stage of the
+    base repeated run 50 figure for figure. From 21:07 the steps took:
+
+    ===========================  ===========  ======================================
+    Step                         Ended at     Result
+    ===========================  ===========  ======================================
+    sequencer to GDS (4 thr.)    21:17        final report setup +30.5 ps
+    tile to GDS and repair       21:42        setup +21.0 ps, hold +1.6 ps
+    (11 threads)                              (sign-off)
+    partitions' sign-off         21:47,       mem_seq SIGNOFF PASS (29 passed),
+                                 21:58        mem_tile SIGNOFF OPEN (28 passed,
+                                              goals)
+    ECO 1 and its views          22:19        175 cells added, 0 of 78,009
+    (4 threads)                               moved, 325 nets routed again
+    top views to repaired GDS    22:58        7,939 HB4xp67 stream delay cells,
+    (11 threads)                              repair and route fix as in run 50
+    own checks, flat timing,     23:01,       utilization-target failed (tile
+    skew                         23:14,       28.28%), flat timing and core skew
+                                 23:20        met
+    mem_slice sign-off           23:23        SIGNOFF OPEN, 29 passed, levels
+                                              open, record passed
+    ECO 2 (4 threads)            00:02        783 cells added, 0 of 81,747
+                                              moved, 1,401 nets routed again
+    revisions' sign-off          00:10,       see below
+                                 00:39,
+                                 00:49
+    ===========================  ===========  ======================================
+
+    The partitions' verdicts ran while the top was built, and ECO 2 beside
+    the top's verdicts; from 23:00 this session's own runs 54 to 56 shared
+    the machine, so the steps after 23:00 took longer than they would alone.
+    ``signoff run signoff/mem_seq.toml --release`` on the same layout gave
+    SIGNOFF PASS (22:41).
+
+    The top's sign-off: setup +20.7 ps at SS and hold +10.1 ps at FF in
+    both modes, clock skew 51.7 ps, static IR drop 0.97%, power 288.6 mW
+    (274.9 mW of it in the SRAM macros, an estimate on the typical-only SRAM
+    model), DRC clean on 185 of 923 windows, and LVS, bench, coverage,
+    mutants, gate-level simulation, equivalence, crossings and the record
+    among the 29 passes. Own checks: scan shift through all 16 chains (chain
+    14 holds 532 flops, chain 15 127), the four-state run, VT share (top 575
+    of 21,612 cells SLVT, 2.7%), plain channels and utilization ceilings
+    pass, and the tile's utilization target fails at 28.28%. Flat timing:
+    func setup +26.9 ps and hold +8.4 ps at SS, hold +1.5 ps at FF; shift
+    hold +29.0 ps at SS and +2.8 ps at FF. Core skew 87.2 ps at SS and
+    76.7 ps at FF over 13,582 clk registers.
+
+    ECO 1 gave SIGNOFF OPEN with 29 checks passed, only the outline goal
+    kept from the base open: setup +21.0 ps, hold +1.6 ps, 0% of instances
+    moved, equivalence with the patched RTL and the frozen items among the
+    passes. The top's sign-off on this tile's views (flow variant gather_base
+    of the top, its GDS merged with the revised tile) gave SIGNOFF FAIL with
+    11 checks passed: LVS, DRC, routing, bench and placement passed, and
+    every check that reads the partitions' timing views stopped, because
+    the revision's views folder held the revised tile's views but not the
+    sequencer's. Commit 6311c66 copies them there. ``make signoff`` exited
+    with this failure once the last verdict had ended, at 00:49: 3 h 42 min
+    in all.
+
+    ECO 2, with commit c47cac7's legalization before each estimate, ended
+    before routing at setup +20.7 ps at SS and hold -0.4 ps at FF, as run
+    51 had. Routed, its final report gives setup -271.9 ps at SS (TNS
+    -1,516.9 ps) and hold +3.5 ps at FF: the chains now stood where the
+    estimate saw them, but spread between launch and load, and a delay
+    cell drove the long wire (``axi_araddr[9]`` through
+    ``uncorr_flag_hold_chain_83_1``, 20.3 fF at 354 ps of slew, into
+    ``u_axi.read_buffer[3]``). Its sign-off (ended 00:49) gave SIGNOFF FAIL
+    with 27 checks passed: setup -272.5 ps at SS on
+    15 of 9,867 endpoints (slack, listed open) and failed electrical on
+    slew at 19 pins (worst ``uncorr_flag_cell_183/A``, 597 ps against 320
+    ps) and capacitance at one (25.1 fF against 23.0 fF), with the frozen
+    items, equivalence with the patched RTL, bench, LVS, routing and IR
+    drop among the passes, and the record failed against run 44's figures
+    (setup, and cell area 2,250.5 against 1,981.3 um2).
+
+54. ECO 2 again on run 53's repaired top (``make uncorr_flag-eco
+    ECO_THREADS=4``), with each hold delay chain kept at its load and only
+    legalized there, so that the branch's own driver, a register or a port
+    buffer, drives the wire up to the chain. Before routing: setup +20.7 ps
+    at SS and hold -0.4 ps at FF, as in run 53; the chains' HB4xp67 stages
+    drove 0.5 to 0.7 fF and took 108 to 117 ps each at SS. Routed (1,345
+    nets, no violation), the flow's final report gives setup +2.1 ps at SS
+    (``axi_araddr[3]`` into ``u_axi.read_buffer[7]``, outside the change)
+    and hold -2.1 ps at FF on ``u_axi.read_buffer[14]`` and ``[17]``, also
+    outside the change. Timed against the base with the same script, the
+    launching clk arrival at FF came 13.2 ps earlier (the clk root net,
+    ``partition_clock_root`` to its first feed buffer, 49.5 ps against
+    38.9 ps) and the capturing ctl_clk arrival 8.2 ps later (the ctl_clk
+    port net, 8.8 fF against 11.2 fF): the ECO route had routed again every
+    net with an M2 wire across a new cell, among them the clk root net and
+    16 clock leaves of the south band, which no estimate before routing
+    sees. Run 54 was not signed off.
+
+55. Run 54's script with a hold repair on old endpoints under the margin
+    (four scan inputs at 8.3 to 9.9 ps; none took a buffer). It was stopped
+    in its route once run 54's cause was read, because its route still
+    moved the clock nets.
+
+56. Both revisions on run 53's base databases with commit 6311c66, in which
+    a revision's route keeps the wires of every clock net
+    (``sta::find_all_clk_nets``) and routes only the changed nets and the
+    other nets that cross a new cell. ECO 2: 14 of the 185 clock nets
+    crossed new cells and kept their wires, 1,331 nets were routed with no
+    violation, and the flow's final report gives setup +2.0 ps at SS and
+    hold +10.0 ps at FF. ECO 1: one of 218 clock nets crossed a new cell,
+    324 nets were routed with no violation, setup +21.0 ps at SS and hold
+    +1.6 ps at FF, as in run 53.
+
+    Sign-off of run 56's layouts, each run from its own checkout: ECO 2
+    (``signoff run signoff/mem_slice_uncorr_flag.toml --record``) passes
+    slack (setup +1.2 ps at SS, hold +10.0 ps at FF), electrical, the
+    frozen items (0 instances moved), equivalence with the patched RTL,
+    bench, LVS, DRC and routing; ECO 1's tile passes 29 checks with only
+    the outline goal open; and the top on ECO 1's views, with the
+    sequencer's views beside them, passes every check that reads them,
+    setup +20.7 ps and hold +10.1 ps, LVS and DRC on its merged GDS among
+    them. In each checkout the partitions' own reports had first to be
+    copied in for the levels check, as ``make signoff`` keeps them side by
+    side. For the top on ECO 1's views, the full run passed 28 checks and failed
+    levels and record, since without the sequencer's report its power left
+    out the sequencer's 10.5 mW (278.2 against 288.6 mW recorded); run again
+    with ``--only levels,power,record`` and the report in place, power
+    (288.7 mW) and record passed, and levels stayed open for the tile's
+    goal. The project's scan shift check on ECO 2's
+    layout passed through all 16 chains (chain 14 with 536 flops, chain 15
+    with 132).
 
 Runs 1, 2, 7, 8, 12 and 13 have no record of their own. Their reports are
 ``placed_*.rpt`` in each level's build folder, made by ``make LEVEL-place``.
