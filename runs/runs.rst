@@ -650,7 +650,10 @@ Notes on the runs:
     out the sequencer's 10.5 mW (278.2 against 288.6 mW recorded); run again
     with ``--only levels,power,record`` and the report in place, power
     (288.7 mW) and record passed, and levels stayed open for the tile's
-    goal. The project's scan shift check on ECO 2's
+    goal. ECO 2's ``--record`` run, with the partitions' reports in place,
+    gave SIGNOFF OPEN with 29 checks passed and only levels open, and its
+    figures are the revision's record (power 288.6 mW, cell area 2,250.5
+    um2, setup +1.2 ps, hold +10.0 ps). The project's scan shift check on ECO 2's
     layout passed through all 16 chains (chain 14 with 536 flops, chain 15
     with 132).
 
