@@ -8,7 +8,7 @@ SIGNOFF_LOG     := $(SIGNOFF_HOME)/summary.log
 SIGNOFF_LEVELS  := mem_seq mem_tile mem_slice
 
 SIGNOFF_PARTITION_THREADS ?= 4
-SIGNOFF_REVISION_THREADS  ?= 5
+SIGNOFF_REVISION_THREADS  ?= 7
 
 # The partitions build side by side, each in a make of its own without
 # parallel jobs, because the ORFS makefile is not safe under -j. The top then
@@ -31,7 +31,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-partitions
 	-$(MAKE) --no-print-directory -k -j2 signoff-top signoff-partition-side
 	-$(MAKE) --no-print-directory -k -j2 signoff-top-verdicts signoff-uncorr-flag
-	-$(MAKE) --no-print-directory -k -j3 signoff-revision-verdicts SIGNOFF_THREADS=$(SIGNOFF_REVISION_THREADS)
+	-$(MAKE) --no-print-directory -k -j2 signoff-revision-verdicts SIGNOFF_THREADS=$(SIGNOFF_REVISION_THREADS)
 	@echo "summary: $(SIGNOFF_LOG)"; ! grep -E "exit [1-9]" $(SIGNOFF_LOG)
 
 signoff-partitions:
@@ -113,8 +113,16 @@ signoff-uncorr-flag:
 	  > $(SIGNOFF_HOME)/uncorr_flag_build.log 2>&1; \
 	status=$$?; echo "build uncorr_flag exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
 
-signoff-revision-verdicts: signoff-verdict-mem_tile_gather_base signoff-verdict-mem_slice_uncorr_flag \
-	signoff-verdict-mem_slice_gather_base
+signoff-revision-verdicts: signoff-verdict-mem_slice_uncorr_flag signoff-gather-base-verdicts
+
+# The top on revision gather_base's views counts the revised tile's own run
+# for levels and power, so that run ends first (run 58 ran both side by side:
+# the top found no run of the tile on its GDS and failed levels and record).
+# The top is judged even when the tile's run fails.
+.PHONY: signoff-gather-base-verdicts
+signoff-gather-base-verdicts:
+	-$(MAKE) --no-print-directory signoff-verdict-mem_tile_gather_base
+	$(MAKE) --no-print-directory signoff-verdict-mem_slice_gather_base
 
 # The top, unchanged, on revision gather_base's tile and views. Its GDS is
 # merged again with that tile's, as the flow variant gather_base of the top.
