@@ -448,16 +448,18 @@ L7   medium    Core skew is 115.7 ps at SS         The offset of the top's regis
                the tiles' mean by design, to give  tiles' earliest.                    registers stand 45 ps
                the stream inputs hold at FF.                                           after the tiles' mean.
 
-L8   medium    make signoff took 6 h 16 min (run   make signoff builds the two         Run 53, the release run:
-               25) against 5 h, and the top's      partitions side by side (the tile   the whole command from a
-               repair has not run inside it.       at 11 threads, the sequencer at     clean checkout in 3 h 42
-                                                   4), signs off each partition while  min, other runs sharing
-                                                   the top's views and ECO 1 build,    the machine from its
-                                                   runs the top's tree, stream delay   fourth hour (runs.rst,
-                                                   cells, repair and route fix inside  note 53). Run 50 took 3
-                                                   the command, and runs ECO 2 beside  h 22 min to its last
-                                                   the top's verdicts. The revisions'  reading.
-                                                   verdicts run last, side by side.
+L8   medium    make signoff took 6 h 16 min (run   make signoff builds the two         Run 58: the whole
+               25) against 5 h, and the top's      partitions side by side (the tile   command from a clean
+               repair has not run inside it.       at 11 threads, the sequencer at     checkout in 3 h 35 min
+                                                   4), signs off each partition while  with no other run
+                                                   the top's views and ECO 1 build,    ("mem_slice runs", note
+                                                   runs the top's tree, stream delay   58); run 53, the release
+                                                   cells, repair and route fix inside  run, took 3 h 42 min
+                                                   the command, and runs ECO 2 beside  with other runs sharing
+                                                   the top's verdicts. The revisions'  the machine from its
+                                                   verdicts run last: ECO 2's beside   fourth hour. The order
+                                                   the revised tile's, and then the    of the last step: run
+                                                   top's on that tile's views.         59.
 
 L9   low       The constraints source a helper of  The hand-off views write each       make handoff.
                the installed sign-off tool.        mode's SDC from the timer on the

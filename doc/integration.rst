@@ -98,7 +98,8 @@ need the partitions' views from an earlier run. ``make
 handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
 back alone.
 
-On the present layouts, the base of run 53 and the revisions of run 56,
+On the layouts of run 53 (the base) and run 56 (the revisions), whose
+figures run 58 repeated,
 ``make handoff`` wrote every view of all three levels and both revisions in
 15 minutes on four threads, and all ten SDC files read back clean. The run
 is recorded in "mem_slice hand-off views".
@@ -374,29 +375,38 @@ all 16 chains with no mismatch: chain 14 holds 536 flops and chain 15 132,
 and chain 15, with five more inverting flops, no longer returns its pattern
 inverted.
 
+Run 58, one ``make signoff`` from a clean checkout, built the base and both
+revisions again with the same scripts and gave the same figures: the base
+as in run 53, ECO 1 and ECO 2 as in run 56. ECO 2's sign-off passes 30
+checks, setup +1.2 ps at SS and hold +10.0 ps at FF among them, and keeps
+only levels open, for the tile's outline goal.
+
 11 Open items
 =============
 
 The design is not signed off. The misses that stand open are listed in the
 project's pending list of sign-off, which is the source for the table below
 and is kept up to date there. The figures are from one ``make signoff`` on
-a clean checkout (run 53; run 50 gave the same base figures).
+a clean checkout (run 58; runs 50 and 53 gave the same base figures), and
+from its revisions' verdict step run again with the tile's verdict first
+(run 59).
 
 ======================  ======================================================
 Item                    Miss
 ======================  ======================================================
 mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
                         utilization, missed in three attempts (runs 5, 15,
-                        30); every other tile check passes (runs 50, 53)
+                        30); every other tile check passes (runs 53, 58)
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
-                        (runs 34, 50)
-mem_slice sign-off      SIGNOFF OPEN, 28 checks passed, only levels open
-                        for the tile's goal (runs 50, 53)
+                        (runs 34, 53, 58)
+mem_slice sign-off      SIGNOFF OPEN, 29 checks passed, only levels open
+                        for the tile's goal (runs 53, 58)
 gather_base             SIGNOFF OPEN on the tile, 29 checks passed, only the
-                        outline goal kept from the base open (runs 50, 53)
-uncorr_flag             in the release run 53, setup -272.5 ps at SS and slew
-                        on 19 pins; rebuilt after the release (run 56), 29
-                        checks passed and only levels open
-the top on gather_base  not judged in run 53 (views folder incomplete); 29
-                        checks passed and only levels open in run 56
+                        outline goal kept from the base open (runs 53, 58)
+uncorr_flag             SIGNOFF OPEN, 30 checks passed, only levels open
+                        for the tile's goal (run 58); setup margin +1.2 ps
+                        at SS; in the release run 53, setup -272.5 ps
+the top on gather_base  SIGNOFF OPEN, 29 checks passed, only levels open
+                        for the tile's goal (run 59); failed levels and
+                        record in run 58, judged before the tile's run ended
 ======================  ======================================================
