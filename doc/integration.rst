@@ -98,11 +98,10 @@ need the partitions' views from an earlier run. ``make
 handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
 back alone.
 
-On the layouts of run 53 (the base) and run 56 (the revisions), whose
-figures run 58 repeated,
+On the layouts of run 58, one ``make signoff`` from a clean checkout,
 ``make handoff`` wrote every view of all three levels and both revisions in
-15 minutes on four threads, and all ten SDC files read back clean. The run
-is recorded in "mem_slice hand-off views".
+14 minutes on four threads, and all ten SDC files read back clean (run 60).
+The run is recorded in "mem_slice hand-off views".
 
 2.4 Limits of the views
 -----------------------
@@ -363,8 +362,8 @@ the top. The layouts of run 53, and the views made from them, include both
 changes.
 
 Run 56 built both revisions on run 53's base with the scripts that the
-project now holds, and these are the layouts that the hand-off views of the
-revisions come from. ECO 1 adds 175 cells, moves no instance and routes 324
+project now holds, and run 58 built them again inside ``make signoff``,
+with the same figures; the hand-off views come from run 58's layouts. ECO 1 adds 175 cells, moves no instance and routes 324
 nets again; ECO 2 adds 783 cells, 9 of them flops, moves no instance and
 routes 1,331 nets again. Neither routes a clock net again unless its own
 pins changed, so the base's clock arrivals stand. In the flow's final

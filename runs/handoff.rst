@@ -15,10 +15,27 @@ hand-off SDC of each mode is therefore read on the final database and
 written out again by the timer, and each view is made by ``make handoff``
 ("mem_slice integration notes", section 2).
 
-1.1 Release views (run 57)
+1.1 Views of run 58 (run 60)
+----------------------------
+
+The latest views were made from the base and both revisions of run 58, one
+``make signoff`` from a clean checkout of commit 570e266, in that checkout
+once brought to commit d0b12fb (which changes no view), on four threads
+with no other run on the machine::
+
+    make handoff HANDOFF_THREADS=4
+
+It took 14 minutes (07:43 to 07:57). build/handoff/summary.log gave PASS for
+mem_tile, mem_seq, mem_slice, gather_base and uncorr_flag, each from its
+folder of run 58's results, and every one of the ten SDC files read back
+clean in a fresh OpenSTA session with the same clock and port counts as in
+run 57 below. The top's GDS is 99.5 MB, and ECO 2's 100.3 MB. The views were
+not compared with flat timing or run through sign-off.
+
+1.2 Release views (run 57)
 --------------------------
 
-The latest views were made from the base of run 53 (the release run of
+These views were made from the base of run 53 (the release run of
 commit 416beb8) and the revisions of run 56 (commit 6311c66), on four
 threads, in the checkout of commit 6311c66::
 
@@ -53,7 +70,7 @@ and the SDC of both modes; no SDC holds a ``source`` line. The top's GDS
 is 99.5 MB, and ECO 2's 100.3 MB. The views were not compared with flat
 timing or run through sign-off.
 
-1.2 First run (runs 25 and 28)
+1.3 First run (runs 25 and 28)
 ------------------------------
 
 The first run took the final databases of the partitions from run 25 and
@@ -71,7 +88,7 @@ build/handoff/summary.log::
     handoff gather_base: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_tile/results/asap7/mem_tile/gather_base
     handoff uncorr_flag: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_slice_bal/results/asap7/mem_slice/uncorr_flag
 
-1.3 Rebuilt layouts (runs 34 to 44)
+1.4 Rebuilt layouts (runs 34 to 44)
 -----------------------------------
 
 The views were built again from the rebuilt layouts, each level and

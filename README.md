@@ -87,9 +87,10 @@ hold repair in eco/uncorr_flag/eco.tcl and of eco_repair in
 flow/common/eco_logic.tcl, left as it was run; and `make signoff` has not
 run whole since commit d0b12fb changed the order of its last step.
 
-`make handoff` wrote the hand-off views of all three levels from run 53's
-layouts and of both revisions from run 56's, whose figures run 58 repeated (run 57, 15 minutes on four threads; every SDC read back clean with no
-file sourced; runs/handoff.rst).
+`make handoff` wrote the hand-off views of all three levels and both
+revisions from run 58's layouts (run 60, 14 minutes on four threads; every
+SDC read back clean with no file sourced; "mem_slice hand-off views",
+section 1.1).
 
 ## Targets and measured results
 
