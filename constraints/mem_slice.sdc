@@ -127,3 +127,10 @@ set_false_path -to   [get_ports {scan_out[*]}]
 set_max_delay 888.9  -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1777.8 -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+
+# ctl_rst_n also gates axi_bvalid and axi_rvalid without a register, so that
+# both are low while the pin is low, however it falls against ctl_clk. The
+# master is reset by the same pin, so the path is bounded like the
+# synchronizer's wire, to one ctl_clk period less the 890 ps output budget.
+set_max_delay 1777.8 -ignore_clock_latency -from [get_ports ctl_rst_n] \
+  -to [get_ports {axi_bvalid axi_rvalid}]

@@ -35,7 +35,9 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 # ----------------------------------------------------------------------------
 
 # Shift holds the scan enable high, and test mode keeps every synchronized
-# reset inactive
+# reset inactive. It also holds the unsynchronized ctl_rst_n term of
+# axi_bvalid and axi_rvalid at 1, so the path from that pin to the two
+# outputs carries no transition in this mode and needs no exception.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

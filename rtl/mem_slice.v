@@ -44,6 +44,7 @@ module mem_slice (
 
     wire core_reset_n;
     wire control_reset_n;
+    wire control_pin_n;
     wire op_reset_n;
 
     top_reset u_reset (
@@ -54,6 +55,7 @@ module mem_slice (
         .test_mode       (test_mode),
         .core_reset_n    (core_reset_n),
         .control_reset_n (control_reset_n),
+        .control_pin_n   (control_pin_n),
         .op_reset_n      (op_reset_n)
     );
 
@@ -532,6 +534,7 @@ module mem_slice (
     top_axi u_axi (
         .ctl_clk       (ctl_clk),
         .rst_n         (control_reset_n),
+        .reset_pin_n   (control_pin_n),
         .scan_en       (scan_en),
         .axi_awvalid   (axi_awvalid),
         .axi_awready   (axi_awready),

@@ -5,6 +5,7 @@
 module top_axi (
     input  wire        ctl_clk,
     input  wire        rst_n,
+    input  wire        reset_pin_n,
     input  wire        scan_en,
     input  wire        axi_awvalid,
     output wire        axi_awready,
@@ -94,8 +95,9 @@ module top_axi (
         end
     end
 
-    // A response in progress is dropped at the reset edge
-    assign axi_bvalid = rst_n & write_response;
+    // A response in progress is dropped when the pin falls, and neither valid
+    // rises before the synchronized reset has cleared its register
+    assign axi_bvalid = reset_pin_n & rst_n & write_response;
     assign axi_bresp  = write_slave_error ? RESP_SLVERR : RESP_OKAY;
 
     // ------------------------------------------------------------------------
@@ -142,7 +144,7 @@ module top_axi (
         end
     end
 
-    assign axi_rvalid = rst_n & read_response;
+    assign axi_rvalid = reset_pin_n & rst_n & read_response;
     assign axi_rdata  = read_buffer;
     assign axi_rresp  = read_slave_error ? RESP_SLVERR : RESP_OKAY;
 

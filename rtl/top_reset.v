@@ -10,6 +10,7 @@ module top_reset (
     input  wire test_mode,
     output wire core_reset_n,
     output wire control_reset_n,
+    output wire control_pin_n,
     output wire op_reset_n
 );
 
@@ -31,6 +32,10 @@ module top_reset (
     // Held inactive in scan shift
     assign core_reset_n    = core_sync | test_mode;
     assign control_reset_n = control_sync | test_mode;
+
+    // The AXI4-Lite valids must fall with the pin itself, which may assert
+    // between two edges, so the pin also leaves here unsynchronized.
+    assign control_pin_n = ctl_rst_n | test_mode;
 
     // The op port's reset gate takes the synchronizer output on a net of its
     // own. Behind the test_mode hold it would share the buffer tree and hold
