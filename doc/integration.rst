@@ -190,8 +190,8 @@ uncertainty. The functional mode has ``scan_en`` and ``test_mode`` at 0, and
 the shift mode both at 1.
 
 The abutting slices' stream hops assume a core clock skew of at most 100 ps
-across the slice. The top of run 39 measures 88.9 ps at SS and 79.7 ps at
-FF over its 13,582 clk registers.
+across the slice. The core clock skew is 87.2 ps at SS and 76.7 ps at FF
+over the slice's 13,582 clk registers (run 58).
 
 5 Resets
 ========
@@ -202,8 +202,13 @@ synchronizer, so a domain is in reset from the second rising edge of its
 clock after the fall and leaves it at the second rising edge after the rise
 ("mem_slice ports and registers", section 1). A reset must be held low for
 at least four cycles of its clock. The wire to the first stage is bounded
-to one cycle of the domain's clock and has no hold check. In shift mode
-``test_mode`` holds both resets inactive.
+to one cycle of the domain's clock and has no hold check. ``ctl_rst_n``
+also reaches ``axi_bvalid`` and ``axi_rvalid`` through gates alone, and that
+path is bounded to one ``ctl_clk`` period less the 890 ps output budget. In
+shift mode ``test_mode`` holds both resets inactive.
+
+``ctl_rst_n`` is the AXI4-Lite interface's reset (ARESETn), so the master
+and any interconnect on the port must be reset with it.
 
 Each reset alone acts as given in the table below ("mem_slice ports and
 registers", section 6). The reset falls during cycle X, and R is the first
@@ -218,8 +223,11 @@ op_ready           low from X+2, high again in R+513, after    unchanged
                    the zero initialization of all rows
 Operations         queue and patterns discarded, sequencer     unchanged
                    unsynchronized
-AXI4-Lite          core registers answer SLVERR while the      readies low, a response in progress is
-                   core is in reset                            discarded
+AXI4-Lite          core registers answer SLVERR while the      axi_bvalid and axi_rvalid low in every
+                   core is in reset                            cycle in which ctl_rst_n is low (from
+                                                               power-up on), readies low while the
+                                                               control domain is in reset, and a
+                                                               response in progress discarded
 irq                falls with the counts                       low during reset, then follows the counts
 Counters and logs  zero                                        keep counting
 SCRATCH            unchanged                                   zero

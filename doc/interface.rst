@@ -52,7 +52,8 @@ In scan shift mode ``test_mode`` is 1, which holds every synchronized reset
 inactive, and ``scan_en`` is 1. In functional mode both are 0. The resets are
 held inactive from the first cycle in which ``test_mode`` is 1, whatever the
 value of ``scan_en``, and this includes the copies of ``rst_n`` that the
-partitions register.
+partitions register and the gate of ``ctl_rst_n`` on ``axi_bvalid`` and
+``axi_rvalid``. ``test_mode`` has no other effect.
 
 2 Streams
 =========
@@ -92,10 +93,10 @@ Operations enter on ``op_valid``, ``op_ready`` and ``op_data[63:0]``. One
 is accepted at each rising edge where ``op_valid`` and ``op_ready`` are both
 high. ``op_ready`` is low while the core domain is in reset and during
 power-on initialization, and while 128 accepted operations have not yet
-issued. It is high otherwise. An operation counts as issued from its own
-issue cycle, so ``op_ready`` in cycle N is low when 128 operations accepted
-before cycle N issue after cycle N. ``op_data`` is ignored when ``op_valid`` is
-low.
+issued or been discarded. It is high otherwise. An operation counts as
+issued, or discarded, from its own issue cycle, so ``op_ready`` in cycle N is
+low when 128 operations accepted before cycle N reach their issue cycles
+after cycle N. ``op_data`` is ignored when ``op_valid`` is low.
 
 3.2 Formats
 -----------
@@ -146,9 +147,10 @@ Bits     Field        Meaning
 40       rows         0 two-level strided, 1 byte 0 of the address stream
 39:36    agen         generator, 0 to NUM_AGEN-1
 35:33    interval     cycles between accesses, minus 1 (1 to 8)
-32:25    istride      inner stride; with rows = 1, bits 27:25 are addr
+32:25    istride      inner stride; bits 27:25 are addr and bits 32:28
+                      ignored with rows = 1
 24:17    icount       inner count, minus 1 (1 to 256)
-16:9     ostride      outer stride
+16:9     ostride      outer stride, ignored with rows = 1
 8:1      ocount       outer count, minus 1 (1 to 256)
 0        reserved     must be zero
 =======  ===========  ========================================================
@@ -317,14 +319,15 @@ while it holds no write data and no write response. A handshake happens at a
 rising edge where valid and ready are both high. The address and data
 handshakes can come in one cycle or in either order. The write is performed
 in the cycle after the later of the two, in which ``axi_bvalid`` rises.
-``axi_bvalid`` stays high until the edge at which ``axi_bready`` is high,
-and both readies are high again in the next cycle.
+Unless ``ctl_rst_n`` falls (section 6), ``axi_bvalid`` stays high until the
+edge at which ``axi_bready`` is high, and both readies are high again in the
+next cycle.
 
 The read channel is served alike. ``axi_arready`` is high while no read
 response is held. After the address handshake ``axi_rvalid`` rises in the
-next cycle with the data and stays high until the edge at which
-``axi_rready`` is high. The slave then takes a new address from the next
-cycle on.
+next cycle with the data and, unless ``ctl_rst_n`` falls, stays high until
+the edge at which ``axi_rready`` is high. The slave then takes a new address
+from the next cycle on.
 
 Reads and writes are independent, and their order between each other is
 free. Every ready is low while the control domain is in reset.
@@ -352,15 +355,18 @@ Offset   Name           Domain   Fields
 0x044    ERR_LOG2       core     tile 2
 0x050    ERR_COUNT3     core     tile 3
 0x054    ERR_LOG3       core     tile 3
-0x060    UERR_FLAGS     core     reserved for the sticky uncorrectable flags
-0x064    IRQ_MASK       control  reserved for the interrupt mask
+0x060    UERR_FLAGS              reserved for the sticky uncorrectable flags
+0x064    IRQ_MASK                reserved for the interrupt mask
 =======  =============  =======  ===================================================
 
-Counters are 16 bits and saturate at 0xFFFF. A counted event shows in its
-register within 16 cycles of ``clk`` after the read data of the read that
-caused it is on its stream. A clear takes effect within 8 cycles of ``clk``
-after ``axi_bvalid`` rises. Whether an event that falls within those 8
-cycles is counted is free.
+Counters are 16 bits and saturate at 0xFFFF. An event's cycle is the one in
+which the read data of the read that caused it is on its stream, or the
+issue cycle of a conflict or late issue. An event shows in its register
+within 16 cycles of ``clk`` after its cycle. A clear takes effect within 8
+cycles of ``clk`` after ``axi_bvalid`` rises. It removes every event whose
+cycle is at least two cycles before the one in which ``axi_bvalid`` rises,
+and whether a later event up to the eighth cycle after that one is counted
+is free.
 
 ``irq`` is high while any uncorrectable count is non-zero. It is a
 register on ``ctl_clk``, held low during a control reset, and follows a
@@ -368,7 +374,9 @@ count within 4 cycles of ``ctl_clk``.
 
 Writes to the read-only registers (ID, STATUS and ERR_LOGt) have no effect.
 A write of any value with any strobes clears CONFLICT, LATE or ERR_COUNTt.
-STATUS bit 0 follows ``init_done`` within 8 cycles of ``clk``.
+A read returns a core register's value in the ``clk`` cycle that ends at its
+address handshake. STATUS bit 0 is 0 in a read whose address handshake ends
+a cycle from ``X+3`` of a core reset to ``R+511``, and 1 otherwise.
 Address bits 11 to 2 are fully decoded, so an address outside the table is
 reserved.
 
@@ -396,8 +404,10 @@ op_ready       low from cycle X+2 until initialization is    unchanged
                done
 axi_*ready     unchanged                                     low from the reset edge on, and as usual
                                                              from the first cycle out of reset
-axi_bvalid,    accesses to core registers answer SLVERR      low; a response in progress is discarded
-axi_rvalid
+axi_*valid     accesses to core registers answer SLVERR      low in every cycle in which ctl_rst_n is
+                                                             low (from power-up on) and while the
+                                                             control domain is in reset, and a
+                                                             response in progress is discarded
 irq            falls, as the counts reset to zero            low during reset, then follows the counts
 counters       zero                                          keep counting
 SCRATCH        unchanged                                     zero

@@ -137,6 +137,14 @@ after the synchronizer's clock edge ("Sequencer port budgets on the flat
 top"). In shift mode ``test_mode``
 holds all synchronized resets inactive, and ``op_ready`` has no function.
 
+``ctl_rst_n`` is the reset of the AXI4-Lite interface, which a slave must
+hold at ``axi_bvalid`` and ``axi_rvalid`` low while it is asserted, and it
+can be asserted between two edges. Both valids are therefore gated by the
+pin itself as well as by the synchronized reset. The pin term is held
+inactive by ``test_mode`` like the synchronized resets. It is the only use of
+a reset pin outside the synchronizers, and its path to the two outputs is
+bounded to one ``ctl_clk`` period less the 890 ps output budget.
+
 The synchronizer latency, the minimum reset width and what each reset alone
 does to each output are given in "mem_slice ports and registers", sections 1
 and 6. The fabric registers have no reset, because the fabric owns their
@@ -165,8 +173,7 @@ placement into 16 chains. Chains 0 to 11 belong to the tiles (three per tile),
 ``ctl_clk`` domain. No chain mixes clock domains, and no chain ends on the
 first stage of a synchronizer. The scan ports (``scan_en``, ``test_mode``,
 ``scan_in``, ``scan_out``) are declared in the RTL of all levels, so that the
-LEF and RTL of a partition agree. Each ``scan_out`` of the top reads 0 in
-functional mode.
+LEF and RTL of a partition agree.
 
 3.5 Clock distribution
 ----------------------
@@ -204,10 +211,10 @@ partitions' views, moved by the difference between the top's reference and
 the mean clock arrival over every register of the slice. On the clock tree
 of run 39 this estimate lay 46.9 ps below the flat slack of the routed top
 (standard deviation 2.8 ps over the 8,192 inputs), so the step gives nearly
-every input the largest cell. The repair on the routed top can still swap
+every input the largest cell. The repair on the routed top can also swap
 the port buffers from flat timing of the routed top
 (``make mem_slice-repair STREAM_HOLD=1``), but the reroute of the side
-strips that this needs did not finish clean (run 43).
+strips that this needs does not finish clean, so the flow leaves it off.
 
 The same difference applies in shift mode to the top's own ``clk``
 registers that an input port reaches through buffers alone, which are the
@@ -310,8 +317,9 @@ needs the rest of the cycle.
 
 The code's parity-check matrix is given in the table below. Check bit ``ci``
 is codeword bit ``32+i`` and is the XOR of the data bits of its mask. Each
-data column is one of the 35 weight-3 vectors of 7 bits, in ascending order,
-leaving out {0,1,2}, {0,3,4} and {1,5,6}.
+data column is one of the 35 weight-3 vectors of 7 bits, in lexicographic
+order of their three check-bit indices, leaving out {0,1,2}, {0,3,4} and
+{1,5,6}.
 
 =====  ============  ======================================================
 Check  Mask          Data bits
@@ -1158,7 +1166,7 @@ the runs.
 ------------
 
 Each hardened partition and the top have a sign-off configuration for the
-``signoff`` command, and each ECO revision will have its own with the same
+``signoff`` command, and each ECO revision has its own with the same
 limits. ``make ci`` runs on every landing. It runs the bench, coverage and
 mutants at mem_slice, the lock and design checks of the partitions, the
 reference model's test and the four-state run. It also takes mem_tile from
@@ -1192,14 +1200,15 @@ stays an estimate.
 10 Status
 =========
 
-The RTL was frozen at commit cf0a4b3, and from then on a change of function
-is made only as an ECO (section 8). NUM_AGEN is 12 (section 4.3). The
-outlines stay as in section 6, for the reasons given in section 6.6.
+The RTL is frozen at commit cf0a4b3, and a change of function is made only
+as an ECO (section 8). NUM_AGEN is 12 (section 4.3). The outlines stay as in
+section 6, for the reasons given in section 6.6.
 
-The frozen RTL has since been changed for the timing faults listed in the
-table below. Neither change alters a cycle at the slice's ports, so
-"mem_slice ports and registers" is unchanged above the partition port
-lists, and both ECO patches still apply.
+The frozen RTL carries the three changes listed in the table below. The
+first two are for timing faults and alter no cycle at the slice's ports. The
+third is for a fault against the AXI reset rule (AMBA AXI protocol
+specification, section A3.1.2) and changes ``axi_bvalid`` and
+``axi_rvalid`` only while ``ctl_rst_n`` is low.
 
 ======================================  ======================================  ==========================
 Change                                  Reason                                  Checks
@@ -1214,46 +1223,11 @@ after its registers, and the top's      core reset's buffer tree, and by 37.0   
 reset gate takes the synchronizer       ps of hold on op_data behind the later  sequencer's budgets
 output directly (sections 3.2 and       sequencer clock that the op_valid       measured again (section
 4.3)                                    input had needed (run 28)               5)
+``axi_bvalid`` and ``axi_rvalid`` are   Both stayed high for two to three       bench run axi_reset,
+gated by the ``ctl_rst_n`` pin as well  ``ctl_clk`` cycles after ``ctl_rst_n``  equivalence and crossings
+as by the synchronized control reset,   fell, until the synchronized reset      of the top and of revision
+with ``test_mode`` holding the pin      acted, and were unknown at power-up     uncorr_flag (run 61)
+term inactive (section 3.2)             with ``ctl_rst_n`` low
 ======================================  ======================================  ==========================
 
-Every testbench run passes on the RTL in the sign-off function checks at
-mem_slice, and the coverage and mutant bars are met. Coverage (100% of lines
-and branches) runs in CI. The reference model's test and the four-state run
-pass. CI runs the early sign-off on every level, and it passes on all three.
-
-The layouts described below were built from the RTL as it was frozen,
-before the two changes in the table, and none has been rebuilt with them
-yet.
-
-Every level is routed to GDS and has had its full sign-off in both modes at
-the slow, typical and fast corners, and ``make signoff`` has run once from
-a clean checkout (run 25). The sequencer passes. The tile passes the bench
-on its final netlist, equivalence, crossings, DRC, LVS, IR drop (1.29%) and
-port skew (35.0 ps), and misses setup by 26.5 ps on three stream outputs,
-hold by 12.3 ps on 24 scan inputs, the slew limit on 195 pins, the clock
-slew limit on one register and one router spacing rule. A clean rebuild
-gives both partitions to the last figure again.
-
-The top, built on the partitions' final views and balanced on its extracted
-clock (run 24), passes every check but slack, IR drop (12.7% and 16.0%),
-DRC (two M6 bend markers) and record. Its repair on the routed layout
-(section 9.5, run 28) meets functional setup and hold at every corner in
-sign-off and misses shift hold at FF by 0.6 ps. It left one rerouted net
-without a wire, which the repair stage now routes again and checks. The
-tile's repair meets its timing and slew targets before routing, but its
-routing does not converge in the stream pin bands, so the tile keeps its
-base layout. These misses stand open in the sign-off's pending list.
-
-The tile's utilization target of section 6.5 is not met. It measures 30.12%
-routed and is routing-limited at about 35% (sections 6.3 and 6.6). The
-sequencer, rebuilt at its target outline in run 32, measures 54.0% routed and
-passes the plain-channel check.
-
-The own checks of section 9.4 stand as follows. The scan shift check follows
-all 16 chains through the partitions' netlists and passes. Flat timing has run
-on the routed tops of runs 21, 25 and 28, and core skew also on run 24.
-Both fail, with core skew at 115.7 ps at SS and flat hold at -36.1 ps at FF
-on run 28. The RTL patches of both ECO revisions, the register fields of
-the second, their testbench runs and their build targets are written
-(sections 8.4, 8.5 and 9.2), and each revision's testbench passes on its
-patched RTL. Their ECO scripts are not written yet.
+The status of sign-off is given in the README.

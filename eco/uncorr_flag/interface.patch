@@ -1,21 +1,21 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -349,8 +349,10 @@
+@@ -355,8 +355,10 @@
  0x044    ERR_LOG2       core     tile 2
  0x050    ERR_COUNT3     core     tile 3
  0x054    ERR_LOG3       core     tile 3
--0x060    UERR_FLAGS     core     reserved for the sticky uncorrectable flags
--0x064    IRQ_MASK       control  reserved for the interrupt mask
+-0x060    UERR_FLAGS              reserved for the sticky uncorrectable flags
+-0x064    IRQ_MASK                reserved for the interrupt mask
 +0x060    UERR_FLAGS     core     bit t sticky uncorrectable flag of tile t (3:0); write
 +                                 1 to clear (section 5.4)
 +0x064    IRQ_MASK       control  bit 0 interrupt mask, reset 0, holds ``irq`` low
 +                                 while 1 (section 5.4)
  =======  =============  =======  ===================================================
  
- Counters are 16 bits and saturate at 0xFFFF. A counted event shows in its
-@@ -359,9 +361,9 @@
- after ``axi_bvalid`` rises. Whether an event that falls within those 8
- cycles is counted is free.
+ Counters are 16 bits and saturate at 0xFFFF. An event's cycle is the one in
+@@ -368,9 +370,9 @@
+ and whether a later event up to the eighth cycle after that one is counted
+ is free.
  
 -``irq`` is high while any uncorrectable count is non-zero. It is a
 -register on ``ctl_clk``, held low during a control reset, and follows a
@@ -26,7 +26,7 @@
  
  Writes to the read-only registers (ID, STATUS and ERR_LOGt) have no effect.
  A write of any value with any strobes clears CONFLICT, LATE or ERR_COUNTt.
-@@ -379,6 +381,58 @@
+@@ -390,6 +392,57 @@
  2) and have no effect; such a read returns zero. Every other access,
  including one to a reserved address, completes with OKAY (response 0).
  
@@ -49,11 +49,9 @@
 +The flags are exact to the cycle, unlike the counters. A memory read
 +issued in cycle ``T`` that reports an uncorrectable error in tile t sets
 +flag t at the rising edge that ends cycle ``T+6``, the cycle in which its
-+data is on the destination stream. A read of UERR_FLAGS returns the flags as they
-+stand in the last ``clk`` cycle of the ``ctl_clk`` cycle in which its
-+address handshake happens. A flag set at the edge that ends ``T+6``
-+therefore shows in a read whose handshake cycle ends at or after the edge
-+that ends ``T+7``.
++data is on the destination stream. The flag therefore shows in a read of
++UERR_FLAGS whose address handshake ends cycle ``T+7`` or later (section
++5.2).
 +
 +A write to UERR_FLAGS acts in one ``clk`` cycle, K, the second ``clk``
 +cycle of the ``ctl_clk`` cycle in which ``axi_bvalid`` rises. Each flag
@@ -77,16 +75,17 @@
 +again from that same cycle. The mask changes neither the counts nor the
 +flags.
 +
-+In the base design both addresses are reserved, read zero and ignore
-+writes. A test of the base that writes ones to IRQ_MASK and expects zero
-+back, or that expects UERR_FLAGS to read zero after an uncorrectable
-+error, therefore does not hold for this revision.
++In the base design both addresses are reserved, read zero, ignore writes
++and answer OKAY at all times. A test of the base that writes ones to
++IRQ_MASK and expects zero back, that expects UERR_FLAGS to read zero after
++an uncorrectable error, or that expects OKAY from UERR_FLAGS during a core
++reset, therefore does not hold for this revision.
 +
  6 Resets alone
  ==============
  
-@@ -397,6 +451,8 @@
- axi_rvalid
+@@ -410,6 +463,8 @@
+                                                              response in progress is discarded
  irq            falls, as the counts reset to zero            low during reset, then follows the counts
  counters       zero                                          keep counting
 +UERR_FLAGS     zero                                          kept, and set by new errors
