@@ -178,3 +178,11 @@ mem_slice-signoff: mem_slice-final mem_slice-repair
 mem_slice-clean:
 	rm -rf $(TOP_HOME)/logs $(TOP_HOME)/objects $(TOP_HOME)/reports $(TOP_HOME)/results \
 	  $(TOP_HOME)/placed.odb $(TOP_HOME)/cts.odb $(TOP_HOME)/routed.odb $(TOP_HOME)/final.odb
+
+# The sequencer's supply feeds for its own IR sign-off, from the V6 vias of
+# the top's grid over it
+.PHONY: mem_slice-feed-points
+mem_slice-feed-points:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mem_slice/feed_points.tcl \
+	  RUN_LOG_NAME_STEM=feed_points FEED_POINTS=$(TOP_HOME)/feed_points.toml
+	cat $(TOP_HOME)/feed_points.toml

@@ -717,6 +717,24 @@ if {$step eq "timing"} {
 
     puts $summary
     puts "flat: timed and reported after [expr {[clock seconds] - $started}] s"
+
+    # Crossings each way between clk and ctl_clk
+    # Their slack bounds the offset between the two clocks' edges at the
+    # pins that the slice tolerates, since the chip's trees set that offset.
+    if {$mode eq "func"} {
+        foreach {launch capture} {clk ctl_clk ctl_clk clk} {
+            set line [format "crossing: %-5s %s  %-7s to %-7s" $mode $corner $launch $capture]
+            foreach {check side} {setup max hold min} {
+                set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                               -path_delay $side -group_path_count 1]
+                if {[llength $paths] == 0} {
+                    error "no $check path from $launch to $capture"
+                }
+                append line [format "  %s %8.1f ps" $check [get_property [lindex $paths 0] slack]]
+            }
+            puts $line
+        }
+    }
     foreach check {setup hold} {
         lassign [dict get $figures $check] worst total
         verdict $check-$mode-$corner [expr {$worst < 0}] [format "WNS %.1f ps, TNS %.1f ps" $worst $total]

@@ -35,7 +35,7 @@ flat_session = FLAT_STEP=$(1) FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_SDC="$(4)" \
 
 # Each session's log keeps everything, the terminal gets its verdicts.
 flat_run = $(call flat_session,$(1),$(2),$(3),$(4)) > $(5) 2>&1 || failed=1; \
-	grep -E "^(parasitics|flat timing|flat|skew|skew case|check):|^Error" $(5) || tail -20 $(5);
+	grep -E "^(parasitics|flat timing|flat|crossing|skew|skew case|check):|^Error" $(5) || tail -20 $(5);
 
 .PHONY: check-flat-timing check-skew flat-ports flat-inputs FORCE
 
@@ -71,6 +71,7 @@ check-flat-timing: $(FLAT_PARASITICS)
 	echo "flat timing, reports in $(FLAT_HOME):"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  grep -h "^flat timing:" $(FLAT_HOME)/timing_$(mode)_$(corner).log || echo "flat timing: $(mode) $(corner) did not finish";)) \
+	$(foreach corner,$(FLAT_CORNERS),grep -h "^crossing:" $(FLAT_HOME)/timing_func_$(corner).log || { echo "crossing: func $(corner) not reported"; failed=1; };) \
 	test $$failed -eq 0
 
 check-skew: $(FLAT_PARASITICS)
