@@ -129,30 +129,48 @@ reason = "bit 0 is reserved in both operation formats (mem_slice ports and regis
 # ----------------------------------------------------------------------------
 
 # The top feeds the sequencer only where its M7 straps cross the sequencer's
-# M6 straps of the same net, through M6 to M7 vias. With the sequencer at
-# x = 4.992 um in the slice and M7 pairs every 10.432 um, VDD meets M7 at
-# x = 7.568 um and VSS at x = 6.928 um, and every 10.432 um after that, on
-# each M6 strap of its net (VDD at y = 3.984 + 8k um, VSS at 8.016 + 8k um).
+# M6 straps of the same net, through M6 to M7 vias. These are the centres of
+# those vias in the sequencer's coordinates: M7 pairs every 5.248 um give 12
+# VDD and 13 VSS feeds on each of the four M6 straps of their net. The lists
+# are written by make mem_slice-feed-points from the top's floorplan.
 [power]
 sources.VDD = [
-    ["M6",   7.568,  3.984], ["M6",  18.000,  3.984], ["M6",  28.432,  3.984],
-    ["M6",  38.864,  3.984], ["M6",  49.296,  3.984], ["M6",  59.728,  3.984],
-    ["M6",   7.568, 11.984], ["M6",  18.000, 11.984], ["M6",  28.432, 11.984],
-    ["M6",  38.864, 11.984], ["M6",  49.296, 11.984], ["M6",  59.728, 11.984],
-    ["M6",   7.568, 19.984], ["M6",  18.000, 19.984], ["M6",  28.432, 19.984],
-    ["M6",  38.864, 19.984], ["M6",  49.296, 19.984], ["M6",  59.728, 19.984],
-    ["M6",   7.568, 27.984], ["M6",  18.000, 27.984], ["M6",  28.432, 27.984],
-    ["M6",  38.864, 27.984], ["M6",  49.296, 27.984], ["M6",  59.728, 27.984],
+    ["M6",   2.384,   3.984], ["M6",   7.632,   3.984], ["M6",  12.880,   3.984],
+    ["M6",  18.128,   3.984], ["M6",  23.376,   3.984], ["M6",  28.624,   3.984],
+    ["M6",  33.872,   3.984], ["M6",  39.120,   3.984], ["M6",  44.368,   3.984],
+    ["M6",  49.616,   3.984], ["M6",  54.864,   3.984], ["M6",  60.112,   3.984],
+    ["M6",   2.384,  11.984], ["M6",   7.632,  11.984], ["M6",  12.880,  11.984],
+    ["M6",  18.128,  11.984], ["M6",  23.376,  11.984], ["M6",  28.624,  11.984],
+    ["M6",  33.872,  11.984], ["M6",  39.120,  11.984], ["M6",  44.368,  11.984],
+    ["M6",  49.616,  11.984], ["M6",  54.864,  11.984], ["M6",  60.112,  11.984],
+    ["M6",   2.384,  19.984], ["M6",   7.632,  19.984], ["M6",  12.880,  19.984],
+    ["M6",  18.128,  19.984], ["M6",  23.376,  19.984], ["M6",  28.624,  19.984],
+    ["M6",  33.872,  19.984], ["M6",  39.120,  19.984], ["M6",  44.368,  19.984],
+    ["M6",  49.616,  19.984], ["M6",  54.864,  19.984], ["M6",  60.112,  19.984],
+    ["M6",   2.384,  27.984], ["M6",   7.632,  27.984], ["M6",  12.880,  27.984],
+    ["M6",  18.128,  27.984], ["M6",  23.376,  27.984], ["M6",  28.624,  27.984],
+    ["M6",  33.872,  27.984], ["M6",  39.120,  27.984], ["M6",  44.368,  27.984],
+    ["M6",  49.616,  27.984], ["M6",  54.864,  27.984], ["M6",  60.112,  27.984],
 ]
 sources.VSS = [
-    ["M6",   6.928,  8.016], ["M6",  17.360,  8.016], ["M6",  27.792,  8.016],
-    ["M6",  38.224,  8.016], ["M6",  48.656,  8.016], ["M6",  59.088,  8.016],
-    ["M6",   6.928, 16.016], ["M6",  17.360, 16.016], ["M6",  27.792, 16.016],
-    ["M6",  38.224, 16.016], ["M6",  48.656, 16.016], ["M6",  59.088, 16.016],
-    ["M6",   6.928, 24.016], ["M6",  17.360, 24.016], ["M6",  27.792, 24.016],
-    ["M6",  38.224, 24.016], ["M6",  48.656, 24.016], ["M6",  59.088, 24.016],
-    ["M6",   6.928, 32.016], ["M6",  17.360, 32.016], ["M6",  27.792, 32.016],
-    ["M6",  38.224, 32.016], ["M6",  48.656, 32.016], ["M6",  59.088, 32.016],
+    ["M6",   1.744,   8.016], ["M6",   6.992,   8.016], ["M6",  12.240,   8.016],
+    ["M6",  17.488,   8.016], ["M6",  22.736,   8.016], ["M6",  27.984,   8.016],
+    ["M6",  33.232,   8.016], ["M6",  38.480,   8.016], ["M6",  43.728,   8.016],
+    ["M6",  48.976,   8.016], ["M6",  54.224,   8.016], ["M6",  59.472,   8.016],
+    ["M6",  64.678,   8.016], ["M6",   1.744,  16.016], ["M6",   6.992,  16.016],
+    ["M6",  12.240,  16.016], ["M6",  17.488,  16.016], ["M6",  22.736,  16.016],
+    ["M6",  27.984,  16.016], ["M6",  33.232,  16.016], ["M6",  38.480,  16.016],
+    ["M6",  43.728,  16.016], ["M6",  48.976,  16.016], ["M6",  54.224,  16.016],
+    ["M6",  59.472,  16.016], ["M6",  64.678,  16.016], ["M6",   1.744,  24.016],
+    ["M6",   6.992,  24.016], ["M6",  12.240,  24.016], ["M6",  17.488,  24.016],
+    ["M6",  22.736,  24.016], ["M6",  27.984,  24.016], ["M6",  33.232,  24.016],
+    ["M6",  38.480,  24.016], ["M6",  43.728,  24.016], ["M6",  48.976,  24.016],
+    ["M6",  54.224,  24.016], ["M6",  59.472,  24.016], ["M6",  64.678,  24.016],
+    ["M6",   1.744,  32.016], ["M6",   6.992,  32.016], ["M6",  12.240,  32.016],
+    ["M6",  17.488,  32.016], ["M6",  22.736,  32.016], ["M6",  27.984,  32.016],
+    ["M6",  33.232,  32.016], ["M6",  38.480,  32.016], ["M6",  43.728,  32.016],
+    ["M6",  48.976,  32.016], ["M6",  54.224,  32.016], ["M6",  59.472,  32.016],
+    ["M6",  64.678,  32.016],
 ]
 
 # ----------------------------------------------------------------------------
