@@ -74,10 +74,10 @@
       "+test=sync",
       "+test=core_reset",
       "+test=ctl_reset",
+      "+test=axi_reset",
       "+test=axi",
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -253,14 +253,16 @@ module mem_slice_model (
         end
     end
 
+    // The readies follow the synchronized reset, but the valids fall with
+    // ctl_rst_n itself, which may assert between two edges of ctl_clk.
     assign scan_out    = 16'd0;
     assign op_ready    = op_ready_q;
     assign axi_awready = !ctl_rst && !aw_held && !bvalid_q;
     assign axi_wready  = !ctl_rst && !w_held && !bvalid_q;
-    assign axi_bvalid  = bvalid_q;
+    assign axi_bvalid  = bvalid_q && ctl_rst_n;
     assign axi_bresp   = bresp_q;
     assign axi_arready = !ctl_rst && !rvalid_q;
-    assign axi_rvalid  = rvalid_q;
+    assign axi_rvalid  = rvalid_q && ctl_rst_n;
     assign axi_rdata   = rdata_q;
     assign axi_rresp   = rresp_q;
     assign irq         = irq_q;

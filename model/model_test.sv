@@ -303,6 +303,59 @@ module model_test;
         end
         op_valid = 1'b0;
 
+        // SCRATCH write and ID read taken at the ctl_clk edge that ends 882,
+        // responses held by bready and rready low. ctl_rst_n falls in 886,
+        // mid-period, and the valids fall with it. The synchronized reset
+        // holds from 889 to 896 and drops both responses.
+        at_cycle(881);
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        axi_awaddr = 12'h008;
+        axi_wdata = 32'h1234_5678;
+        axi_wstrb = 4'hF;
+        axi_arvalid = 1'b1;
+        axi_araddr = 12'h000;
+        at_cycle(883);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        at_cycle(885);
+        if (axi_bvalid !== 1'b1 || axi_rvalid !== 1'b1) begin
+            errors++;
+            $display("MISMATCH bvalid %b rvalid %b in 885, responses not held", axi_bvalid, axi_rvalid);
+        end
+        at_cycle(886);
+        ctl_rst_n = 1'b0;
+        #0.1;
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0 || model.ctl_rst) begin
+            errors++;
+            $display("MISMATCH bvalid %b rvalid %b ctl_rst %b after the fall in 886",
+                     axi_bvalid, axi_rvalid, model.ctl_rst);
+        end
+        at_cycle(889);
+        if (!model.ctl_rst) begin
+            errors++;
+            $display("MISMATCH control domain not in reset in 889");
+        end
+        at_cycle(893);
+        ctl_rst_n = 1'b1;
+        at_cycle(896);
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0 || axi_arready !== 1'b0) begin
+            errors++;
+            $display("MISMATCH bvalid %b rvalid %b arready %b in 896, still in reset",
+                     axi_bvalid, axi_rvalid, axi_arready);
+        end
+        at_cycle(897);
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0 || axi_arready !== 1'b1 || axi_awready !== 1'b1) begin
+            errors++;
+            $display("MISMATCH bvalid %b rvalid %b arready %b awready %b in 897, the first cycle out of reset",
+                     axi_bvalid, axi_rvalid, axi_arready, axi_awready);
+        end
+        axi_bready = 1'b1;
+        axi_rready = 1'b1;
+
         if (errors != 0)
             $fatal(1, "MODEL TEST FAIL (%0d)", errors);
         $display("MODEL TEST PASS");

@@ -159,6 +159,7 @@ module mem_slice_tb;
 
     string test_name = "latency";
     int    seed = 1;
+    int    rounds = 1;
     int    errors = 0;
     int    max_cycles = 20000;
     int    expectations_checked = 0;
@@ -488,6 +489,8 @@ module mem_slice_tb;
     int          axi_handshake [int];
     int          axi_aw_cycle [int];
     int          axi_w_cycle [int];
+    bit          master_reset_by_pin = 1'b0;
+    bit          read_address_early = 1'b0;
 
     function automatic int axi_push_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
                                           int addr_delay, int data_delay, int resp_delay);
@@ -565,6 +568,23 @@ module mem_slice_tb;
         axi_araddr = 12'($urandom);
         axi_bready = 1'($urandom);
         axi_rready = 1'($urandom);
+
+        // master held in reset by ctl_rst_n
+        if (master_reset_by_pin && !ctl_rst_n) begin
+            axi_bready = 1'b0;
+            axi_rready = 1'b0;
+            if (write_active) begin
+                axi_resp[write_now.id] = RESP_ABORTED;
+                axi_finished[write_now.id] = 1'b1;
+                write_active = 1'b0;
+            end
+            if (read_active) begin
+                axi_resp[read_now.id] = RESP_ABORTED;
+                axi_finished[read_now.id] = 1'b1;
+                read_active = 1'b0;
+            end
+            return;
+        end
 
         // a reset discards transfers that are under way
         if (model.ctl_rst) begin
@@ -653,6 +673,12 @@ module mem_slice_tb;
                 end else begin
                     axi_rready = (r_wait == 0);
                 end
+
+                // next address offered while the response waits
+                if (read_address_early && read_active && read_queue.size() != 0) begin
+                    axi_arvalid = 1'b1;
+                    axi_araddr = read_queue[0].addr;
+                end
             end else begin
                 axi_rready = (r_wait == 0);
                 if (ar_wait > 0) begin
@@ -727,6 +753,17 @@ module mem_slice_tb;
             fail($sformatf("irq %b, model %b", dut_irq, ref_irq));
     endfunction
 
+    // The valids are judged in both clk cycles of a control cycle, so that a
+    // fall of ctl_rst_n between two ctl_clk edges is seen in its own cycle.
+    int reset_valid_samples = 0;
+
+    function automatic void check_reset_valids();
+        reset_valid_samples++;
+        if (dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0)
+            fail($sformatf("bvalid %b rvalid %b in control reset (ctl_rst_n %b)",
+                           dut_bvalid, dut_rvalid, ctl_rst_n));
+    endfunction
+
     function automatic void drive_streams(int n);
         logic [255:0] v;
         longint       key;
@@ -758,6 +795,8 @@ module mem_slice_tb;
         observed_log[n % 8192] = observed_reads;
         if (ctl_clk)
             compare_control(ctl_now());
+        if (!ctl_rst_n || model.ctl_rst)
+            check_reset_valids();
         if (errors >= MAX_REPORTS) begin
             $display("too many errors, stopping");
             finish_run();
@@ -1693,6 +1732,96 @@ module mem_slice_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // AXI4-Lite responses at the control reset pin
+    // ------------------------------------------------------------------------
+
+    // step in the first clk cycle of the given control cycle
+    task automatic ctl_wait(int h);
+        while (!ctl_clk || ctl_now() < h)
+            @(step_done);
+    endtask
+
+    // A write and a read response wait with bready and rready low when
+    // ctl_rst_n falls in control cycle K, a quarter period after the edge
+    // or at the clk edge in mid-period. The master is reset with the pin.
+    // A STATUS read is offered while the ID response waits, and again after
+    // the reset, where it must be taken in the first cycle out of reset.
+    task automatic axi_reset_round(bit late_phase, int hold);
+        int          write_id;
+        int          read_id;
+        int          fall;
+        int          exit_cycle;
+        int          samples;
+        int          scratch_id;
+        int          status_id;
+        logic [31:0] value;
+
+        // both responses held from K-10
+        write_id = axi_push_write(12'h008, $urandom, 4'hF, 0, 0, 1000);
+        read_id = axi_push_read(12'h000, 0, 1000);
+        status_id = axi_push_read(12'h004, 0, 0);
+        while (!axi_handshake.exists(write_id) || !axi_handshake.exists(read_id))
+            @(step_done);
+        require(axi_aw_cycle[write_id] == axi_w_cycle[write_id] &&
+                axi_aw_cycle[write_id] == axi_handshake[read_id],
+                "write address, write data and read not accepted in one cycle");
+        fall = axi_handshake[write_id] + 10;
+        ctl_wait(fall - 1);
+        require(dut_bvalid === 1'b1 && dut_rvalid === 1'b1, "responses not waiting before the control reset");
+
+        // fall and rise in the same phase
+        ctl_wait(fall);
+        if (late_phase)
+            @(posedge clk);
+        require(ctl_clk == !late_phase, "control reset not in the planned phase");
+        ctl_rst_n = 1'b0;
+        samples = reset_valid_samples;
+        while (!model.ctl_rst)
+            @(step_done);
+        require(ctl_now() == fall + 2, $sformatf("control reset from ctl cycle %0d, expected %0d",
+                                                 ctl_now(), fall + 2));
+        ctl_wait(fall + hold);
+        if (late_phase)
+            @(posedge clk);
+        ctl_rst_n = 1'b1;
+        exit_cycle = fall + hold + 2;
+
+        // write and read taken in the first cycle out of reset
+        value = $urandom;
+        scratch_id = axi_push_write(12'h008, value, 4'hF, 0, 0, 0);
+        axi_wait(scratch_id);
+        axi_wait(status_id);
+        require(reset_valid_samples - samples >= 2 * hold,
+                $sformatf("valids judged in %0d samples of a %0d-cycle reset",
+                          reset_valid_samples - samples, hold));
+        require(axi_resp[write_id] == RESP_ABORTED && axi_resp[read_id] == RESP_ABORTED,
+                "held responses taken across the control reset");
+        require(axi_handshake[scratch_id] == exit_cycle && axi_handshake[status_id] == exit_cycle,
+                $sformatf("accesses after the control reset taken in %0d and %0d, expected %0d",
+                          axi_handshake[scratch_id], axi_handshake[status_id], exit_cycle));
+        require(axi_resp[scratch_id] == 0 && axi_resp[status_id] == 0 && axi_data[status_id] === 32'h0000_0001,
+                "write or STATUS read after the control reset");
+        expect_reg(12'h008, value, "SCRATCH written in the first cycle after the control reset");
+    endtask
+
+    task automatic test_axi_reset();
+        master_reset_by_pin = 1'b1;
+        read_address_early = 1'b1;
+
+        // ctl_rst_n low from the start, so the valids are judged from the
+        // first cycle of power-up, once before the first clock edge
+        #(period_ns / 4.0);
+        check_reset_valids();
+        power_on();
+        require(reset_valid_samples >= 12, "valids not judged during power-up");
+
+        axi_reset_round(1'b0, 4);
+        axi_reset_round(1'b1, 7);
+        axi_reset_round(1'b1, 4);
+        axi_reset_round(1'b0, 7);
+    endtask
+
+    // ------------------------------------------------------------------------
     // AXI4-Lite slave and register map
     // ------------------------------------------------------------------------
 
@@ -1954,7 +2083,9 @@ module mem_slice_tb;
 
         power_on();
         sync_now(issue);
-        for (int i = 0; i < 1800; i++) begin
+        for (int i = 0; i < 1800 * rounds; i++) begin
+            if (i % 1800 == 0 && i != 0)
+                void'($urandom(seed + i / 1800));
             if ($urandom_range(0, 3) != 0)
                 void'(push_op(random_op()));
             if ($urandom_range(0, 7) == 0 && read_queue.size() < 4)
@@ -1985,6 +2116,7 @@ module mem_slice_tb;
         else
             void'($urandom(1));
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("rounds=%d", rounds));
         case (test_name)
             "latency":    max_cycles = 3000;
             "init":       max_cycles = 4000;
@@ -1994,9 +2126,10 @@ module mem_slice_tb;
             "sync":       max_cycles = 3000;
             "core_reset": max_cycles = 4000;
             "ctl_reset":  max_cycles = 3000;
+            "axi_reset":  max_cycles = 2000;
             "axi":        max_cycles = 6000;
             "workload":   max_cycles = 7000;
-            "random":     max_cycles = 6000;
+            "random":     max_cycles = 6000 * rounds;
             default: begin
                 $display("unknown test %s", test_name);
                 $display("BENCH FAIL");
@@ -2012,6 +2145,7 @@ module mem_slice_tb;
             "sync":       test_sync();
             "core_reset": test_core_reset();
             "ctl_reset":  test_ctl_reset();
+            "axi_reset":  test_axi_reset();
             "axi":        test_axi();
             "workload":   test_workload();
             "random":     test_random();

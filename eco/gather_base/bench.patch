@@ -1,25 +1,6 @@
 --- a/tb/mem_slice_tb.sv
 +++ b/tb/mem_slice_tb.sv
-@@ -159,6 +159,7 @@
- 
-     string test_name = "latency";
-     int    seed = 1;
-+    int    rounds = 1;
-     int    errors = 0;
-     int    max_cycles = 20000;
-     int    expectations_checked = 0;
-@@ -1897,7 +1898,9 @@
- 
-         power_on();
-         sync_now(issue);
--        for (int i = 0; i < 1800; i++) begin
-+        for (int i = 0; i < 1800 * rounds; i++) begin
-+            if (i % 1800 == 0 && i != 0)
-+                void'($urandom(seed + i / 1800));
-             if ($urandom_range(0, 3) != 0)
-                 void'(push_op(random_op()));
-             if ($urandom_range(0, 7) == 0 && read_queue.size() < 4)
-@@ -1919,6 +1922,180 @@
+@@ -2107,6 +2107,180 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -200,25 +181,15 @@
      // Test selection
      // ------------------------------------------------------------------------
  
-@@ -1928,6 +2105,7 @@
-         else
-             void'($urandom(1));
-         void'($value$plusargs("test=%s", test_name));
-+        void'($value$plusargs("rounds=%d", rounds));
-         case (test_name)
-             "latency":    max_cycles = 3000;
-             "init":       max_cycles = 4000;
-@@ -1939,7 +2117,8 @@
-             "ctl_reset":  max_cycles = 3000;
+@@ -2130,6 +2304,7 @@
              "axi":        max_cycles = 6000;
              "workload":   max_cycles = 7000;
--            "random":     max_cycles = 6000;
-+            "random":     max_cycles = 6000 * rounds;
+             "random":     max_cycles = 6000 * rounds;
 +            "gather_base": max_cycles = 4000;
              default: begin
                  $display("unknown test %s", test_name);
                  $display("BENCH FAIL");
-@@ -1958,6 +2137,7 @@
+@@ -2149,6 +2324,7 @@
              "axi":        test_axi();
              "workload":   test_workload();
              "random":     test_random();

@@ -1,6 +1,6 @@
 --- a/model/mem_slice_model.sv
 +++ b/model/mem_slice_model.sv
-@@ -573,7 +573,7 @@
+@@ -575,7 +575,7 @@
                      bit corrected;
                      bit uncorrectable;
                      logic [255:0] data;
@@ -9,7 +9,7 @@
                      data = mem[t][read_win.bank][rows[t]];
                      corrected = 1'b0;
                      uncorrectable = 1'b0;
-@@ -602,7 +602,7 @@
+@@ -604,7 +604,7 @@
              if (write_win.valid) begin
                  write_commands++;
                  for (int t = 0; t < 4; t++) begin
@@ -20,9 +20,9 @@
                          flip[t][write_win.bank][rows[t]][w] = inject_mask(write_win.inject, write_win.inject_pos);
 --- a/model/model_test.sv
 +++ b/model/model_test.sv
-@@ -303,6 +303,42 @@
-         end
-         op_valid = 1'b0;
+@@ -356,6 +356,42 @@
+         axi_bready = 1'b1;
+         axi_rready = 1'b1;
  
 +        // Gather base: WRITE bank B row 0 issues in 1015. GATHER with base 1
 +        // on byte 0 0xFF issues in 1016 and reads row 0 in 1022. SCATTER

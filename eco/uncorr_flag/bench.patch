@@ -1,14 +1,6 @@
 --- a/tb/mem_slice_tb.sv
 +++ b/tb/mem_slice_tb.sv
-@@ -159,6 +159,7 @@
- 
-     string test_name = "latency";
-     int    seed = 1;
-+    int    rounds = 1;
-     int    errors = 0;
-     int    max_cycles = 20000;
-     int    expectations_checked = 0;
-@@ -1686,13 +1687,16 @@
+@@ -1872,13 +1872,16 @@
              reg_write(ignored[i], 32'hFFFF_FFFF, resp);
              require(resp == 0, $sformatf("write to 0x%03h answered %0d", ignored[i], resp));
              expect_reg(ignored[i], (ignored[i] == 12'h000) ? 32'h4D53_0100 :
@@ -28,18 +20,7 @@
          for (int t = 0; t < 4; t++)
              expect_reg(12'h024 + 12'(16 * t), 32'd0, "ERR_LOG after write");
  
-@@ -1897,7 +1901,9 @@
- 
-         power_on();
-         sync_now(issue);
--        for (int i = 0; i < 1800; i++) begin
-+        for (int i = 0; i < 1800 * rounds; i++) begin
-+            if (i % 1800 == 0 && i != 0)
-+                void'($urandom(seed + i / 1800));
-             if ($urandom_range(0, 3) != 0)
-                 void'(push_op(random_op()));
-             if ($urandom_range(0, 7) == 0 && read_queue.size() < 4)
-@@ -1919,6 +1925,232 @@
+@@ -2107,6 +2110,232 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -272,25 +253,15 @@
      // Test selection
      // ------------------------------------------------------------------------
  
-@@ -1928,6 +2160,7 @@
-         else
-             void'($urandom(1));
-         void'($value$plusargs("test=%s", test_name));
-+        void'($value$plusargs("rounds=%d", rounds));
-         case (test_name)
-             "latency":    max_cycles = 3000;
-             "init":       max_cycles = 4000;
-@@ -1939,7 +2172,8 @@
-             "ctl_reset":  max_cycles = 3000;
+@@ -2130,6 +2359,7 @@
              "axi":        max_cycles = 6000;
              "workload":   max_cycles = 7000;
--            "random":     max_cycles = 6000;
-+            "random":     max_cycles = 6000 * rounds;
+             "random":     max_cycles = 6000 * rounds;
 +            "uerr_flags": max_cycles = 6000;
              default: begin
                  $display("unknown test %s", test_name);
                  $display("BENCH FAIL");
-@@ -1958,6 +2192,7 @@
+@@ -2149,6 +2379,7 @@
              "axi":        test_axi();
              "workload":   test_workload();
              "random":     test_random();

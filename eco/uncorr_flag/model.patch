@@ -54,7 +54,7 @@
      end
  
      // ------------------------------------------------------------------------
-@@ -445,6 +461,12 @@
+@@ -447,6 +463,12 @@
                  err_log[t] = 32'd0;
              for (int i = 0; i < 6; i++)
                  clear_seen[i] = clear_request[i];
@@ -67,7 +67,7 @@
              ready_at = 32'h3FFF_FFFF;
              if (!reset_next) begin
                  reset_exit = n + 1;
-@@ -473,6 +495,16 @@
+@@ -475,6 +497,16 @@
                  end
              end
  
@@ -84,7 +84,7 @@
              // operation in issue
              reads.delete();
              writes.delete();
-@@ -591,6 +623,7 @@
+@@ -593,6 +625,7 @@
                      if (corrected)
                          count_event(CNT_CORR + t, n);
                      if (uncorrectable) begin
@@ -92,7 +92,7 @@
                          count_event(CNT_UNCORR + t, n);
                          err_log[t] = {1'b1, 22'd0, read_win.bank, rows[t]};
                      end
-@@ -637,6 +670,7 @@
+@@ -639,6 +672,7 @@
          end
          for (int t = 0; t < 4; t++)
              pub_log[t] <= err_log[t];
@@ -100,7 +100,7 @@
          if (reset_next && !reset_now)
              reset_entry <= n + 1;
          ready_from <= ready_at;
-@@ -677,11 +711,13 @@
+@@ -679,11 +713,13 @@
          int          tile;
          bit          any_uncorr;
          bit          irq_settled;
@@ -114,7 +114,7 @@
  
          if (!ctl_rst) begin
              aw_hs = axi_awvalid && !aw_held && !bvalid_q;
-@@ -713,7 +749,6 @@
+@@ -715,7 +751,6 @@
                  bresp_exact = 1'b1;
                  if (is_core_register(offset) && core_copy) begin
                      bresp_q = 2'd2;
@@ -122,7 +122,7 @@
                  end else begin
                      bresp_q = 2'd0;
                      case (offset)
-@@ -736,6 +771,21 @@
+@@ -738,6 +773,21 @@
                              clear_request[2+tile] <= clear_request[2+tile] + 1;
                              clear_cycle[2+tile] <= s + 1;
                          end
@@ -144,7 +144,7 @@
                          default: ;
                      endcase
                  end
-@@ -751,8 +801,6 @@
+@@ -753,8 +803,6 @@
                  rdata_q = 32'd0;
                  if (is_core_register(offset) && core_copy) begin
                      rresp_q = 2'd2;
@@ -153,7 +153,7 @@
                  end else begin
                      case (offset)
                          12'h000:
-@@ -792,6 +840,13 @@
+@@ -794,6 +842,13 @@
                              if (!counter_exact(CNT_UNCORR + tile, s))
                                  rdata_mask = 32'd0;
                          end
@@ -167,7 +167,7 @@
                          default: ;
                      endcase
                  end
-@@ -816,13 +871,14 @@
+@@ -818,13 +873,14 @@
              bvalid_q = 1'b0;
              rvalid_q = 1'b0;
              scratch = 32'd0;
@@ -197,9 +197,9 @@
          for (int t = 0; t < 4; t++) begin
              flipped = data[t];
              for (int w = 0; w < 8; w++)
-@@ -303,6 +307,52 @@
-         end
-         op_valid = 1'b0;
+@@ -356,6 +360,52 @@
+         axi_bready = 1'b1;
+         axi_rready = 1'b1;
  
 +        // UERR_FLAGS write of 0x5 taken at the ctl_clk edge that ends 902:
 +        // bvalid rises in 903 and the flags clear at the edge that ends 904.
