@@ -57,16 +57,21 @@ proc find_inst {pattern} {
 }
 
 # The next flop's scan input, also where hold buffers stand between the two
+# A flop that ends its chain drives scan_out through the port buffer, so the
+# new flop then goes in ahead of that buffer.
 proc scan_successor {inst} {
-  set queue [list [[$inst findITerm QN] getNet]]
+  set queue [list [[$inst findITerm QN] getNet] {}]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net first]
+    if {$first ne "" && [llength [$net getBTerms]]} {
+      return $first
+    }
     foreach load [eco_loads $net] {
       if {[[$load getMTerm] getName] eq "SI"} {
         return $load
       }
       if {[eco_is_buffer [$load getInst]]} {
-        lappend queue [[[$load getInst] findITerm Y] getNet]
+        lappend queue [[[$load getInst] findITerm Y] getNet] [expr {$first eq "" ? $load : $first}]
       }
     }
   }
