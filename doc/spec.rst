@@ -1017,8 +1017,11 @@ and names it for simulation and sign-off.
 
 The testbench runs and the review findings that each covers are given in the
 table below. The findings are listed in "mem_slice design review". A run is
-selected with ``+test=NAME``, and the random run is made with ``+seed=1`` and
-with ``+seed=2``, which gives the 12 runs of the bench.
+selected with ``+test=NAME``. The random run is made once with ``+seed=1
++rounds=2``, whose second round of 1,800 steps is seeded with 2, which gives
+the 12 runs of the bench. In every run both AXI4-Lite valids are checked at
+0 on each falling edge of ``clk`` while ``ctl_rst_n`` is low or the control
+domain is in reset.
 
 ==========  ============================================================  ========
 Run         Checks                                                        Findings
@@ -1066,6 +1069,14 @@ ctl_reset   control reset alone in mid-traffic at both phases, a held     R7, R9
             write response discarded, valid held high through the
             reset, a write and a read taken in the first cycle out of
             reset, counts kept, SCRATCH back to zero
+axi_reset   ``ctl_rst_n`` low from power-up with the valids checked      L12
+            before the first clock edge, then four rounds of a write
+            and a read response held when the pin falls a quarter
+            period after a ``ctl_clk`` edge or at the ``clk`` edge in
+            mid-period, for 4 and 7 cycles, with the master reset by
+            the pin and a read address offered while the read
+            response waits, and a write and a STATUS read taken in
+            the first cycle out of reset
 axi         register map and reset values, byte strobes, ignored address  none
             bits, read-only and reserved addresses (UERR_FLAGS and
             IRQ_MASK included), address and data in either order,
@@ -1079,11 +1090,10 @@ random      random operations of every kind, with injected errors and     none
 ==========  ============================================================  ========
 
 Each ECO revision adds one run to its testbench, through the bench and model
-patches of the revision. Sign-off allows at most 12 runs, so in a revision
-both random seeds share one run (``+test=random +seed=1 +rounds=2``), whose
-second round of 1,800 steps is seeded with 2. The revision's own run takes the
-freed place, and the other ten runs stay as in the base. The revision runs
-are given in the table below.
+patches of the revision. Sign-off allows at most 12 runs, so the revision's
+own run takes the place of axi_reset, and the other eleven runs stay as in
+the base. The check of the valids in every run stays in the revision. The
+revision runs are given in the table below.
 
 ===========  =========================================================  ========
 Run          Checks                                                     Findings

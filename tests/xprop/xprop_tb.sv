@@ -123,6 +123,19 @@ module xprop_tb;
         end
     end
 
+    // Valids while ctl_rst_n is low
+    // Judged from the first cycle in which the pin is driven, before either
+    // synchronizer has taken the reset.
+    integer valid_cycles = 0;
+
+    always @(negedge clk) begin
+        if (ctl_rst_n === 1'b0 && {axi_bvalid, axi_rvalid} !== 2'b00) begin
+            valid_cycles = valid_cycles + 1;
+            if (valid_cycles <= 10)
+                $display("cycle %0d: ctl_rst_n low with bvalid %b rvalid %b", cycle, axi_bvalid, axi_rvalid);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Operation port
     // ------------------------------------------------------------------------
@@ -318,9 +331,9 @@ module xprop_tb;
         core_cycles(40);
 
         // The run must have carried traffic
-        $display("xprop: %0d cycles, %0d operations accepted, %0d AXI4-Lite responses, irq raised %b, %0d cycles with an unknown control output",
-                 cycle, accepted, responses, irq_seen, unknown_cycles);
-        if (unknown_cycles == 0 && accepted == 8 && responses >= 9 && irq_seen)
+        $display("xprop: %0d cycles, %0d operations accepted, %0d AXI4-Lite responses, irq raised %b, %0d cycles with an unknown control output, %0d with a valid not 0 in a control reset",
+                 cycle, accepted, responses, irq_seen, unknown_cycles, valid_cycles);
+        if (unknown_cycles == 0 && valid_cycles == 0 && accepted == 8 && responses >= 9 && irq_seen)
             $display("XPROP PASS");
         else
             $display("XPROP FAIL");
