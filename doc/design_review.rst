@@ -481,6 +481,22 @@ L11  high      Flat timing of the repaired top     A step after the top's clock 
                registers, which stand 35 ps after  ports, and the partition pins fed   (sizing after route)
                the tiles' at FF.                   from the top, the same margin.      stopped in detailed
                                                                                        route.
+L12  high      axi_bvalid and axi_rvalid stay      Both valids are also gated by the   Bench run axi_reset and
+               high for two to three ctl_clk       ctl_rst_n pin, held inactive by     the valid check in every
+               cycles after ctl_rst_n falls,       test_mode, and the path from the    run; four-state run from
+               until the synchronized reset acts,  pin to both outputs is bounded in   the first driven cycle.
+               and are unknown at power-up,        the constraints.                    Run 61.
+               against the AXI reset rule for a
+               slave.
+L13  medium    The documents give no tolerance     The tolerance each way is derived   Flat timing crossing
+               for the offset between the clk and  from the crossing paths' worst      report, run 61.
+               ctl_clk edges at the pins, and the  slack ("mem_slice integration
+               timing models carry no register-    notes", section 4).
+               to-register path to check it by.
+L14  low       The sequencer's IR sign-off feeds   The feeds are the V6 vias of the    Sequencer sign-off, run
+               its M6 straps at six points each,   top's floorplan, listed by make     61.
+               from an M7 pitch of 10.432 um that  mem_slice-feed-points.
+               the top no longer has.
 ===  ========  ==================================  ==================================  ========================
 
 L10 is closed. The mutant was applied by hand to a copy of the RTL, once in
