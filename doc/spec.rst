@@ -1069,7 +1069,7 @@ ctl_reset   control reset alone in mid-traffic at both phases, a held     R7, R9
             write response discarded, valid held high through the
             reset, a write and a read taken in the first cycle out of
             reset, counts kept, SCRATCH back to zero
-axi_reset   ``ctl_rst_n`` low from power-up with the valids checked      L12
+axi_reset   ``ctl_rst_n`` low from power-up with the valids checked       L12
             before the first clock edge, then four rounds of a write
             and a read response held when the pin falls a quarter
             period after a ``ctl_clk`` edge or at the ``clk`` edge in
