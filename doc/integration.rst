@@ -112,6 +112,11 @@ named for the typical corner. SPEF for minimum and maximum wire parasitics
 is not delivered, and the SS and FF models are characterized with the
 nominal parasitics.
 
+The Liberty models carry no register-to-register path, so they do not hold
+the crossings between ``clk`` and ``ctl_clk`` inside the slice, and the
+chip's clock trees must keep the offset between the two clocks at the pins
+within the tolerance of section 4.
+
 The kit's SRAM Liberty is typical only, so every arc through a macro in the
 SS and FF models is an estimate. The kit ships no layout for its fakeram and
 fakeregfile macros, and their cells are empty in every GDS.
@@ -189,9 +194,30 @@ port to ``clk``. Both modes use 27 ps of setup and 8 ps of hold
 uncertainty. The functional mode has ``scan_en`` and ``test_mode`` at 0, and
 the shift mode both at 1.
 
+The paths between the two domains inside the slice (counters and logs into
+the AXI4-Lite read buffer, the clear toggle and select into the ``clk``
+domain, the core reset copy and the interrupt) tolerate a limited offset
+between the two edges at the pins. A ``ctl_clk`` edge later than the
+``clk`` edge takes hold slack from the paths into ``ctl_clk`` and setup
+slack from the paths out of it, and an earlier one the reverse. The largest
+offset each way is given in the table below, from the worst crossing slack
+of flat timing on the routed slice (run 61), setup at SS and hold at FF, with
+the uncertainty already taken.
+
+====================  ====================================  =========
+Offset at the pins    Limiting paths and slack              Tolerance
+====================  ====================================  =========
+ctl_clk after clk     hold, clk to ctl_clk, 12.1 ps at FF   12.1 ps
+                      (setup, ctl_clk to clk, 265.8 ps at
+                      SS)
+ctl_clk before clk    hold, ctl_clk to clk, 88.6 ps at FF   88.6 ps
+                      (setup, clk to ctl_clk, 212.6 ps at
+                      SS)
+====================  ====================================  =========
+
 The abutting slices' stream hops assume a core clock skew of at most 100 ps
-across the slice. The core clock skew is 87.2 ps at SS and 76.7 ps at FF
-over the slice's 13,582 clk registers (run 58).
+across the slice. The core clock skew is 90.1 ps at SS and 72.4 ps at FF
+over the slice's 13,582 clk registers (run 61).
 
 5 Resets
 ========

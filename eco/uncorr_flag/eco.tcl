@@ -316,6 +316,8 @@ proc setup_through {iterm} {
 # kept at its load, where it was created, and the branch's own driver drives
 # the wire up to it.
 set chained {}
+set chain_cells {}
+set chain_loads {}
 set chains 0
 for {set round 0} {$round < 4} {incr round} {
   set needs {}
@@ -364,8 +366,10 @@ for {set round 0} {$round < 4} {incr round} {
       lappend cells $inst
       dict set new_names $name 1
       dict set chained $name 1
+      dict lappend chain_cells $chains $inst
       set input $output
     }
+    dict set chain_loads $chains $load
     $load disconnect
     $load connect $input
     puts [format "eco hold: %d %s in front of %s for %.1f ps, %.1f ps of setup room" \
@@ -478,6 +482,32 @@ proc repair_old_hold {cells hold_margin setup_margin} {
 set cells [concat $cells [repair_old_hold $cells $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]]
 
 eco_place $cells $chained
+
+# Chains at their loads' final places
+# A load that moved after its chain was made left the chain behind, and the
+# legalizer can split a chain between two free spots. Routed, such a hop
+# took 16.5 fF through one HB4xp67 (setup -276.2 ps at SS), so each chain is
+# put on its load's pin again and legalized alone.
+dict for {chain load} $chain_loads {
+  lassign [$load getAvgXY] found x y
+  foreach inst [dict get $chain_cells $chain] {
+    $inst setLocation $x $y
+  }
+}
+eco_legalize $chained
+dict for {chain load} $chain_loads {
+  set xs {}
+  set ys {}
+  foreach inst [concat [dict get $chain_cells $chain] [list [$load getInst]]] {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+  puts [format "eco chain %d: %d cells within %.2f um of their load" $chain [llength [dict get $chain_cells $chain]] $span]
+}
+
 check_placement -verbose
 estimate_new_nets
 report_design repaired
