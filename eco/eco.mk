@@ -169,8 +169,7 @@ UNCORR_FLAG_REPAIR  := ECO_NETS=$(UNCORR_FLAG_RESULTS)/8_nets.txt ECO_CELLS=$(UN
 
 .PHONY: uncorr_flag-repair
 uncorr_flag-repair:
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=uncorr_flag run RUN_SCRIPT=$(CURDIR)/flow/common/drop_guides.tcl \
-	  RUN_LOG_NAME_STEM=8_0_guides ECO_INPUT=6_final.odb ECO_OUTPUT=8_0_routed.odb
+	cp $(UNCORR_FLAG_RESULTS)/6_final.odb $(UNCORR_FLAG_RESULTS)/8_0_routed.odb
 	cp $(UNCORR_FLAG_RESULTS)/6_final.spef $(UNCORR_FLAG_RESULTS)/8_0_routed.spef
 	rm -f $(UNCORR_FLAG_RESULTS)/8_nets.txt $(UNCORR_FLAG_RESULTS)/8_cells.txt
 	touch $(UNCORR_FLAG_RESULTS)/8_nets.txt $(UNCORR_FLAG_RESULTS)/8_cells.txt

@@ -13,6 +13,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# After an ECO only the nets that it routed again keep route guides, and the
+# resizer then took them for a global route of the whole design and crashed
+# on the first net without one (signal 11 in getPinGridPositions and in
+# addDirtyNet). The guides are dropped, since the SPEF gives every net's
+# parasitics, and buffers stay in place.
+if {[env_var_exists_and_non_empty ECO_KEEP_BUFFERS]} {
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} {
+      $net clearGuides
+    }
+  }
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
