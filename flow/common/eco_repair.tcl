@@ -12,19 +12,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-
-# After an ECO only the nets that it routed again keep route guides, and the
-# resizer then took them for a global route of the whole design and crashed
-# on the first net without one (signal 11 in getPinGridPositions and in
-# addDirtyNet). The guides are dropped, since the SPEF gives every net's
-# parasitics, and buffers stay in place.
-if {[env_var_exists_and_non_empty ECO_KEEP_BUFFERS]} {
-  foreach net [$block getNets] {
-    if {[llength [$net getGuides]]} {
-      $net clearGuides
-    }
-  }
-}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -120,6 +107,9 @@ if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
 
+# Buffer removal estimates a net from its global route, and on an ECO's new
+# nets, which have none, it crashed the resizer (signal 11 in
+# getPinGridPositions), so an ECO's repair leaves buffers in place.
 set setup_options {-skip_pin_swap -skip_gate_cloning}
 if {[env_var_exists_and_non_empty ECO_KEEP_BUFFERS]} {
   lappend setup_options -skip_buffer_removal
