@@ -177,7 +177,7 @@ uncorr_flag-repair:
 	  ECO_SPEF=$(UNCORR_FLAG_RESULTS)/8_0_routed.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=8_1_func \
-	  ECO_MODE=func ECO_INPUT=8_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=8_1_func.odb ECO_KEEP_BUFFERS=1
+	  ECO_MODE=func ECO_INPUT=8_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=8_1_func.odb
 	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=uncorr_flag run $(UNCORR_FLAG_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=8_2_route \
 	  ECO_INPUT=8_1_func.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb ECO_FROZEN_CLOCK_WIRES=1

@@ -107,14 +107,7 @@ if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
 
-# Buffer removal estimates a net from its global route, and on an ECO's new
-# nets, which have none, it crashed the resizer (signal 11 in
-# getPinGridPositions), so an ECO's repair leaves buffers in place.
-set setup_options {-skip_pin_swap -skip_gate_cloning}
-if {[env_var_exists_and_non_empty ECO_KEEP_BUFFERS]} {
-  lappend setup_options -skip_buffer_removal
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent 5
 report_slack after
