@@ -159,27 +159,3 @@ uncorr_flag-eco: build/uncorr_flag/results/asap7/mem_slice/base/1_2_yosys.v
 
 build/uncorr_flag/results/asap7/mem_slice/base/1_2_yosys.v:
 	$(MAKE) --no-print-directory uncorr_flag-synth
-
-# Setup repair on the routed ECO 2, with its own extracted parasitics, then
-# the changed nets routed again. The hold delay chains that the ECO puts on
-# the crossings into the read buffer are sized from estimated wires, and
-# routed they lost up to 36.5 ps at SS (run 61).
-UNCORR_FLAG_RESULTS := $(call eco_results,$(TOP_HOME),mem_slice,uncorr_flag)
-UNCORR_FLAG_REPAIR  := ECO_NETS=$(UNCORR_FLAG_RESULTS)/8_nets.txt ECO_CELLS=$(UNCORR_FLAG_RESULTS)/8_cells.txt
-
-.PHONY: uncorr_flag-repair
-uncorr_flag-repair:
-	cp $(UNCORR_FLAG_RESULTS)/6_final.odb $(UNCORR_FLAG_RESULTS)/8_0_routed.odb
-	cp $(UNCORR_FLAG_RESULTS)/6_final.spef $(UNCORR_FLAG_RESULTS)/8_0_routed.spef
-	rm -f $(UNCORR_FLAG_RESULTS)/8_nets.txt $(UNCORR_FLAG_RESULTS)/8_cells.txt
-	touch $(UNCORR_FLAG_RESULTS)/8_nets.txt $(UNCORR_FLAG_RESULTS)/8_cells.txt
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=uncorr_flag run $(UNCORR_FLAG_REPAIR) \
-	  ECO_SPEF=$(UNCORR_FLAG_RESULTS)/8_0_routed.spef \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=8_1_func \
-	  ECO_MODE=func ECO_INPUT=8_0_routed.odb ECO_SDC=7_func.sdc ECO_OUTPUT=8_1_func.odb
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=uncorr_flag run $(UNCORR_FLAG_REPAIR) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=8_2_route \
-	  ECO_INPUT=8_1_func.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb ECO_FROZEN_CLOCK_WIRES=1
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=uncorr_flag do-6_report do-gds
-	cp $(UNCORR_FLAG_RESULTS)/6_1_fill.sdc $(UNCORR_FLAG_RESULTS)/6_final.sdc

@@ -107,10 +107,9 @@ signoff-gather-base:
 	  > $(SIGNOFF_HOME)/gather_base_build.log 2>&1; \
 	status=$$?; echo "build gather_base exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
 
-# ECO 2 on the repaired top, then its setup repair on the routed result
+# ECO 2 on the repaired top
 signoff-uncorr-flag:
-	{ $(MAKE) --no-print-directory -j1 uncorr_flag-eco ECO_THREADS=$(SIGNOFF_PARTITION_THREADS) TOP_CORES=$(SIGNOFF_PARTITION_THREADS) && \
-	  $(MAKE) --no-print-directory -j1 uncorr_flag-repair TOP_CORES=$(SIGNOFF_PARTITION_THREADS); } \
+	$(MAKE) --no-print-directory -j1 uncorr_flag-eco ECO_THREADS=$(SIGNOFF_PARTITION_THREADS) TOP_CORES=$(SIGNOFF_PARTITION_THREADS) \
 	  > $(SIGNOFF_HOME)/uncorr_flag_build.log 2>&1; \
 	status=$$?; echo "build uncorr_flag exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
 
