@@ -319,19 +319,18 @@ grid above M7 adds its own drop, outside this budget.
 ==========  ===============  ===============  ======  ===================
 Level       VDD              VSS              Limit   Run
 ==========  ===============  ===============  ======  ===================
-mem_seq     1.01%            0.90%            1.5%    run 37 (sign-off)
-mem_tile    1.31%            1.01%            1.5%    run 34 (sign-off)
-mem_slice   0.97% (worse     n/a              1.5%    run 53 (sign-off)
-            rail)
+mem_seq     0.70%            0.58%            1.5%    run 61 (sign-off)
+mem_tile    1.31%            1.01%            1.5%    run 61 (sign-off)
+mem_slice   0.95%            0.98%            1.5%    run 61 (sign-off)
 ==========  ===============  ===============  ======  ===================
 
-Sign-off's power figure for the repaired top (run 53), with the activity of
-the testbench's sustained workload, is 288.6 mW for the slice, of which
-274.9 mW is in the SRAM macros, with each tile counted at 66.1 mW and the
-sequencer at 10.5 mW from their own runs. It rests on the typical-only SRAM
-views and is an estimate. Run 53's sign-off gives the top's drop as one
-figure, the worse of the two rails; the partitions' figures of runs 34 and
-37 give both rails, and runs 50 and 53 repeated their worse-rail figures.
+The sequencer is fed at the V6 vias where the top's M7 pairs cross its M6
+straps, 12 of VDD and 13 of VSS on each strap of its net. Sign-off's power
+figure for the repaired top (run 61), with the activity of the testbench's
+sustained workload, is 288.6 mW for the slice, of which 274.9 mW is in the
+SRAM macros, with each tile counted at 66.1 mW and the sequencer at 10.5 mW
+from their own runs. It rests on the typical-only SRAM views and is an
+estimate.
 
 9 Scan and test
 ===============

@@ -158,6 +158,7 @@ Other entry points:
 | `make mem_slice-route-fix` | the nets of any violation that the repair's route left, routed again alone, then the final report and GDS (run by `make mem_slice-repair`) |
 | `make mem_slice-repair` | timing repair on the routed top, optionally with the stream input port buffers sized from flat timing (`STREAM_HOLD=1`), the changed nets routed again, final report and GDS (flow variant `repair`); `make mem_tile-repair` does the same for the tile |
 | `make mem_slice-picture` | the top's layout picture in `runs/` |
+| `make mem_slice-feed-points` | the sequencer's supply feeds (the V6 vias of the top's grid over it) from the top's floorplan, for `[power]` in signoff/mem_seq.toml |
 | `make mem_tile-target-grt` | tile at its 46% outline through global route |
 | `make eco1-reserve` | ECO 1 timing reserve on the base and patched tile |
 | `make checks` | the project's own checks (VT share, channels, utilization, scan shift through every chain, four-state run) |
