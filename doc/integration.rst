@@ -98,10 +98,8 @@ need the partitions' views from an earlier run. ``make
 handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
 back alone.
 
-On the layouts of run 58, one ``make signoff`` from a clean checkout,
-``make handoff`` wrote every view of all three levels and both revisions in
-14 minutes on four threads, and all ten SDC files read back clean (run 60).
-The run is recorded in "mem_slice hand-off views".
+``make handoff`` wrote every view of all three levels and both revisions
+from the layouts of run 61 ("mem_slice hand-off views", section 1.1).
 
 2.4 Limits of the views
 -----------------------
@@ -352,7 +350,7 @@ Chains    Level             Clock     Flops   Inverting
 ========  ================  ========  ======  ============================
 
 The figures are from the project's scan shift check on the final layouts
-of run 53, which shifted a pattern through every chain with no mismatch. In shift mode ``scan_en`` and
+of run 61, which shifted a pattern through every chain with no mismatch. In shift mode ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 10 ns, and every synchronized reset
 is held inactive. The clock gates pass the clock while ``scan_en`` is 1. In
 the functional mode each ``scan_out`` has no function.
@@ -386,59 +384,48 @@ leaves the flags. The cycle of each set and clear is given in that
 revision of "mem_slice ports and registers", section 5.4, and the revisions'
 implementation in "mem_slice specification", sections 8.4 and 8.5.
 
-The frozen RTL has since been changed twice for timing, without changing a
-cycle or a port of the slice ("mem_slice specification", section 10). The
-change adds a one-hot copy of the write's source stream to the spine, which
-replaces the tile's cmd_wr_stream port by cmd_wr_stream_low and
-cmd_wr_stream_high and adds flops to the scan chains of the sequencer and
-the top. The layouts of run 53, and the views made from them, include both
-changes.
+The frozen RTL carries three changes since its freeze ("mem_slice
+specification", section 10). Two are for timing and change no cycle or port
+of the slice. One of them adds a one-hot copy of the write's source stream
+to the spine, which replaces the tile's cmd_wr_stream port by
+cmd_wr_stream_low and cmd_wr_stream_high and adds flops to the scan chains
+of the sequencer and the top. The third gates ``axi_bvalid`` and
+``axi_rvalid`` with the ``ctl_rst_n`` pin (section 5). The layouts of run 61,
+and the views made from them, include all three, and both revisions are
+built on them.
 
-Run 56 built both revisions on run 53's base with the scripts that the
-project now holds, and run 58 built them again inside ``make signoff``,
-with the same figures; the hand-off views come from run 58's layouts. ECO 1 adds 175 cells, moves no instance and routes 324
-nets again; ECO 2 adds 783 cells, 9 of them flops, moves no instance and
-routes 1,331 nets again. Neither routes a clock net again unless its own
-pins changed, so the base's clock arrivals stand. In the flow's final
-reports ECO 1 ends at setup +21.0 ps at SS and hold +1.6 ps at FF, and ECO 2
-at setup +2.0 ps and hold +10.0 ps, against +20.7 ps and +10.1 ps for the
-base top. The project's scan shift check on ECO 2's layout passed through
-all 16 chains with no mismatch: chain 14 holds 536 flops and chain 15 132,
-and chain 15, with five more inverting flops, no longer returns its pattern
-inverted.
-
-Run 58, one ``make signoff`` from a clean checkout, built the base and both
-revisions again with the same scripts and gave the same figures: the base
-as in run 53, ECO 1 and ECO 2 as in run 56. ECO 2's sign-off passes 30
-checks, setup +1.2 ps at SS and hold +10.0 ps at FF among them, and keeps
-only levels open, for the tile's outline goal.
+ECO 1 adds 175 cells, moves no instance and routes 324 nets again. ECO 2
+adds 724 cells, 9 of them flops, moves no instance and routes 1,277 nets
+again. Neither routes a clock net again unless its own pins changed, so the
+base's clock arrivals stand. In the flow's final reports ECO 1 ends at setup
++21.0 ps at SS and hold +1.6 ps at FF, and ECO 2 at setup -36.5 ps at SS
+and hold +10.2 ps at FF, against +22.7 ps and +10.2 ps for the base top.
+ECO 2's miss lies on the hold delay chains that it puts on the crossings
+from the new flag flops into the AXI4-Lite read buffer (section 11).
 
 11 Open items
 =============
 
 The design is not signed off. The misses that stand open are listed in the
 project's pending list of sign-off, which is the source for the table below
-and is kept up to date there. The figures are from one ``make signoff`` on
-a clean checkout (run 58; runs 50 and 53 gave the same base figures), and
-from its revisions' verdict step run again with the tile's verdict first
-(run 59).
+and is kept up to date there. The figures are from run 61.
 
 ======================  ======================================================
 Item                    Miss
 ======================  ======================================================
 mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
                         utilization, missed in three attempts (runs 5, 15,
-                        30); every other tile check passes (runs 53, 58)
+                        30); every other tile check passes
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
-                        (runs 34, 53, 58)
-mem_slice sign-off      SIGNOFF OPEN, 29 checks passed, only levels open
-                        for the tile's goal (runs 53, 58)
-gather_base             SIGNOFF OPEN on the tile, 29 checks passed, only the
-                        outline goal kept from the base open (runs 53, 58)
-uncorr_flag             SIGNOFF OPEN, 30 checks passed, only levels open
-                        for the tile's goal (run 58); setup margin +1.2 ps
-                        at SS; in the release run 53, setup -272.5 ps
-the top on gather_base  SIGNOFF OPEN, 29 checks passed, only levels open
-                        for the tile's goal (run 59); failed levels and
-                        record in run 58, judged before the tile's run ended
+mem_slice sign-off      SIGNOFF OPEN, 27 checks passed, only levels open
+                        for the tile's goal
+gather_base             SIGNOFF OPEN on the tile, 28 checks passed, only the
+                        outline goal kept from the base open; the top on its
+                        views SIGNOFF OPEN, 28 checks passed, only levels
+                        open
+uncorr_flag             SIGNOFF FAIL, 24 checks passed: setup -36.5 ps at
+                        SS on two crossings into the AXI4-Lite read buffer,
+                        and a short of one hold chain net to a VDD strap
+                        beside the sequencer, which fails routing, LVS and
+                        DRC
 ======================  ======================================================

@@ -15,10 +15,34 @@ hand-off SDC of each mode is therefore read on the final database and
 written out again by the timer, and each view is made by ``make handoff``
 ("mem_slice integration notes", section 2).
 
-1.1 Views of run 58 (run 60)
+1.1 Views of run 61
+-------------------
+
+The latest views were made from the base and both revisions of run 61, in
+its checkout at commit 3cf839a and later (no change to the views), on four
+threads while other steps of run 61 shared the machine::
+
+    make -k handoff-mem_tile handoff-mem_seq handoff-mem_slice handoff-gather_base HANDOFF_THREADS=4
+    make handoff-uncorr_flag HANDOFF_THREADS=4
+
+build/handoff/summary.log gave PASS for mem_tile, mem_seq, mem_slice and
+gather_base (about 13 minutes), and for uncorr_flag after its sign-off,
+whose layout fails setup, routing, LVS and DRC ("mem_slice runs", note
+61). Every SDC read back clean. The top's GDS is 99.6 MB. The func SDC of
+the top carries the bound on the path from ``ctl_rst_n`` to
+``axi_bvalid`` and ``axi_rvalid`` as written by the timer::
+
+    set_max_delay -ignore_clock_latency\
+        -from [get_ports {ctl_rst_n}]\
+        -to [list [get_ports {axi_bvalid}]\
+               [get_ports {axi_rvalid}]] 1777.8000
+
+The views were not compared with flat timing or run through sign-off.
+
+1.2 Views of run 58 (run 60)
 ----------------------------
 
-The latest views were made from the base and both revisions of run 58, one
+These views were made from the base and both revisions of run 58, one
 ``make signoff`` from a clean checkout of commit 570e266, in that checkout
 once brought to commit d0b12fb (which changes no view), on four threads
 with no other run on the machine::
@@ -32,7 +56,7 @@ clean in a fresh OpenSTA session with the same clock and port counts as in
 run 57 below. The top's GDS is 99.5 MB, and ECO 2's 100.3 MB. The views were
 not compared with flat timing or run through sign-off.
 
-1.2 Release views (run 57)
+1.3 Release views (run 57)
 --------------------------
 
 These views were made from the base of run 53 (the release run of
@@ -70,7 +94,7 @@ and the SDC of both modes; no SDC holds a ``source`` line. The top's GDS
 is 99.5 MB, and ECO 2's 100.3 MB. The views were not compared with flat
 timing or run through sign-off.
 
-1.3 First run (runs 25 and 28)
+1.4 First run (runs 25 and 28)
 ------------------------------
 
 The first run took the final databases of the partitions from run 25 and
@@ -88,7 +112,7 @@ build/handoff/summary.log::
     handoff gather_base: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_tile/results/asap7/mem_tile/gather_base
     handoff uncorr_flag: FAIL, no routed database with its SPEF, GDS and netlist in BUILD/mem_slice_bal/results/asap7/mem_slice/uncorr_flag
 
-1.4 Rebuilt layouts (runs 34 to 44)
+1.5 Rebuilt layouts (runs 34 to 44)
 -----------------------------------
 
 The views were built again from the rebuilt layouts, each level and

@@ -13,19 +13,19 @@ mem_seq,synth_cells,5654
 mem_seq,timed_endpoints,4754
 mem_seq,wire_length_um,31408.9
 mem_slice,bench_bytes_per_cycle,256
-mem_slice,cell_area_um2,2194.65
+mem_slice,cell_area_um2,2195.69
 mem_slice,core_area_um2,91490.2
 mem_slice,die_area_um2,91575.9
-mem_slice,excepted_endpoints,36
-mem_slice,exceptions,9
-mem_slice,hold_slack_ns,0.010074
+mem_slice,excepted_endpoints,42
+mem_slice,exceptions,10
+mem_slice,hold_slack_ns,0.010194
 mem_slice,max_delays_ns,2.6667
 mem_slice,period_ns,0.8889
-mem_slice,power_mw,288.556
-mem_slice,setup_slack_ns,0.020657
-mem_slice,synth_cells,2620
+mem_slice,power_mw,288.557
+mem_slice,setup_slack_ns,0.020172
+mem_slice,synth_cells,2643
 mem_slice,timed_endpoints,36190
-mem_slice,wire_length_um,188295
+mem_slice,wire_length_um,189299
 mem_slice_uncorr_flag,bench_bytes_per_cycle,256
 mem_slice_uncorr_flag,cell_area_um2,2250.54
 mem_slice_uncorr_flag,core_area_um2,91490.2

@@ -13,22 +13,22 @@ command spine. The block has 25 SRAM macros and is built in two levels.
 
 The top as routed and repaired (130 x 704.43 um, the four tiles above the
 sequencer and the south band, partitions in grey) and one tile as routed
-and repaired (119.988 x 158.76 um, macros in grey), both from run 53.
+and repaired (119.988 x 158.76 um, macros in grey), the top from run 61 and the tile from run 53, which run 61 repeated.
 
-**Status: not signed off.** Release 1.0 is commit 416beb8 (tag v1.0),
-and its release run is run 53 ("mem_slice runs", note 53). The revisions' scripts
-were fixed after it (commit 6311c66), and run 58, one `make signoff
-SIGNOFF_THREADS=11 SIGNOFF_PARTITION_THREADS=4` from a clean checkout of
-commit 570e266 with an empty home and build folder, built every level and
-both revisions with them and signed each off, in 3 h 35 min on this machine
-against the 5 hours of finding L8 ("mem_slice runs", note 58). Every figure of the
-base repeated run 53's.
+**Status: not signed off.** Release 1.0 is commit 416beb8 (tag v1.0), and
+its release run is run 53 ("mem_slice runs", note 53). Since then
+`axi_bvalid` and `axi_rvalid` are gated by the `ctl_rst_n` pin itself
+(review finding L12), and run 61 built every level and both revisions again
+from a clean checkout, running the steps of `make signoff` by hand in their
+order while the checkout was brought forward from commit ec6c373 to
+3cf839a and, for ECO 2, f9c2548 ("mem_slice runs", note 61). It is not one
+`make signoff`, which last ran whole at commit 570e266 (run 58).
 
-- mem_seq gives SIGNOFF PASS with 29 checks passed, and `signoff run
-  --release` on it gives SIGNOFF PASS (runs 53 and 58): the sequencer is
-  signed off and released (setup +30.5 ps, hold +7.6 ps, static IR drop
-  1.01%, 6,807 cells on 65.448 x 34.29 um at 53.6% utilization).
-- mem_tile is not signed off: SIGNOFF OPEN with 28 checks passed, and only
+- mem_seq gives SIGNOFF PASS with 28 checks passed (setup +30.5 ps, hold
+  +7.6 ps, 6,807 cells on 65.448 x 34.29 um at 53.6% utilization). Its
+  static IR drop is 0.70%, fed at the 48 VDD and 52 VSS vias of the top's
+  grid (review finding L14). `signoff run --release` was last run in run 58.
+- mem_tile is not signed off: SIGNOFF OPEN with 27 checks passed, and only
   its outline goal open. Its die is 19,049 um2 (119.988 x 158.76 um)
   against the 14,967 um2 of the 46% utilization target, and the project's
   utilization-target check fails at 28.28%. Three different attempts at
@@ -36,61 +36,55 @@ base repeated run 53's.
   every stream net crosses the macro band, whose tracks bound the tile at
   about 35% (specification, section 6.3). Setup +21.0 ps at SS, hold
   +1.6 ps, IR drop 1.31%, port skew 30.0 ps and every other check pass.
-- mem_slice is not signed off: SIGNOFF OPEN with 29 checks passed, and only
-  levels open, for the tile's outline goal. Setup +20.7 ps at SS and hold
-  +10.1 ps at FF in both modes, clock skew 51.7 ps, static IR drop 0.97%,
+- mem_slice is not signed off: SIGNOFF OPEN with 27 checks passed, and only
+  levels open, for the tile's outline goal. Setup +20.2 ps at SS and hold
+  +10.2 ps at FF in both modes, clock skew 50.6 ps, static IR drop 0.98%,
   DRC clean on 185 of the 923 windows, LVS, bench, gate-level simulation,
-  equivalence, crossings and the record all pass.
+  equivalence, crossings, constrained and exceptions all pass. Its figures
+  were recorded in runs/signoff.csv by that run (`--record`).
 - The project's own checks pass but one: scan shift through all 16
-  chains, the four-state run, VT share (top 2.7% SLVT, partitions 0%),
-  plain channels, utilization ceilings, core skew (87.2 ps at SS, 76.7 ps
+  chains, the four-state run, VT share (top 4.2% SLVT, partitions 0%),
+  plain channels, utilization ceilings, core skew (90.1 ps at SS, 72.4 ps
   at FF over 13,582 clk registers) and flat timing of the whole slice
-  (func setup +26.9 ps and hold +8.4 ps at SS, hold +1.5 ps at FF; shift
+  (func setup +26.5 ps and hold +8.0 ps at SS, hold +1.2 ps at FF; shift
   hold +29.0 ps at SS and +2.8 ps at FF). The tile's utilization target
-  fails, as above.
-- Revision gather_base (ECO 1, tile only) is built by `make
-  gather_base-eco` on the repaired tile: 175 cells added, 0 of 78,009
-  instances moved, 324 nets routed again, setup +21.0 ps and hold +1.6 ps.
-  Its sign-off gives SIGNOFF OPEN with 29 checks passed, and only the
-  outline goal kept from the base open (equivalence with the patched RTL,
-  the frozen items and the record among the passes; run 58).
-- The top signed off again on gather_base's tile and views: in run 58,
-  `make signoff` judged it beside the revised tile's own run, which its
-  levels and power checks read, and it gave SIGNOFF FAIL with 28 checks
-  passed, levels failing on "no run of its own has judged this GDS" and
-  the record on power (24.1 mW, the tile left out), with slack (setup
-  +20.7 ps, hold +10.1 ps), LVS and DRC on the merged GDS among the
-  passes. Commit d0b12fb runs the tile's verdict first; the revisions'
-  verdict step of `make signoff` with it, on run 58's databases (run 59),
-  gives SIGNOFF OPEN with 29 checks passed and only levels open, since
-  the revised tile's own run is OPEN on its goal: setup +20.7 ps, hold
-  +10.1 ps, power 288.7 mW and the record pass. The whole of `make
-  signoff` has not run at d0b12fb.
-- Revision uncorr_flag (ECO 2, top only) is built by `make
-  uncorr_flag-eco` on the repaired top: 783 cells added, 9 of them flops
-  on existing clock leaves and scan chains, 0 of 81,747 instances moved,
-  1,331 nets routed again with no violation, each hold delay chain at its
-  load and the clock nets' wires kept (commit 6311c66). Its sign-off gives
-  SIGNOFF OPEN with 30 checks passed and only levels open, for the tile's
-  outline goal: slack (setup +1.2 ps at SS, hold +10.0 ps at FF),
-  electrical, the frozen items, equivalence with the patched RTL, bench,
-  LVS, DRC, routing and the record among the passes (runs 58 and 59). In
-  the release run 53, with the scripts before 6311c66, it failed setup by
-  272.5 ps ("mem_slice runs", note 53).
+  fails, as above. The crossings between `clk` and `ctl_clk` tolerate
+  `ctl_clk` up to 12.1 ps after `clk` at the pins and 88.6 ps before it
+  ("mem_slice integration notes", section 4).
+- Revision gather_base (ECO 1, tile only), by `make gather_base-eco` on the
+  repaired tile: 175 cells added, 0 of 78,009 instances moved, 324 nets
+  routed again, setup +21.0 ps and hold +1.6 ps. SIGNOFF OPEN with 28
+  checks passed, and only the outline goal kept from the base open.
+  The top signed off again on its tile and views gives SIGNOFF OPEN with
+  28 checks passed and only levels open (setup +20.2 ps, hold +10.2 ps,
+  power 288.7 mW, record passed).
+- Revision uncorr_flag (ECO 2, top only), by `make uncorr_flag-eco` on the
+  repaired top: 724 cells added, 9 of them flops on existing clock leaves
+  and scan chains, 0 of 81,895 instances moved, 1,277 nets routed again
+  with no violation in the router's own check. It misses setup at SS by 36.5 ps in the flow's final
+  report, on the hold delay chains that it puts on the crossings from the
+  new flag flops into the AXI4-Lite read buffer.
+  Its sign-off gives SIGNOFF FAIL with 24 checks passed: the frozen
+  items, equivalence with the patched RTL, bench and crossings pass, and
+  slack (setup -36.5 ps at SS, hold +10.2 ps at FF), routing, LVS and DRC
+  fail, the last three at one net of a hold chain routed across a VDD
+  strap beside the sequencer, with the record. ECO 2 is open (run 61,
+  commit f9c2548).
 
-Known weaknesses, listed and not fixed: ECO 2's setup margin at SS is
-+1.2 ps, on the AXI4-Lite read path that the change extends; SPEF comes at
-the nominal corner only, since the platform has one extraction rule set
-("mem_slice integration notes", section 2.4); the project's duplicate finder reports
-one repeat of 10 lines, the new-instance bookkeeping of the old-endpoint
-hold repair in eco/uncorr_flag/eco.tcl and of eco_repair in
-flow/common/eco_logic.tcl, left as it was run; and `make signoff` has not
-run whole since commit d0b12fb changed the order of its last step.
+Known weaknesses, listed and not fixed: ECO 2's setup and its one short,
+as above, for which a setup repair on its routed database crashed
+OpenROAD's resizer ("mem_slice runs", note 61);
+the bench of revision uncorr_flag has no room for run axi_reset (sign-off
+allows 12 runs), and the valid check that every run makes stands in for
+it there; SPEF comes at the nominal corner only, since the platform has
+one extraction rule set ("mem_slice integration notes", section 2.4); and
+the project's duplicate finder reports one repeat of 10 lines, the
+new-instance bookkeeping of the old-endpoint hold repair in
+eco/uncorr_flag/eco.tcl and of eco_repair in flow/common/eco_logic.tcl,
+left as it was run.
 
 `make handoff` wrote the hand-off views of all three levels and both
-revisions from run 58's layouts (run 60, 14 minutes on four threads; every
-SDC read back clean with no file sourced; "mem_slice hand-off views",
-section 1.1).
+revisions from run 61's layouts ("mem_slice hand-off views", section 1.1).
 
 ## Targets and measured results
 
@@ -100,25 +94,25 @@ typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sign-off, in both modes at SS, TT and FF: sequencer setup +30.5 ps, hold +7.6 ps; tile setup +21.0 ps, hold +1.6 ps after its repair on the routed layout; top setup +20.7 ps (SS), hold +10.1 ps (FF); flat slice (own script) setup +26.9 ps, hold +1.5 ps (func, FF) and +2.8 ps (shift, FF) | 416beb8 run 53; 570e266 run 58 |
-| Control clock | 1.7778 ns, synchronous | top only, in the same sign-off slack figures; ctl_clk skew 4.0 ps at SS over 127 registers (own script) | 416beb8 run 53; 570e266 run 58 |
-| Core skew | 100 ps | 87.2 ps at SS and 76.7 ps at FF over the slice's 13,582 clk registers (own script; 115.7 ps in run 28); top clock skew 51.7 ps, tile port skew 30.0 ps against 44.4 ps, sequencer 5.5 ps (sign-off) | 416beb8 run 53; 570e266 run 58 |
-| Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; met in every level's sign-off and in flat timing | 416beb8 run 53; 570e266 run 58 |
-| Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency, sign-off bench) | 416beb8 run 53; 570e266 run 58 |
-| Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 416beb8 run 53; 570e266 run 58 |
-| Gather row at the bank | one cycle after the tap | one cycle (bench run latency) | 416beb8 run 53; 570e266 run 58 |
-| Bandwidth | 256 bytes per cycle | 256.0, strided and stream-addressed (sign-off bench) | 416beb8 run 53; 570e266 run 58 |
-| SLVT share | at most 28% of cells | top 575 of 21,612 cells (2.7%), tile and sequencer 0% (own script on the final layouts) | 416beb8 run 53; 570e266 run 58 |
-| Utilization | tile 46%, sequencer 54% | sequencer 53.61% (own script); tile 28.28% of its free core (own script), routing-limited at 119.988 x 158.76 um; its 46% outline overflows global route in three attempts (runs 5, 15, 30; open) | 416beb8 run 53; 570e266 run 58; 3b63356 run 30 |
-| Outline goals | tile at most 14,967 um2, sequencer at most 2,332 um2 | sequencer 2,244.2 um2 (met); tile 19,049 um2 (open, as above) | 416beb8 run 53; 570e266 run 58 |
-| Plain channels | at most 12 um | widest plain channel: sequencer 0.54 um, tile 0.48 um, top 0.01 um between its partitions; the tile's channels that face its pins are at most 8.85 um (own scripts) | 416beb8 run 53; 570e266 run 58 |
-| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 416beb8 run 53; 570e266 run 58 |
-| Static IR drop | 1.5% per level | mem_seq 1.01%, mem_tile 1.31%, top 0.97% (sign-off; the top was 12.70% and 16.02% in run 21) | 416beb8 run 53; 570e266 run 58 |
-| Power (estimate) | none given | 288.6 mW for the slice at the bench's workload, 274.9 mW of it in the SRAM macros (sign-off, typical-only SRAM model) | 416beb8 run 53; 570e266 run 58 |
-| Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | after synthesis, macros aside: tile 15,295, sequencer 5,654, top 2,620; placed with buffers and tree: 27,226, 6,807 and 21,612 | 416beb8 run 53; 570e266 run 58 |
+| Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sign-off, in both modes at SS, TT and FF: sequencer setup +30.5 ps, hold +7.6 ps; tile setup +21.0 ps, hold +1.6 ps after its repair on the routed layout; top setup +20.2 ps (SS), hold +10.2 ps (FF); flat slice (own script) setup +26.5 ps, hold +1.2 ps (func, FF) and +2.8 ps (shift, FF) | ec6c373 to 3cf839a, run 61 |
+| Control clock | 1.7778 ns, synchronous | top only, in the same sign-off slack figures; ctl_clk skew 3.0 ps at SS over 127 registers (own script); crossings tolerate ctl_clk 12.1 ps after and 88.6 ps before clk at the pins (flat timing, own script) | ec6c373 to 3cf839a, run 61 |
+| Core skew | 100 ps | 90.1 ps at SS and 72.4 ps at FF over the slice's 13,582 clk registers (own script; 115.7 ps in run 28); top clock skew 50.6 ps, tile port skew 30.0 ps against 44.4 ps, sequencer 5.5 ps (sign-off) | ec6c373 to 3cf839a, run 61 |
+| Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; met in every level's sign-off and in flat timing | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency, sign-off bench) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Stream to bank | at most 5 cycles | 2 (taken in C0, written at the end of C1) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Gather row at the bank | one cycle after the tap | one cycle (bench run latency) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Bandwidth | 256 bytes per cycle | 256.0, strided and stream-addressed (sign-off bench) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| SLVT share | at most 28% of cells | top 906 of 21,605 cells (4.2%), tile and sequencer 0% (own script on the final layouts) | ec6c373 to 3cf839a, run 61 |
+| Utilization | tile 46%, sequencer 54% | sequencer 53.61% (own script); tile 28.28% of its free core (own script), routing-limited at 119.988 x 158.76 um; its 46% outline overflows global route in three attempts (runs 5, 15, 30; open) | ec6c373 to 3cf839a, run 61; 3b63356 run 30 |
+| Outline goals | tile at most 14,967 um2, sequencer at most 2,332 um2 | sequencer 2,244.2 um2 (met); tile 19,049 um2 (open, as above) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Plain channels | at most 12 um | widest plain channel: sequencer 0.54 um, tile 0.48 um, top 0.01 um between its partitions; the tile's channels that face its pins are at most 8.85 um (own scripts) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Layers | partitions M1-M6, top M1-M7 | every level routed within its layers (sign-off routing check) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
+| Static IR drop | 1.5% per level | mem_seq 0.70% (fed at the top's V6 vias), mem_tile 1.31%, top 0.98% (sign-off; the top was 12.70% and 16.02% in run 21) | ec6c373 to 3cf839a, run 61 |
+| Power (estimate) | none given | 288.6 mW for the slice at the bench's workload, 274.9 mW of it in the SRAM macros (sign-off, typical-only SRAM model) | ec6c373 to 3cf839a, run 61 |
+| Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | after synthesis, macros aside: tile 15,295, sequencer 5,654, top 2,643; placed with buffers and tree: 27,226, 6,807 and 21,605 | ec6c373 to 3cf839a, run 61 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script, run 40) | 95315af run 34 |
-| Routing | no overflow, DRC clean | every level 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | 416beb8 run 53; 570e266 run 58 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 29 passed, released; mem_tile SIGNOFF OPEN, 28 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 29 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 29 passed, open only the outline goal kept from the base; the top on gather_base's views SIGNOFF FAIL in run 58 (levels and record, since make judged it before the revised tile's run ended), and SIGNOFF OPEN, 29 passed, open only levels, once judged after it (run 59, commit d0b12fb); uncorr_flag SIGNOFF OPEN, 30 passed, open only levels (setup +1.2 ps at SS, hold +10.0 ps at FF); in the release run 53 uncorr_flag failed setup by 272.5 ps | 570e266 run 58; d0b12fb run 59; 416beb8 run 53 |
+| Routing | no overflow, DRC clean | every level 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | ec6c373 to 3cf839a, run 61 |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 28 passed, open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF FAIL, 24 passed, failing slack (setup -36.5 ps at SS), routing, LVS and DRC at one hold chain net, and record; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; f9c2548 run 61 (ECO 2) |
 
 ## Documents
 
