@@ -876,8 +876,9 @@ above its last slot feeds it from that end. In the channels, the last rail
 below each partition lies 1 um from it, and the grid's halo around the
 partitions is 0.5 um, so that the M5 straps reach that rail. The partitions
 draw their current through V6 vias where the top's M7 pairs cross their M6
-straps. The sequencer, 68 um wide with four straps of each net, gets 13
-crossings of each net at an M7 pitch of 5.248 um, against 6 at 10.432 um.
+straps. The sequencer, 65.448 um wide with four straps of each net, gets 12
+crossings of VDD and 13 of VSS on each strap at an M7 pitch of 5.248 um,
+against 6 of each at 10.432 um.
 
 ====================  ===========  ===================  ==================  ===========
 Place                 Current      Path                 Grid                Estimate
