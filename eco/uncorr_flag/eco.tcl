@@ -247,13 +247,15 @@ report_design placed
 # each register's or input's own branch into the first new cell, after any
 # buffers of the base: a chain of delay cells as long as the worst hold
 # path through that branch needs and the worst setup path through it allows.
-# Delays are per cell in ps, at FF (low) and SS (high). Routed, each HB4xp67
-# of run 46's chains took 118 to 141 ps at SS against the 115 ps assumed
-# then, so the SS figure is the worst routed one with a little room.
-set delay_cells {
-  HB4xp67_ASAP7_75t_R 28.0 145.0
-  BUFx2_ASAP7_75t_R   12.0  32.0
-}
+# The chains are made of BUFx2, which gives 12 ps at FF and 28 ps at SS in
+# a chain of its own (Liberty, before the 5% derate), where HB4xp67 gives
+# 36 and 100 ps on a light load. BUFx2 thus costs less setup at SS for each
+# ps of hold at FF, and its delay rises little with wire, while each HB4xp67
+# of run 61's chains took up to 154 ps at SS once routed. The FF figure is
+# the derated one, the SS figure leaves room for the routed wire.
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_fast 11.4
+set delay_slow 35.0
 set new_names {}
 foreach inst $cells {
   dict set new_names [$inst getName] 1
@@ -337,24 +339,14 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {key entry} $needs {
     lassign $entry load need
     set room [expr {[setup_through $load] - $::env(ECO_SETUP_MARGIN)}]
-    set chosen ""
-    foreach {cell fast slow} $delay_cells {
-      set count [expr {int(ceil($need / $fast))}]
-      if {$count * $slow <= $room} {
-        set chosen $cell
-        break
-      }
+    set count [expr {min(int(ceil($need / $delay_fast)), int(floor($room / $delay_slow)))}]
+    if {$count < 1} {
+      puts [format "eco hold: no setup room in front of %s for %.1f ps" $key $need]
+      continue
     }
-    if {$chosen eq ""} {
-      set count [expr {int(floor($room / $slow))}]
-      if {$count < 1} {
-        puts [format "eco hold: no setup room in front of %s for %.1f ps" $key $need]
-        continue
-      }
-    }
-    set master [$db findMaster $cell]
     set input [$load getNet]
     lassign [$load getAvgXY] found x y
+    set master [$db findMaster $delay_cell]
     for {set index 0} {$index < $count} {incr index} {
       set name "$::env(ECO_PREFIX)hold_chain_${chains}_$index"
       set inst [odb::dbInst_create $block $master $name]
@@ -373,7 +365,7 @@ for {set round 0} {$round < 4} {incr round} {
     $load disconnect
     $load connect $input
     puts [format "eco hold: %d %s in front of %s for %.1f ps, %.1f ps of setup room" \
-            $count $cell $key $need $room]
+            $count $delay_cell $key $need $room]
     incr chains
     incr added
   }
