@@ -454,7 +454,7 @@ L8   medium    make signoff took 6 h 16 min (run   make signoff builds the two  
                                                    4), signs off each partition while  with no other run
                                                    the top's views and ECO 1 build,    ("mem_slice runs", note
                                                    runs the top's tree, stream delay   58); run 53, the release
-                                                   cells, repair and route fix inside  run, took 3 h 42 min
+                                                   cells and repair inside             run, took 3 h 42 min
                                                    the command, and runs ECO 2 beside  with other runs sharing
                                                    the top's verdicts. The revisions'  the machine from its
                                                    verdicts run last: ECO 2's beside   fourth hour. The order

@@ -155,17 +155,6 @@ INPUT_HOLD_RUN = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/mem_slice/input_hold.tcl
 
 mem_slice-repair: $(if $(filter 1,$(STREAM_HOLD)),mem_slice-stream-slack)
 	$(call repair_steps,$(TOP_ORFS) PRE_FINAL_REPORT_TCL= ECO_ROUTE_ROUNDS=40,$(TOP_HOME),mem_slice,constraints/mem_slice.sdc,constraints/mem_slice_shift.sdc,$(if $(filter 1,$(STREAM_HOLD)),$(STREAM_HOLD_RUN)),$(INPUT_HOLD_RUN))
-	$(MAKE) --no-print-directory mem_slice-route-fix
-
-# The nets of any violation that the repair's route left are routed again
-# alone on the filled layout, then the final report and GDS are made again
-.PHONY: mem_slice-route-fix
-mem_slice-route-fix:
-	cp $(TOP_HOME)/results/asap7/mem_slice/repair/6_1_fill.odb $(TOP_HOME)/results/asap7/mem_slice/repair/7_7_filled.odb
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix.tcl \
-	  RUN_LOG_NAME_STEM=7_7_route_fix ECO_INPUT=7_7_filled.odb ECO_SDC=6_1_fill.sdc ECO_OUTPUT=6_1_fill.odb
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL= FLOW_VARIANT=repair do-6_report do-gds
-	cp $(TOP_HOME)/results/asap7/mem_slice/repair/6_1_fill.sdc $(TOP_HOME)/results/asap7/mem_slice/repair/6_final.sdc
 
 # Layout picture for the run records, one pixel a micron. The PNG in runs/ is
 # made by this target.

@@ -150,8 +150,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Violations that the rounds leave stay for sign-off to show. The top's
-# repair reroutes thousands of port nets and is given more rounds.
+# The top's repair reroutes thousands of port nets and is given more rounds
 set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 20}]
 #
 # The router can stop with DRT-1231 on a pin whose access points the old
@@ -176,8 +175,9 @@ proc access_failures {} {
 }
 
 set cleared {}
+set report $::env(REPORTS_DIR)/7_eco_route_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter $rounds -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $report -droute_end_iter $rounds -verbose 1} message]} {
     break
   }
   set pins [access_failures]
@@ -238,11 +238,21 @@ if {[llength $unrouted]} {
     $net clearGuides
   }
   global_route -congestion_iterations 30 -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_again_drc.rpt -droute_end_iter $rounds -verbose 1
+  set report $::env(REPORTS_DIR)/7_eco_route_again_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $rounds -verbose 1
   set unrouted [unrouted_nets $listed]
 }
 if {[llength $unrouted]} {
   utl::error FLW 921 "eco route: [llength $unrouted] rerouted nets have no wire: [lrange $unrouted 0 9]"
+}
+
+# A violation that the rounds leave can lie between a rerouted net and a
+# fixed shape, such as a partition's obstruction or a supply strap. Its nets
+# are routed again alone, and the stage fails if any violation remains.
+source [file join [file dirname [info script]] route_violations.tcl]
+set nets [route_violations $report 7_eco_route_fix $rounds]
+if {[llength $nets]} {
+  utl::error FLW 963 "eco route: [llength $nets] nets still in violations: [lrange $nets 0 9]"
 }
 
 # ----------------------------------------------------------------------------
