@@ -98,8 +98,10 @@ need the partitions' views from an earlier run. ``make
 handoff-check HANDOFF_CHECK_DESIGN=NAME HANDOFF_CHECK_SDC=FILE`` reads one SDC
 back alone.
 
-``make handoff`` wrote every view of all three levels and both revisions
-from the layouts of run 61 ("mem_slice hand-off views", section 1.1).
+``make handoff`` wrote every view of all three levels and revision
+gather_base from the layouts of run 61, and ``make handoff-uncorr_flag``
+those of revision uncorr_flag from its layout of run 62 ("mem_slice
+hand-off views", section 1.1).
 
 2.4 Limits of the views
 -----------------------
@@ -198,20 +200,25 @@ domain, the core reset copy and the interrupt) tolerate a limited offset
 between the two edges at the pins. A ``ctl_clk`` edge later than the
 ``clk`` edge takes hold slack from the paths into ``ctl_clk`` and setup
 slack from the paths out of it, and an earlier one the reverse. The largest
-offset each way is given in the table below, from the worst crossing slack
-of flat timing on the routed slice (run 61), setup at SS and hold at FF, with
-the uncertainty already taken.
+offset each way is given in the table below. It is the smallest crossing
+slack of flat timing on the routed base (run 61, repeated exactly by run
+62) and on the routed revision uncorr_flag (run 62), setup at SS and hold at
+FF, with the uncertainty already taken, so it holds for every delivered
+layout. Revision gather_base
+leaves the top as it is.
 
-====================  ====================================  =========
-Offset at the pins    Limiting paths and slack              Tolerance
-====================  ====================================  =========
-ctl_clk after clk     hold, clk to ctl_clk, 12.1 ps at FF   12.1 ps
-                      (setup, ctl_clk to clk, 265.8 ps at
-                      SS)
-ctl_clk before clk    hold, ctl_clk to clk, 88.6 ps at FF   88.6 ps
-                      (setup, clk to ctl_clk, 212.6 ps at
-                      SS)
-====================  ====================================  =========
+====================  ======================================  =========
+Offset at the pins    Limiting path and slack                 Tolerance
+====================  ======================================  =========
+ctl_clk after clk     hold, clk to ctl_clk, 12.1 ps at FF     12.1 ps
+                      (base; 12.9 ps in uncorr_flag)
+ctl_clk before clk    setup, clk to ctl_clk, 45.5 ps at SS    45.5 ps
+                      (uncorr_flag; 212.6 ps in the base)
+====================  ======================================  =========
+
+The other two limits are larger in both layouts: setup from ``ctl_clk`` to
+``clk`` at SS (265.8 ps in the base, 220.1 ps in uncorr_flag) and hold from
+``ctl_clk`` to ``clk`` at FF (88.6 ps and 69.3 ps).
 
 The abutting slices' stream hops assume a core clock skew of at most 100 ps
 across the slice. The core clock skew is 90.1 ps at SS and 72.4 ps at FF
@@ -390,25 +397,27 @@ of the slice. One of them adds a one-hot copy of the write's source stream
 to the spine, which replaces the tile's cmd_wr_stream port by
 cmd_wr_stream_low and cmd_wr_stream_high and adds flops to the scan chains
 of the sequencer and the top. The third gates ``axi_bvalid`` and
-``axi_rvalid`` with the ``ctl_rst_n`` pin (section 5). The layouts of run 61,
-and the views made from them, include all three, and both revisions are
-built on them.
+``axi_rvalid`` with the ``ctl_rst_n`` pin (section 5). The layouts of runs
+61 and 62, and the views made from them, include all three, and both
+revisions are built on them.
 
 ECO 1 adds 175 cells, moves no instance and routes 324 nets again. ECO 2
-adds 724 cells, 9 of them flops, moves no instance and routes 1,277 nets
-again. Neither routes a clock net again unless its own pins changed, so the
+adds 1,067 cells, 9 of them flops, moves no instance and routes 1,673 nets
+again, 653 of the cells in the BUFx2 hold delay chains on the crossings
+from the new flag flops and the read decode into the AXI4-Lite read buffer.
+Neither routes a clock net again unless its own pins changed, so the
 base's clock arrivals stand. In the flow's final reports ECO 1 ends at setup
-+21.0 ps at SS and hold +1.6 ps at FF, and ECO 2 at setup -36.5 ps at SS
-and hold +10.2 ps at FF, against +22.7 ps and +10.2 ps for the base top.
-ECO 2's miss lies on the hold delay chains that it puts on the crossings
-from the new flag flops into the AXI4-Lite read buffer (section 11).
++21.0 ps at SS and hold +1.6 ps at FF, and ECO 2 at setup +21.8 ps at SS
+and hold +10.2 ps at FF, against +22.7 ps and +10.2 ps for the base top
+(runs 61 and 62).
 
 11 Open items
 =============
 
 The design is not signed off. The misses that stand open are listed in the
 project's pending list of sign-off, which is the source for the table below
-and is kept up to date there. The figures are from run 61.
+and is kept up to date there. The figures are from run 61, and for
+revision uncorr_flag from run 62.
 
 ======================  ======================================================
 Item                    Miss
@@ -423,9 +432,6 @@ gather_base             SIGNOFF OPEN on the tile, 28 checks passed, only the
                         outline goal kept from the base open; the top on its
                         views SIGNOFF OPEN, 28 checks passed, only levels
                         open
-uncorr_flag             SIGNOFF FAIL, 24 checks passed: setup -36.5 ps at
-                        SS on two crossings into the AXI4-Lite read buffer,
-                        and a short of one hold chain net to a VDD strap
-                        beside the sequencer, which fails routing, LVS and
-                        DRC
+uncorr_flag             SIGNOFF OPEN, 30 checks passed, only levels open
+                        for the tile's goal
 ======================  ======================================================

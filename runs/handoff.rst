@@ -15,27 +15,37 @@ hand-off SDC of each mode is therefore read on the final database and
 written out again by the timer, and each view is made by ``make handoff``
 ("mem_slice integration notes", section 2).
 
-1.1 Views of run 61
--------------------
+1.1 Views of runs 61 and 62
+---------------------------
 
-The latest views were made from the base and both revisions of run 61, in
-its checkout at commit 3cf839a and later (no change to the views), on four
-threads while other steps of run 61 shared the machine::
+The latest views of the base and of revision gather_base were made from
+run 61's layouts, in its checkout at commit 3cf839a and later (no change to
+the views), on four threads while other steps of run 61 shared the
+machine::
 
     make -k handoff-mem_tile handoff-mem_seq handoff-mem_slice handoff-gather_base HANDOFF_THREADS=4
-    make handoff-uncorr_flag HANDOFF_THREADS=4
 
-build/handoff/summary.log gave PASS for mem_tile, mem_seq, mem_slice and
-gather_base (about 13 minutes), and for uncorr_flag after its sign-off,
-whose layout fails setup, routing, LVS and DRC ("mem_slice runs", note
-61). Every SDC read back clean. The top's GDS is 99.6 MB. The func SDC of
-the top carries the bound on the path from ``ctl_rst_n`` to
-``axi_bvalid`` and ``axi_rvalid`` as written by the timer::
+build/handoff/summary.log gave PASS for all four (about 13 minutes), and
+every SDC read back clean. The top's GDS is 99.6 MB. The func SDC of the top
+carries the bound on the path from ``ctl_rst_n`` to ``axi_bvalid`` and
+``axi_rvalid`` as written by the timer::
 
     set_max_delay -ignore_clock_latency\
         -from [get_ports {ctl_rst_n}]\
         -to [list [get_ports {axi_bvalid}]\
                [get_ports {axi_rvalid}]] 1777.8000
+
+Revision uncorr_flag's views were made from its layout of run 62, on the
+base of run 62, which repeats run 61's, in the project's checkout at commit
+72273cf. The partitions' views were made again first, since the top's
+views read them::
+
+    make -k -j2 handoff-mem_tile handoff-mem_seq
+    make handoff-uncorr_flag HANDOFF_THREADS=2
+
+All three gave PASS, uncorr_flag in 5 minutes (01:16 to 01:21), and both
+of its SDC files read back clean (2 clocks, 8,344 inputs, 8,251 outputs).
+Its GDS is 100.7 MB, and its func SDC carries the same bound.
 
 The views were not compared with flat timing or run through sign-off.
 

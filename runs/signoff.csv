@@ -27,20 +27,20 @@ mem_slice,synth_cells,2643
 mem_slice,timed_endpoints,36190
 mem_slice,wire_length_um,189299
 mem_slice_uncorr_flag,bench_bytes_per_cycle,256
-mem_slice_uncorr_flag,cell_area_um2,2250.54
+mem_slice_uncorr_flag,cell_area_um2,2263.55
 mem_slice_uncorr_flag,core_area_um2,91490.2
 mem_slice_uncorr_flag,die_area_um2,91575.9
-mem_slice_uncorr_flag,excepted_endpoints,36
-mem_slice_uncorr_flag,exceptions,9
-mem_slice_uncorr_flag,hold_slack_ns,0.010017
+mem_slice_uncorr_flag,excepted_endpoints,42
+mem_slice_uncorr_flag,exceptions,10
+mem_slice_uncorr_flag,hold_slack_ns,0.010194
 mem_slice_uncorr_flag,max_delays_ns,2.6667
 mem_slice_uncorr_flag,moved_percent,0
 mem_slice_uncorr_flag,period_ns,0.8889
-mem_slice_uncorr_flag,power_mw,288.611
-mem_slice_uncorr_flag,setup_slack_ns,0.001175
-mem_slice_uncorr_flag,synth_cells,2621
+mem_slice_uncorr_flag,power_mw,288.599
+mem_slice_uncorr_flag,setup_slack_ns,0.020327
+mem_slice_uncorr_flag,synth_cells,2547
 mem_slice_uncorr_flag,timed_endpoints,36226
-mem_slice_uncorr_flag,wire_length_um,192964
+mem_slice_uncorr_flag,wire_length_um,195191
 mem_tile,bench_bytes_per_cycle,256
 mem_tile,cell_area_um2,3227.62
 mem_tile,core_area_um2,18813.6

@@ -21,8 +21,11 @@ its release run is run 53 ("mem_slice runs", note 53). Since then
 (review finding L12), and run 61 built every level and both revisions again
 from a clean checkout, running the steps of `make signoff` by hand in their
 order while the checkout was brought forward from commit ec6c373 to
-3cf839a and, for ECO 2, f9c2548 ("mem_slice runs", note 61). It is not one
-`make signoff`, which last ran whole at commit 570e266 (run 58).
+3cf839a ("mem_slice runs", note 61). On a new machine, run 62 built the
+partitions and the top again at commit 701fe6a, which repeated run 61's
+figures, and revision uncorr_flag on them at commit 72273cf ("mem_slice
+runs", note 62). Neither is one `make signoff`, which last ran whole at
+commit 570e266 (run 58).
 
 - mem_seq gives SIGNOFF PASS with 28 checks passed (setup +30.5 ps, hold
   +7.6 ps, 6,807 cells on 65.448 x 34.29 um at 53.6% utilization). Its
@@ -49,8 +52,9 @@ order while the checkout was brought forward from commit ec6c373 to
   (func setup +26.5 ps and hold +8.0 ps at SS, hold +1.2 ps at FF; shift
   hold +29.0 ps at SS and +2.8 ps at FF). The tile's utilization target
   fails, as above. The crossings between `clk` and `ctl_clk` tolerate
-  `ctl_clk` up to 12.1 ps after `clk` at the pins and 88.6 ps before it
-  ("mem_slice integration notes", section 4).
+  `ctl_clk` up to 12.1 ps after `clk` at the pins and 45.5 ps before it in
+  the base and in revision uncorr_flag alike ("mem_slice integration
+  notes", section 4).
 - Revision gather_base (ECO 1, tile only), by `make gather_base-eco` on the
   repaired tile: 175 cells added, 0 of 78,009 instances moved, 324 nets
   routed again, setup +21.0 ps and hold +1.6 ps. SIGNOFF OPEN with 28
@@ -59,22 +63,22 @@ order while the checkout was brought forward from commit ec6c373 to
   28 checks passed and only levels open (setup +20.2 ps, hold +10.2 ps,
   power 288.7 mW, record passed).
 - Revision uncorr_flag (ECO 2, top only), by `make uncorr_flag-eco` on the
-  repaired top: 724 cells added, 9 of them flops on existing clock leaves
-  and scan chains, 0 of 81,895 instances moved, 1,277 nets routed again
-  with no violation in the router's own check. It misses setup at SS by 36.5 ps in the flow's final
-  report, on the hold delay chains that it puts on the crossings from the
-  new flag flops into the AXI4-Lite read buffer.
-  Its sign-off gives SIGNOFF FAIL with 24 checks passed: the frozen
-  items, equivalence with the patched RTL, bench and crossings pass, and
-  slack (setup -36.5 ps at SS, hold +10.2 ps at FF), routing, LVS and DRC
-  fail, the last three at one net of a hold chain routed across a VDD
-  strap beside the sequencer, with the record. ECO 2 is open (run 61,
-  commit f9c2548).
+  repaired top: 1,067 cells added, 9 of them flops on existing clock leaves
+  and scan chains and 653 in BUFx2 hold delay chains, 0 of 81,895
+  instances moved, 1,673 nets routed again with no violation left. The
+  flow's final report gives setup +21.8 ps at SS and hold +10.2 ps at FF.
+  Its sign-off gives SIGNOFF OPEN with 30 checks passed and only levels
+  open, for the tile's goal: setup +20.3 ps at SS and hold +10.2 ps at FF,
+  routing, LVS, DRC, equivalence with the patched RTL, bench and record
+  pass (run 62, commit 72273cf). The route step of every ECO and
+  repair routes the nets of any violation that its router leaves again,
+  and stops if one remains.
 
-Known weaknesses, listed and not fixed: ECO 2's setup and its one short,
-as above, for which a setup repair on its routed database crashed
-OpenROAD's resizer ("mem_slice runs", note 61);
-the bench of revision uncorr_flag has no room for run axi_reset (sign-off
+Known weaknesses, listed and not fixed: ECO 2's placement can still put a
+hold chain cell on the far side of the sequencer's corner from its load (8
+of 151 chains in run 62, all routed without a violation), which the route
+step now stops on if the router cannot resolve it ("mem_slice runs", note
+62); the bench of revision uncorr_flag has no room for run axi_reset (sign-off
 allows 12 runs), and the valid check that every run makes stands in for
 it there; SPEF comes at the nominal corner only, since the platform has
 one extraction rule set ("mem_slice integration notes", section 2.4); and
@@ -83,8 +87,9 @@ new-instance bookkeeping of the old-endpoint hold repair in
 eco/uncorr_flag/eco.tcl and of eco_repair in flow/common/eco_logic.tcl,
 left as it was run.
 
-`make handoff` wrote the hand-off views of all three levels and both
-revisions from run 61's layouts ("mem_slice hand-off views", section 1.1).
+`make handoff` wrote the hand-off views of all three levels and revision
+gather_base from run 61's layouts, and those of revision uncorr_flag from
+its layout of run 62 ("mem_slice hand-off views", section 1.1).
 
 ## Targets and measured results
 
@@ -95,7 +100,7 @@ typical-only SRAM views and is an estimate.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sign-off, in both modes at SS, TT and FF: sequencer setup +30.5 ps, hold +7.6 ps; tile setup +21.0 ps, hold +1.6 ps after its repair on the routed layout; top setup +20.2 ps (SS), hold +10.2 ps (FF); flat slice (own script) setup +26.5 ps, hold +1.2 ps (func, FF) and +2.8 ps (shift, FF) | ec6c373 to 3cf839a, run 61 |
-| Control clock | 1.7778 ns, synchronous | top only, in the same sign-off slack figures; ctl_clk skew 3.0 ps at SS over 127 registers (own script); crossings tolerate ctl_clk 12.1 ps after and 88.6 ps before clk at the pins (flat timing, own script) | ec6c373 to 3cf839a, run 61 |
+| Control clock | 1.7778 ns, synchronous | top only, in the same sign-off slack figures; ctl_clk skew 3.0 ps at SS over 127 registers (own script); crossings tolerate ctl_clk 12.1 ps after and 45.5 ps before clk at the pins in the base and in uncorr_flag (flat timing, own script) | ec6c373 to 3cf839a, run 61; 72273cf run 62 (uncorr_flag) |
 | Core skew | 100 ps | 90.1 ps at SS and 72.4 ps at FF over the slice's 13,582 clk registers (own script; 115.7 ps in run 28); top clock skew 50.6 ps, tile port skew 30.0 ps against 44.4 ps, sequencer 5.5 ps (sign-off) | ec6c373 to 3cf839a, run 61 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; met in every level's sign-off and in flat timing | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency, sign-off bench) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
@@ -111,8 +116,8 @@ typical-only SRAM views and is an estimate.
 | Power (estimate) | none given | 288.6 mW for the slice at the bench's workload, 274.9 mW of it in the SRAM macros (sign-off, typical-only SRAM model) | ec6c373 to 3cf839a, run 61 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | after synthesis, macros aside: tile 15,295, sequencer 5,654, top 2,643; placed with buffers and tree: 27,226, 6,807 and 21,605 | ec6c373 to 3cf839a, run 61 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script, run 40) | 95315af run 34 |
-| Routing | no overflow, DRC clean | every level 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | ec6c373 to 3cf839a, run 61 |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 28 passed, open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF FAIL, 24 passed, failing slack (setup -36.5 ps at SS), routing, LVS and DRC at one hold chain net, and record; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; f9c2548 run 61 (ECO 2) |
+| Routing | no overflow, DRC clean | every level and both revisions 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | ec6c373 to 3cf839a, run 61; 72273cf run 62 (uncorr_flag) |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 28 passed, open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF OPEN, 30 passed, open only levels, recorded; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; 72273cf run 62 (uncorr_flag) |
 
 ## Documents
 
@@ -149,7 +154,6 @@ Other entry points:
 | `make mem_tile-final`, `make mem_seq-final` | partition to its final layout and GDS |
 | `make PARTITION-signoff` | partition to GDS, then `signoff run` on it |
 | `make mem_slice-abstracts mem_slice-final` | partition views, then the top to its final layout and GDS, with the stream input delay cells sized after the clock tree (`FROM=cts` and the like start again at a stage) |
-| `make mem_slice-route-fix` | the nets of any violation that the repair's route left, routed again alone, then the final report and GDS (run by `make mem_slice-repair`) |
 | `make mem_slice-repair` | timing repair on the routed top, optionally with the stream input port buffers sized from flat timing (`STREAM_HOLD=1`), the changed nets routed again, final report and GDS (flow variant `repair`); `make mem_tile-repair` does the same for the tile |
 | `make mem_slice-picture` | the top's layout picture in `runs/` |
 | `make mem_slice-feed-points` | the sequencer's supply feeds (the V6 vias of the top's grid over it) from the top's floorplan, for `[power]` in signoff/mem_seq.toml |
