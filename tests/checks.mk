@@ -108,6 +108,12 @@ endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_checks,$(partition))))
 
+# Hold delay chains of revision uncorr_flag on their loads' side of every
+# partition, on its final layout or DATABASE
+.PHONY: check-eco-sides
+check-eco-sides:
+	$(call check_session,mem_slice,scripts/check_eco_sides.tcl,$(or $(DATABASE),$(TOP_HOME)/results/asap7/mem_slice/uncorr_flag/6_final.odb))
+
 # The same with LEVEL=NAME
 .PHONY: check-vt check-channels report-util check-util check-scan
 check-vt: check-vt-$(LEVEL)

@@ -437,6 +437,8 @@ proc eco_swap {cone pins prefix} {
 # Placement of new cells
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] eco_legalize.tcl]
+
 # Each new cell starts at the mean place of the cells on its nets, repeated
 # so that chains of new cells settle between their ends, and is then
 # legalized with every other cell locked. Nets of more than 30 pins, such as
@@ -480,21 +482,6 @@ proc eco_place {cells {held {}}} {
         $inst setPlacementStatus PLACED
     }
     eco_legalize $new
-}
-
-# Legalizes the instances named in the dict free, with every other one held
-proc eco_legalize {free} {
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
 }
 
 # Nets whose pins changed, or that touch a new or moved cell, unless one pin

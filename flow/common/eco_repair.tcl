@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] eco_legalize.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -116,25 +117,19 @@ report_slack after
 # Placement of the new and resized cells
 # ----------------------------------------------------------------------------
 
-# Every other cell is locked, so that only the repair's own cells move
+# Every other cell is locked, so that only the repair's own cells move, and
+# each stays on the side of every block where the repair put it
 set changed_cells {}
-set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name] ||
       [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+    dict set changed_cells $name 1
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $changed_cells
 check_placement -verbose
-puts "eco $::env(ECO_MODE): [llength $changed_cells] cells new or resized"
+puts "eco $::env(ECO_MODE): [dict size $changed_cells] cells new or resized"
 
 # ----------------------------------------------------------------------------
 # Nets to route again
