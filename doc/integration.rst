@@ -100,7 +100,7 @@ back alone.
 
 ``make handoff`` wrote every view of all three levels and revision
 gather_base from the layouts of run 61, and ``make handoff-uncorr_flag``
-those of revision uncorr_flag from its layout of run 62 ("mem_slice
+those of revision uncorr_flag from its layout of run 63 ("mem_slice
 hand-off views", section 1.1).
 
 2.4 Limits of the views
@@ -202,23 +202,22 @@ between the two edges at the pins. A ``ctl_clk`` edge later than the
 slack from the paths out of it, and an earlier one the reverse. The largest
 offset each way is given in the table below. It is the smallest crossing
 slack of flat timing on the routed base (run 61, repeated exactly by run
-62) and on the routed revision uncorr_flag (run 62), setup at SS and hold at
+62) and on the routed revision uncorr_flag (run 63), setup at SS and hold at
 FF, with the uncertainty already taken, so it holds for every delivered
-layout. Revision gather_base
-leaves the top as it is.
+layout. Revision gather_base leaves the top as it is.
 
 ====================  ======================================  =========
 Offset at the pins    Limiting path and slack                 Tolerance
 ====================  ======================================  =========
 ctl_clk after clk     hold, clk to ctl_clk, 12.1 ps at FF     12.1 ps
-                      (base; 12.9 ps in uncorr_flag)
-ctl_clk before clk    setup, clk to ctl_clk, 45.5 ps at SS    45.5 ps
-                      (uncorr_flag; 212.6 ps in the base)
+                      (base; 14.4 ps in uncorr_flag)
+ctl_clk before clk    hold, ctl_clk to clk, 71.7 ps at FF     71.7 ps
+                      (uncorr_flag; 88.6 ps in the base)
 ====================  ======================================  =========
 
-The other two limits are larger in both layouts: setup from ``ctl_clk`` to
-``clk`` at SS (265.8 ps in the base, 220.1 ps in uncorr_flag) and hold from
-``ctl_clk`` to ``clk`` at FF (88.6 ps and 69.3 ps).
+The other two limits are larger in both layouts: setup from ``clk`` to
+``ctl_clk`` at SS (212.6 ps in the base, 204.2 ps in uncorr_flag) and setup
+from ``ctl_clk`` to ``clk`` at SS (265.8 ps and 244.7 ps).
 
 The abutting slices' stream hops assume a core clock skew of at most 100 ps
 across the slice. The core clock skew is 90.1 ps at SS and 72.4 ps at FF
@@ -398,26 +397,28 @@ to the spine, which replaces the tile's cmd_wr_stream port by
 cmd_wr_stream_low and cmd_wr_stream_high and adds flops to the scan chains
 of the sequencer and the top. The third gates ``axi_bvalid`` and
 ``axi_rvalid`` with the ``ctl_rst_n`` pin (section 5). The layouts of runs
-61 and 62, and the views made from them, include all three, and both
+61 to 63, and the views made from them, include all three, and both
 revisions are built on them.
 
 ECO 1 adds 175 cells, moves no instance and routes 324 nets again. ECO 2
-adds 1,067 cells, 9 of them flops, moves no instance and routes 1,673 nets
+adds 1,067 cells, 9 of them flops, moves no instance and routes 1,695 nets
 again, 653 of the cells in the BUFx2 hold delay chains on the crossings
 from the new flag flops and the read decode into the AXI4-Lite read buffer.
-Neither routes a clock net again unless its own pins changed, so the
-base's clock arrivals stand. In the flow's final reports ECO 1 ends at setup
-+21.0 ps at SS and hold +1.6 ps at FF, and ECO 2 at setup +21.8 ps at SS
-and hold +10.2 ps at FF, against +22.7 ps and +10.2 ps for the base top
-(runs 61 and 62).
+Each new cell is legalized on its target's side of every partition and
+macro, so no chain cell lies across the sequencer from its load. Neither
+ECO routes a clock net again unless its own pins changed, so the base's
+clock arrivals stand. In the flow's final reports ECO 1 ends at setup
++21.0 ps at SS and hold +1.6 ps at FF, and ECO 2 at setup +21.6 ps at SS
+and hold +9.6 ps at FF, against +22.7 ps and +10.2 ps for the base top
+(runs 62 and 63).
 
 11 Open items
 =============
 
 The design is not signed off. The misses that stand open are listed in the
 project's pending list of sign-off, which is the source for the table below
-and is kept up to date there. The figures are from run 61, and for
-revision uncorr_flag from run 62.
+and is kept up to date there. The figures are from run 61, and those of
+revision uncorr_flag and of gather_base's tile from run 63.
 
 ======================  ======================================================
 Item                    Miss
@@ -428,7 +429,7 @@ mem_tile goals          die area 19,049 um2 against 14,967 um2 at 46%
 mem_tile utilization    28.28% against 46%, routing-limited at about 35%
 mem_slice sign-off      SIGNOFF OPEN, 27 checks passed, only levels open
                         for the tile's goal
-gather_base             SIGNOFF OPEN on the tile, 28 checks passed, only the
+gather_base             SIGNOFF OPEN on the tile, 29 checks passed, only the
                         outline goal kept from the base open; the top on its
                         views SIGNOFF OPEN, 28 checks passed, only levels
                         open

@@ -113,7 +113,11 @@ signoff-uncorr-flag:
 	  > $(SIGNOFF_HOME)/uncorr_flag_build.log 2>&1; \
 	status=$$?; echo "build uncorr_flag exit $$status" | tee -a $(SIGNOFF_LOG); exit $$status
 
-signoff-revision-verdicts: signoff-verdict-mem_slice_uncorr_flag signoff-gather-base-verdicts
+signoff-revision-verdicts: signoff-verdict-mem_slice_uncorr_flag signoff-gather-base-verdicts \
+	signoff-verdict-eco-sides
+
+signoff-verdict-eco-sides:
+	@$(call signoff_line,eco-sides,$(MAKE) --no-print-directory check-eco-sides)
 
 # The top on revision gather_base's views counts the revised tile's own run
 # for levels and power, so that run ends first (run 58 ran both side by side:

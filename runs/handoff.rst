@@ -15,8 +15,8 @@ hand-off SDC of each mode is therefore read on the final database and
 written out again by the timer, and each view is made by ``make handoff``
 ("mem_slice integration notes", section 2).
 
-1.1 Views of runs 61 and 62
----------------------------
+1.1 Views of runs 61 to 63
+--------------------------
 
 The latest views of the base and of revision gather_base were made from
 run 61's layouts, in its checkout at commit 3cf839a and later (no change to
@@ -35,17 +35,16 @@ carries the bound on the path from ``ctl_rst_n`` to ``axi_bvalid`` and
         -to [list [get_ports {axi_bvalid}]\
                [get_ports {axi_rvalid}]] 1777.8000
 
-Revision uncorr_flag's views were made from its layout of run 62, on the
+Revision uncorr_flag's views were made from its layout of run 63, on the
 base of run 62, which repeats run 61's, in the project's checkout at commit
-72273cf. The partitions' views were made again first, since the top's
-views read them::
+5d44c66. The partitions' views of run 62 were read, as made there by
+``make -k -j2 handoff-mem_tile handoff-mem_seq``::
 
-    make -k -j2 handoff-mem_tile handoff-mem_seq
     make handoff-uncorr_flag HANDOFF_THREADS=2
 
-All three gave PASS, uncorr_flag in 5 minutes (01:16 to 01:21), and both
-of its SDC files read back clean (2 clocks, 8,344 inputs, 8,251 outputs).
-Its GDS is 100.7 MB, and its func SDC carries the same bound.
+It gave PASS in 7 minutes (05:01 to 05:08), and both of its SDC files read
+back clean (2 clocks, 8,344 inputs, 8,251 outputs). Its GDS is 100.7 MB,
+and its func SDC carries the same bound.
 
 The views were not compared with flat timing or run through sign-off.
 

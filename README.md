@@ -24,8 +24,10 @@ order while the checkout was brought forward from commit ec6c373 to
 3cf839a ("mem_slice runs", note 61). On a new machine, run 62 built the
 partitions and the top again at commit 701fe6a, which repeated run 61's
 figures, and revision uncorr_flag on them at commit 72273cf ("mem_slice
-runs", note 62). Neither is one `make signoff`, which last ran whole at
-commit 570e266 (run 58).
+runs", note 62). Run 63 built both revisions again on that base at commit
+5d44c66, whose legalization keeps every new cell on its target's side of
+each partition ("mem_slice runs", note 63). None of these is one `make
+signoff`, which last ran whole at commit 570e266 (run 58).
 
 - mem_seq gives SIGNOFF PASS with 28 checks passed (setup +30.5 ps, hold
   +7.6 ps, 6,807 cells on 65.448 x 34.29 um at 53.6% utilization). Its
@@ -52,33 +54,33 @@ commit 570e266 (run 58).
   (func setup +26.5 ps and hold +8.0 ps at SS, hold +1.2 ps at FF; shift
   hold +29.0 ps at SS and +2.8 ps at FF). The tile's utilization target
   fails, as above. The crossings between `clk` and `ctl_clk` tolerate
-  `ctl_clk` up to 12.1 ps after `clk` at the pins and 45.5 ps before it in
+  `ctl_clk` up to 12.1 ps after `clk` at the pins and 71.7 ps before it in
   the base and in revision uncorr_flag alike ("mem_slice integration
   notes", section 4).
 - Revision gather_base (ECO 1, tile only), by `make gather_base-eco` on the
   repaired tile: 175 cells added, 0 of 78,009 instances moved, 324 nets
-  routed again, setup +21.0 ps and hold +1.6 ps. SIGNOFF OPEN with 28
-  checks passed, and only the outline goal kept from the base open.
-  The top signed off again on its tile and views gives SIGNOFF OPEN with
-  28 checks passed and only levels open (setup +20.2 ps, hold +10.2 ps,
-  power 288.7 mW, record passed).
+  routed again, setup +21.0 ps and hold +1.6 ps. SIGNOFF OPEN with 29
+  checks passed, and only the outline goal kept from the base open (run
+  63). The top signed off again on its tile and views gives SIGNOFF OPEN
+  with 28 checks passed and only levels open (setup +20.2 ps, hold
+  +10.2 ps, power 288.7 mW, record passed; run 61).
 - Revision uncorr_flag (ECO 2, top only), by `make uncorr_flag-eco` on the
   repaired top: 1,067 cells added, 9 of them flops on existing clock leaves
   and scan chains and 653 in BUFx2 hold delay chains, 0 of 81,895
-  instances moved, 1,673 nets routed again with no violation left. The
-  flow's final report gives setup +21.8 ps at SS and hold +10.2 ps at FF.
+  instances moved, 1,695 nets routed again with no violation left. The
+  flow's final report gives setup +21.6 ps at SS and hold +9.6 ps at FF.
   Its sign-off gives SIGNOFF OPEN with 30 checks passed and only levels
-  open, for the tile's goal: setup +20.3 ps at SS and hold +10.2 ps at FF,
+  open, for the tile's goal: setup +20.0 ps at SS and hold +9.6 ps at FF,
   routing, LVS, DRC, equivalence with the patched RTL, bench and record
-  pass (run 62, commit 72273cf). The route step of every ECO and
-  repair routes the nets of any violation that its router leaves again,
-  and stops if one remains.
+  (within 2% of the figures recorded in run 62) pass (run 63, commit
+  5d44c66). Every hold chain cell lies on its
+  load's side of each partition (`make check-eco-sides`). The
+  legalization of every ECO and repair keeps each new cell on its
+  target's side of every partition and macro, and their route step
+  routes the nets of any violation that its router leaves again; each
+  stops if it cannot.
 
-Known weaknesses, listed and not fixed: ECO 2's placement can still put a
-hold chain cell on the far side of the sequencer's corner from its load (8
-of 151 chains in run 62, all routed without a violation), which the route
-step now stops on if the router cannot resolve it ("mem_slice runs", note
-62); the bench of revision uncorr_flag has no room for run axi_reset (sign-off
+Known weaknesses, listed and not fixed: the bench of revision uncorr_flag has no room for run axi_reset (sign-off
 allows 12 runs), and the valid check that every run makes stands in for
 it there; SPEF comes at the nominal corner only, since the platform has
 one extraction rule set ("mem_slice integration notes", section 2.4); and
@@ -89,7 +91,7 @@ left as it was run.
 
 `make handoff` wrote the hand-off views of all three levels and revision
 gather_base from run 61's layouts, and those of revision uncorr_flag from
-its layout of run 62 ("mem_slice hand-off views", section 1.1).
+its layout of run 63 ("mem_slice hand-off views", section 1.1).
 
 ## Targets and measured results
 
@@ -100,7 +102,7 @@ typical-only SRAM views and is an estimate.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock | 0.8889 ns, setup 27 ps, hold 8 ps, 5% OCV | sign-off, in both modes at SS, TT and FF: sequencer setup +30.5 ps, hold +7.6 ps; tile setup +21.0 ps, hold +1.6 ps after its repair on the routed layout; top setup +20.2 ps (SS), hold +10.2 ps (FF); flat slice (own script) setup +26.5 ps, hold +1.2 ps (func, FF) and +2.8 ps (shift, FF) | ec6c373 to 3cf839a, run 61 |
-| Control clock | 1.7778 ns, synchronous | top only, in the same sign-off slack figures; ctl_clk skew 3.0 ps at SS over 127 registers (own script); crossings tolerate ctl_clk 12.1 ps after and 45.5 ps before clk at the pins in the base and in uncorr_flag (flat timing, own script) | ec6c373 to 3cf839a, run 61; 72273cf run 62 (uncorr_flag) |
+| Control clock | 1.7778 ns, synchronous | top only, in the same sign-off slack figures; ctl_clk skew 3.0 ps at SS over 127 registers (own script); crossings tolerate ctl_clk 12.1 ps after and 71.7 ps before clk at the pins in the base and in uncorr_flag (flat timing, own script) | ec6c373 to 3cf839a, run 61; 5d44c66 run 63 (uncorr_flag) |
 | Core skew | 100 ps | 90.1 ps at SS and 72.4 ps at FF over the slice's 13,582 clk registers (own script; 115.7 ps in run 28); top clock skew 50.6 ps, tile port skew 30.0 ps against 44.4 ps, sequencer 5.5 ps (sign-off) | ec6c373 to 3cf839a, run 61 |
 | Port budgets | streams 320 ps, op 445 ps, AXI4-Lite 890 ps, irq 800 ps | in the constraints, with the partitions' budgets of specification, section 5; met in every level's sign-off and in flat timing | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
 | Read latency | 6 cycles, fixed | 6 in all four tiles (bench run latency, sign-off bench) | 416beb8 run 53; 570e266 run 58; ec6c373 to 3cf839a, run 61 |
@@ -116,8 +118,8 @@ typical-only SRAM views and is an estimate.
 | Power (estimate) | none given | 288.6 mW for the slice at the bench's workload, 274.9 mW of it in the SRAM macros (sign-off, typical-only SRAM model) | ec6c373 to 3cf839a, run 61 |
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | after synthesis, macros aside: tile 15,295, sequencer 5,654, top 2,643; placed with buffers and tree: 27,226, 6,807 and 21,605 | ec6c373 to 3cf839a, run 61 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script, run 40) | 95315af run 34 |
-| Routing | no overflow, DRC clean | every level and both revisions 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | ec6c373 to 3cf839a, run 61; 72273cf run 62 (uncorr_flag) |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 28 passed, open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF OPEN, 30 passed, open only levels, recorded; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; 72273cf run 62 (uncorr_flag) |
+| Routing | no overflow, DRC clean | every level and both revisions 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | ec6c373 to 3cf839a, run 61; 5d44c66 run 63 (both revisions) |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 29 passed (run 63), open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF OPEN, 30 passed (run 63), open only levels, its figures within 2% of those recorded in run 62; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; 5d44c66 run 63 (both revisions) |
 
 ## Documents
 
@@ -160,10 +162,11 @@ Other entry points:
 | `make mem_tile-target-grt` | tile at its 46% outline through global route |
 | `make eco1-reserve` | ECO 1 timing reserve on the base and patched tile |
 | `make checks` | the project's own checks (VT share, channels, utilization, scan shift through every chain, four-state run) |
+| `make check-eco-sides` | every hold delay chain cell of revision uncorr_flag on its load's side of each partition, on the revision's final layout |
 | `make check-flat-timing check-skew` | flat timing of the whole slice and core skew, from the final netlists and parasitics |
 | `make gather_base-eco`, `make uncorr_flag-eco` | revision gather_base (ECO 1) on the repaired tile, revision uncorr_flag (ECO 2) on the repaired top: the patched RTL synthesized, the ECO script on the routed database, the changed nets routed again, final report and GDS |
 | `make handoff` | hand-off views of all three levels and both revisions in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and a self-contained SDC for each mode; `make handoff-NAME` makes one |
-| `make signoff` | every level from its RTL to GDS, the top's tree stage and repair, both revisions, the top built again on ECO 1's tile, `signoff run` on every level and revision, then the own checks, flat timing and core skew; verdicts in build/signoff/summary.log |
+| `make signoff` | every level from its RTL to GDS, the top's tree stage and repair, both revisions, the top built again on ECO 1's tile, `signoff run` on every level and revision, then the own checks, flat timing, core skew and the ECO chain check; verdicts in build/signoff/summary.log |
 
 `build/` holds every result and is never committed. Make it a link to a
 cache folder to keep results between checkouts.
