@@ -26,8 +26,11 @@ partitions and the top again at commit 701fe6a, which repeated run 61's
 figures, and revision uncorr_flag on them at commit 72273cf ("mem_slice
 runs", note 62). Run 63 built both revisions again on that base at commit
 5d44c66, whose legalization keeps every new cell on its target's side of
-each partition ("mem_slice runs", note 63). None of these is one `make
-signoff`, which last ran whole at commit 570e266 (run 58).
+each partition ("mem_slice runs", note 63). Run 64, one `make signoff`
+from a clean clone of commit c5f1a53 with empty home and build folders,
+repeated runs 62 and 63 figure for figure at every level and in both
+revisions ("mem_slice runs", note 64); the whole command had last run at
+commit 570e266 (run 58).
 
 - mem_seq gives SIGNOFF PASS with 28 checks passed (setup +30.5 ps, hold
   +7.6 ps, 6,807 cells on 65.448 x 34.29 um at 53.6% utilization). Its
@@ -119,7 +122,7 @@ typical-only SRAM views and is an estimate.
 | Cells (estimate) | tile 20,000, sequencer 19,000, top 9,000 | after synthesis, macros aside: tile 15,295, sequencer 5,654, top 2,643; placed with buffers and tree: 27,226, 6,807 and 21,605 | ec6c373 to 3cf839a, run 61 |
 | ECO 1 reserve | 300 ps on both adder inputs | 334.4 ps on the routed tile (run 34), 179.4 ps with the adder in place (ECO 1 script, run 40) | 95315af run 34 |
 | Routing | no overflow, DRC clean | every level and both revisions 0 overflow, 0 router violations; DRC clean (top on 185 of 923 windows) | ec6c373 to 3cf839a, run 61; 5d44c66 run 63 (both revisions) |
-| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 29 passed (run 63), open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF OPEN, 30 passed (run 63), open only levels, its figures within 2% of those recorded in run 62; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; 5d44c66 run 63 (both revisions) |
+| Sign-off | SIGNOFF PASS at every level | mem_seq SIGNOFF PASS, 28 passed; mem_tile SIGNOFF OPEN, 27 passed, open only its outline goal; mem_slice SIGNOFF OPEN, 27 passed, open only levels, recorded; gather_base SIGNOFF OPEN, 29 passed (run 63), open only the outline goal kept from the base; the top on gather_base's views SIGNOFF OPEN, 28 passed, open only levels; uncorr_flag SIGNOFF OPEN, 30 passed (run 63), open only levels, its figures within 2% of those recorded in run 62; lock is not applicable in run 61's clone and passes in the project's checkout | ec6c373 to 3cf839a, run 61; 5d44c66 run 63 (both revisions); all repeated by c5f1a53 run 64 (`make signoff`) |
 
 ## Documents
 
